@@ -1,0 +1,7 @@
+# Port budgets count from the tree's mean arrival, so the constraints are read again now that it is built.
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

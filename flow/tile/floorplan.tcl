@@ -1,0 +1,2 @@
+source $::env(TILE_FLOW_DIR)/scan.tcl
+scan_swap

@@ -1,0 +1,18 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# GRID
+# Rails on M1 and M2, thin M3 straps between the M5 ones, and the M5 straps as the tile's supply pins.
+define_pdn_grid -name tile -voltage_domains CORE -pins M5
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M3 -width 0.09 -spacing 0.162 -pitch $::env(TILE_STRAP_PITCH) \
+  -offset [expr {$::env(TILE_STRAP_OFFSET) + $::env(TILE_STRAP_PITCH) / 2.0}]
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TILE_STRAP_PITCH) \
+  -offset $::env(TILE_STRAP_OFFSET)
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M3}
+add_pdn_connect -grid tile -layers {M2 M5}
