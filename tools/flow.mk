@@ -63,7 +63,7 @@ $(TILE_NETLIST): $(TILE_RTL) constraints/tile_func.sdc tools/synth.tcl tools/flo
 # The tiles are black boxes with their slow view where one exists; the SRAM comes from its own view.
 ENGINE_MACRO_LIBS = $(wildcard build/tile/views/cre_tile_slow.lib) $(ASAP7_LIBS)/fakeram7_256x256.lib
 $(ENGINE_NETLIST): $(ENGINE_RTL) constraints/engine_func.sdc tools/synth.tcl tools/flow.mk
-	$(call gatesyn_run,$@,build/synth_engine/reports,cre_engine,$(ENGINE_RTL),constraints/engine_func.sdc,$(ENGINE_MACRO_LIBS),cre_tile fakeram7_256x256)
+	$(call gatesyn_run,$@,build/synth_engine/reports,cre_engine,$(ENGINE_RTL),constraints/engine_func.sdc,$(ENGINE_MACRO_LIBS),cre_tile)
 
 # LAYOUT
 # One ORFS work folder a level; each stage target starts again from the saved stage before it.
