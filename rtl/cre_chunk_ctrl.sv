@@ -1,27 +1,31 @@
 // Chunk buffer controller: load and read positions, SRAM request and local_rx_ready.
-module cre_chunk_ctrl (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       local_rx_valid,
-  output logic       local_rx_ready,
-  input  logic       reduce_en,
-  input  logic [7:0] length_m1,
-  input  logic       hold,
-  input  logic       clear,
-  input  logic       read_go,
-  output logic       read_ready,
-  output logic       ram_ce,
-  output logic       ram_we,
-  output logic [7:0] ram_addr
+module cre_chunk_ctrl
+  import cre_pkg::*;
+#(
+  parameter int POSITION_BITS = $clog2(CHUNK_WORDS)
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     local_rx_valid,
+  output logic                     local_rx_ready,
+  input  logic                     reduce_en,
+  input  logic [POSITION_BITS-1:0] length_m1,
+  input  logic                     hold,
+  input  logic                     clear,
+  input  logic                     read_go,
+  output logic                     read_ready,
+  output logic                     ram_ce,
+  output logic                     ram_we,
+  output logic [POSITION_BITS-1:0] ram_addr
 );
 
-  logic       loading;
-  logic       loading_next;
-  logic [7:0] load_position;
-  logic [7:0] read_position;
-  logic       accept;
-  logic       load_last;
-  logic       read_last;
+  logic                     loading;
+  logic                     loading_next;
+  logic [POSITION_BITS-1:0] load_position;
+  logic [POSITION_BITS-1:0] read_position;
+  logic                     accept;
+  logic                     load_last;
+  logic                     read_last;
 
   assign accept = local_rx_valid && local_rx_ready;
   assign load_last = accept && load_position == length_m1;
@@ -51,12 +55,12 @@ module cre_chunk_ctrl (
       if (clear || load_last || read_last) begin
         load_position <= '0;
       end else if (accept) begin
-        load_position <= load_position + 8'd1;
+        load_position <= load_position + 1'b1;
       end
       if (clear || load_last) begin
         read_position <= '0;
       end else if (read_go) begin
-        read_position <= read_position + 8'd1;
+        read_position <= read_position + 1'b1;
       end
       local_rx_ready <= reduce_en && loading_next && !hold;
     end

@@ -25,6 +25,8 @@ module cre_config_decode
   output logic [4:0][2:0]  source
 );
 
+  localparam logic [3:0][2:0] PORT_SOURCE = {SRC_WEST, SRC_SOUTH, SRC_EAST, SRC_NORTH};
+
   logic       tree;
   logic       has_parent;
   logic       has_child;
@@ -122,9 +124,9 @@ module cre_config_decode
       if (reduce_out[o]) begin
         source[o] = SRC_REDUCE;
       end else if (pass_out[o]) begin
-        source[o] = {1'b0, parent_port};
+        source[o] = PORT_SOURCE[parent_port];
       end else if (o < 4 && bypass[o ^ 2]) begin
-        source[o] = 3'(o ^ 2);
+        source[o] = PORT_SOURCE[o ^ 2];
       end
     end
   end
