@@ -1,0 +1,55 @@
+export DESIGN_NAME = cre_engine
+export DESIGN_NICKNAME = engine
+export PLATFORM = asap7
+
+ENGINE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ENGINE_ROOT := $(abspath $(ENGINE_FLOW)/../..)
+
+# INPUTS
+export SYNTH_NETLIST_FILES ?= $(ENGINE_ROOT)/build/engine/synth/cre_engine.v
+export SDC_FILE ?= $(ENGINE_ROOT)/constraints/engine_func.sdc
+TILE_VIEWS ?= $(ENGINE_ROOT)/build/tile/views
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/cre_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT SLVT
+
+# FLOORPLAN
+# The die is the sum of the strips, tiles, channels, spine and SRAM band,
+# so it follows the tile's outline: two 10 um port register strips, six
+# columns with five 12 um channels, two rows with a 12 um spine, and the
+# 84 um SRAMs with 5 um above them for their hold buffers.
+export ENGINE_STRIP = 10
+export ENGINE_CHANNEL = 12
+export ENGINE_SPINE = 12
+export ENGINE_BAND_GAP = 5
+ENGINE_RAM_HEIGHT = 84
+ENGINE_TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_VIEWS)/cre_tile.lef)
+ENGINE_DIE_WIDTH := $(shell echo $(ENGINE_TILE_SIZE) | awk '{printf "%.3f", 2 * $(ENGINE_STRIP) + 6 * $$1 + 5 * $(ENGINE_CHANNEL)}')
+ENGINE_DIE_HEIGHT := $(shell echo $(ENGINE_TILE_SIZE) | awk '{printf "%.3f", 2 * $(ENGINE_STRIP) + 2 * $$2 + $(ENGINE_SPINE) + $(ENGINE_RAM_HEIGHT) + $(ENGINE_BAND_GAP)}')
+export DIE_AREA = 0 0 $(ENGINE_DIE_WIDTH) $(ENGINE_DIE_HEIGHT)
+export CORE_AREA = 0.54 0.54 $(shell echo $(ENGINE_DIE_WIDTH) | awk '{print $$1 - 0.54}') $(shell echo $(ENGINE_DIE_HEIGHT) | awk '{print $$1 - 0.54}')
+export FOOTPRINT_TCL = $(ENGINE_FLOW)/io.tcl
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/regions.tcl
+export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_TAPCELL_TCL = $(ENGINE_FLOW)/clock.tcl
+export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(ENGINE_FLOW)/fastroute.tcl
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(ENGINE_FLOW)/layer_rc.tcl
+export SKIP_REPORT_METRICS = 1
+export NUM_CORES ?= 6

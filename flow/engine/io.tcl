@@ -1,0 +1,165 @@
+source [file join [file dirname [info script]] floorplan.tcl]
+
+# PORT BITS BY NAME
+# Every bit is looked up by the ports' own names, so a missing or renamed
+# port stops the floorplan here rather than leaving a pin for place_pins.
+proc engine::port_bits {name first last} {
+  variable block
+  set bits {}
+  for {set i $first} {$i <= $last} {incr i} {
+    set bit "$name\[$i\]"
+    if {[$block findBTerm $bit] eq "NULL"} {
+      error "no port $bit"
+    }
+    lappend bits $bit
+  }
+  return $bits
+}
+
+proc engine::port {name} {
+  variable block
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "no port $name"
+  }
+  return $name
+}
+
+# Places pins one after another along an edge, starting at a track centre
+# and stepping a whole number of tracks.
+proc engine::place_pin_row {pins layer edge start tracks} {
+  variable die_width
+  variable die_height
+  set pitch [expr {$tracks * [layer_pitch $layer]}]
+  set position [snap_to_track $layer $start]
+  foreach pin $pins {
+    switch $edge {
+      north {set location [list $position $die_height]}
+      south {set location [list $position 0]}
+      west {set location [list 0 $position]}
+      east {set location [list $die_width $position]}
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+  return $position
+}
+
+proc engine::layer_pitch {layer} {
+  variable dbu
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"} {
+    set pitch [lindex [$grid getGridPatternX 0] 2]
+  } else {
+    set pitch [lindex [$grid getGridPatternY 0] 2]
+  }
+  return [expr {$pitch / double($dbu)}]
+}
+
+proc engine::snap_to_track {layer value} {
+  variable dbu
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  if {[$tech_layer getDirection] eq "VERTICAL"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set index [expr {int(ceil(($value * $dbu - $origin) / double($step)))}]
+  return [expr {($origin + $index * $step) / double($dbu)}]
+}
+
+# Pins that a span must hold, centred on the span, at the given track step.
+proc engine::centred_start {layer middle count tracks} {
+  set length [expr {($count - 1) * $tracks * [layer_pitch $layer]}]
+  return [expr {$middle - $length / 2.0}]
+}
+
+set slice 64
+set column_bits [expr {2 * $slice}]
+
+# NORTH EDGE
+# The north link on M5, each column's 128-bit slice over its column with
+# received bits on the west half (tile inputs) and sent bits on the east half.
+set north_step 5
+for {set column 0} {$column < $engine::columns} {incr column} {
+  set low [expr {$column * $column_bits}]
+  set high [expr {$low + $column_bits - 1}]
+  set pins [concat [engine::port_bits north_rx_data $low $high] [engine::port_bits north_tx_data $low $high]]
+  set start [engine::centred_start M5 [engine::column_middle $column] [llength $pins] $north_step]
+  engine::place_pin_row $pins M5 north $start $north_step
+}
+
+# SOUTH EDGE
+# The south link and the local port share the edge, interleaved by slice:
+# under each column, its received bits of both ports, then its sent bits.
+set south_step 3
+for {set column 0} {$column < $engine::columns} {incr column} {
+  set low [expr {$column * $column_bits}]
+  set high [expr {$low + $column_bits - 1}]
+  set pins {}
+  foreach bus {south_rx_data local_rx_data south_tx_data local_tx_data} {
+    set pins [concat $pins [engine::port_bits $bus $low $high]]
+  }
+  set start [engine::centred_start M5 [engine::column_middle $column] [llength $pins] $south_step]
+  engine::place_pin_row $pins M5 south $start $south_step
+}
+
+# EAST AND WEST EDGES
+# Each row's tiles take their bits of the link within the row's height, on
+# M6, which carries the link across the tiles.
+set side_step 2
+foreach link {east west} {
+  for {set row 0} {$row < $engine::rows} {incr row} {
+    set pins {}
+    foreach direction {rx tx} {
+      for {set column 0} {$column < $engine::columns} {incr column} {
+        set tile [expr {2 * $column + $row}]
+        set low [expr {$tile * $slice}]
+        set pins [concat $pins [engine::port_bits ${link}_${direction}_data $low [expr {$low + $slice - 1}]]]
+      }
+    }
+    set middle [expr {[engine::row_y $row] + $engine::tile_height / 2.0}]
+    set start [engine::centred_start M6 $middle [llength $pins] $side_step]
+    engine::place_pin_row $pins M6 $link $start $side_step
+  }
+}
+
+# LINK CONTROL
+# Type, valid and credit of each link sit at the middle of its edge, in the
+# channel between columns 2 and 3 on M7 (the south slices fill M5 there), or
+# in the spine on the east and west edges.
+set control_step 6
+foreach link {north east south west} {
+  set pins [concat [engine::port_bits ${link}_rx_type 0 3] [engine::port ${link}_rx_valid] \
+    [engine::port ${link}_rx_credit] [engine::port_bits ${link}_tx_type 0 3] \
+    [engine::port ${link}_tx_valid] [engine::port ${link}_tx_credit]]
+  if {$link in {north south}} {
+    set gap_middle [expr {[engine::column_x 3] - $engine::channel / 2.0}]
+    set layer M7
+    if {$link eq "south"} {
+      set pins [concat $pins [engine::port local_rx_valid] [engine::port local_rx_ready] \
+        [engine::port local_tx_valid] [engine::port local_tx_ready]]
+    }
+  } else {
+    set gap_middle $engine::spine_middle
+    set layer M4
+  }
+  set start [engine::centred_start $layer $gap_middle [llength $pins] $control_step]
+  engine::place_pin_row $pins $layer $link $start $control_step
+}
+
+# NORTH-WEST CORNER
+# Clock, reset, block ID and scan on the west edge within the north strip,
+# the clock nearest the corner.
+set corner_pins [concat [engine::port_bits scan_out 0 27] [engine::port_bits scan_in 0 27] \
+  [engine::port scan_en] [engine::port_bits block_id 0 6] [engine::port rst_n] [engine::port clk]]
+set corner_step 3
+set corner_length [expr {[llength $corner_pins] * $corner_step * [engine::layer_pitch M4]}]
+engine::place_pin_row $corner_pins M4 west [expr {$engine::die_height - 0.3 - $corner_length}] $corner_step
+
+# Every port must have been placed above.
+foreach bterm [$engine::block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    error "port [$bterm getName] has no pin"
+  }
+}
