@@ -18,9 +18,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(TILE_FLOW)rc.tcl
 
 # FLOORPLAN
-# 62.208 x 103.14 um die, with a core 1.08 um inside it on every side.
-export DIE_AREA = 0 0 62.208 103.14
-export CORE_AREA = 1.08 1.08 61.128 102.06
+# 62.208 x 101.52 um die (1152 sites by 376 rows), with a core 1.08 um inside it on every side.
+export DIE_AREA = 0 0 62.208 101.52
+export CORE_AREA = 1.08 1.08 61.128 100.44
 export FOOTPRINT_TCL = $(TILE_FLOW)io.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)floorplan.tcl
 export PDN_TCL = $(TILE_FLOW)pdn.tcl
