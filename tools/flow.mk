@@ -36,8 +36,8 @@ SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DH* 
 	DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 SYNTH_EFFORT ?= medium
 
-TILE_RTL ?= rtl/cre_pkg.sv $(filter-out rtl/cre_pkg.sv rtl/cre_engine%.sv,$(wildcard rtl/cre_*.sv))
-ENGINE_RTL ?= rtl/cre_pkg.sv $(filter-out rtl/cre_pkg.sv rtl/cre_tile.sv,$(wildcard rtl/cre_*.sv))
+TILE_RTL ?= rtl/cre_pkg.sv rtl/cre_tile.sv rtl/cre_tile_queue.sv rtl/cre_lane.sv rtl/cre_fp_add.sv rtl/cre_fp_lzc28.sv rtl/cre_clock_gate.sv
+ENGINE_RTL ?= rtl/cre_pkg.sv $(filter-out rtl/cre_pkg.sv $(filter-out rtl/cre_tile.sv,$(TILE_RTL)),$(wildcard rtl/cre_*.sv)) rtl/cre_clock_gate.sv
 
 gatesyn_run = mkdir -p $(dir $(1)) $(2) && \
 	SYNTH_TOP=$(3) SYNTH_RTL="$(4)" SYNTH_SDC=$(5) SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(2) \
@@ -58,7 +58,7 @@ synth-tile: $(TILE_NETLIST)
 synth-engine: $(ENGINE_NETLIST)
 
 $(TILE_NETLIST): $(TILE_RTL) constraints/tile_func.sdc tools/synth.tcl tools/flow.mk
-	$(call gatesyn_run,$@,build/tile/synth/reports,cre_tile,$(TILE_RTL),constraints/tile_func.sdc)
+	$(call gatesyn_run,$@,$(dir $@)reports,cre_tile,$(TILE_RTL),constraints/tile_func.sdc)
 
 # The tiles are black boxes with their slow view where one exists; the SRAM comes from its own view.
 ENGINE_MACRO_LIBS = $(wildcard build/tile/views/cre_tile_slow.lib) $(ASAP7_LIBS)/fakeram7_256x256.lib
@@ -135,6 +135,17 @@ def-tile:
 	DEF_DB=$(TILE_RESULTS)/$(STAGE).odb DEF_OUT=build/tile/$(STAGE).def \
 	$(call laypnr_run,flow/tile/def.tcl,build/tile/$(STAGE).def.log)
 
+# OpenROAD's save_image failed here offscreen (GUI-0078), so KLayout draws the picture.
 image-tile: def-tile
-	IMAGE_LEFS="$(TILE_LEFS)" IMAGE_DEF=build/tile/$(STAGE).def IMAGE_OUT=build/tile/$(STAGE).png \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/tile/image.tcl > build/tile/$(STAGE).png.log 2>&1
+	IMAGE_LEFS="$(TILE_LEFS)" IMAGE_DEF=build/tile/$(STAGE).def IMAGE_OUT=$(CURDIR)/build/tile/$(STAGE).png \
+	klayout -zz -r flow/tile/image.py > build/tile/$(STAGE).png.log 2>&1
+
+# STAGE=3_place times that stage at the slow corner with the functional constraints.
+REPORT_TREE = $(if $(filter 2_% 3_%,$(STAGE)),0,1)
+.PHONY: report-tile
+report-tile:
+	REPORT_LEFS="$(TILE_LEFS)" REPORT_LIBS="$(call asap7_libs,R,SS) $(call asap7_libs,L,SS) $(call asap7_libs,SL,SS)" \
+	REPORT_DB=$(TILE_RESULTS)/$(STAGE).odb REPORT_TREE=$(REPORT_TREE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	TILE_FLOW_DIR=flow/tile $(if $(filter 5_%,$(STAGE)),REPORT_GLOBAL_ROUTE=1) \
+	$(call laypnr_run,flow/tile/report.tcl,build/tile/$(STAGE).timing.txt)
+	grep -E "^worst slack|^tns|Design area" build/tile/$(STAGE).timing.txt
