@@ -90,7 +90,7 @@ cts-$(1): | $(call results,$(1))/3_place.odb
 route-$(1): | $(call results,$(1))/4_cts.odb
 	$(call orfs,$(1),$(2)) do-route
 final-$(1): | $(call results,$(1))/5_route.odb
-	$(call orfs,$(1),$(2)) do-finish
+	$(call orfs,$(1),$(2)) do-finish do-gds
 layout-$(1): $(2)
 	$(call orfs,$(1),$(2)) finish
 
