@@ -126,6 +126,10 @@ views-tile: $(TILE_RESULTS)/6_final.odb
 	VIEW_DB=$< VIEW_SDC=$(TILE_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	VIEW_LIB=build/tile/views/cre_tile_fast.lib \
 	$(call laypnr_run,flow/tile/views.tcl,build/tile/views/fast.log)
+	VIEW_LEFS="$(TILE_LEFS)" VIEW_LIBS="$(call asap7_libs,R,TT) $(call asap7_libs,L,TT) $(call asap7_libs,SL,TT)" \
+	VIEW_DB=$< VIEW_SDC=$(TILE_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_LIB=build/tile/views/cre_tile_typ.lib \
+	$(call laypnr_run,flow/tile/views.tcl,build/tile/views/typ.log)
 	DEF_DB=$< DEF_OUT=build/tile/final/cre_tile.def $(call laypnr_run,flow/tile/def.tcl,build/tile/final/def.log)
 	cp $(TILE_RESULTS)/6_final.gds build/tile/final/cre_tile.gds
 
