@@ -43,12 +43,12 @@ its own parasitics. Utilisation counts cells and taps over the 5,966 um2 core.
      - 4,578 (77%)
    * - tile_run1
      - detailed route
-     -
-     -
-     -
+     - -46.2
+     - -7,242
+     - +24.5
      -
      - 0
-     -
+     - 4,578 (77%)
 
 The worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
-(-31.6 ps placed, -39.0 ps at global route).
+(-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).
