@@ -270,7 +270,7 @@ module cre_tile #(
   assign lout_push = lout_reduce ? result_valid : pass_local_valid;
   assign lout_data = lout_reduce ? result : pass_q[cre_pkg::LOCAL];
 
-  cre_tile_queue #(
+  cre_tile_out_queue #(
     .DEPTH(cre_pkg::LOUT_DEPTH),
     .WIDTH(64)
   ) u_lout_queue (
@@ -280,7 +280,6 @@ module cre_tile #(
     .push     (lout_push),
     .push_data(lout_data),
     .pop      (lout_pop),
-    .clear    (1'b0),
     .head     (local_tx_data)
   );
 
