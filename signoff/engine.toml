@@ -15,7 +15,7 @@ model = ["rtl/model/fakeram7_256x256.sv"]
 name = "cre_tile"
 lef = "build/tile/views/cre_tile.lef"
 gds = "build/tile/final/cre_tile.gds"
-lib = { slow = "build/tile/views/cre_tile_slow.lib", fast = "build/tile/views/cre_tile_fast.lib" }
+lib = { slow = "build/tile/views/cre_tile_slow.lib", typical = "build/tile/views/cre_tile_typ.lib", fast = "build/tile/views/cre_tile_fast.lib" }
 report = "build/signoff/tile/report.json"
 
 [[inserted]]
