@@ -36,7 +36,7 @@ SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DH* 
 	DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 SYNTH_EFFORT ?= medium
 
-TILE_RTL ?= rtl/cre_pkg.sv rtl/cre_tile.sv rtl/cre_tile_queue.sv rtl/cre_lane.sv rtl/cre_fp_add.sv rtl/cre_fp_lzc28.sv rtl/cre_clock_gate.sv
+TILE_RTL ?= rtl/cre_pkg.sv rtl/cre_tile.sv rtl/cre_tile_queue.sv rtl/cre_tile_out_queue.sv rtl/cre_lane.sv rtl/cre_fp_add.sv rtl/cre_fp_lzc28.sv rtl/cre_clock_gate.sv
 ENGINE_RTL ?= rtl/cre_pkg.sv $(filter-out rtl/cre_pkg.sv $(filter-out rtl/cre_tile.sv,$(TILE_RTL)),$(wildcard rtl/cre_*.sv)) rtl/cre_clock_gate.sv
 
 gatesyn_run = mkdir -p $(dir $(1)) $(2) && \
