@@ -1,5 +1,4 @@
 export DESIGN_NAME = cre_engine
-export DESIGN_NICKNAME = engine
 export PLATFORM = asap7
 
 ENGINE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -7,12 +6,12 @@ ENGINE_ROOT := $(abspath $(ENGINE_FLOW)/../..)
 
 # INPUTS
 export SYNTH_NETLIST_FILES ?= $(ENGINE_ROOT)/build/engine/synth/cre_engine.v
-export SDC_FILE ?= $(ENGINE_ROOT)/constraints/engine_func.sdc
+export SDC_FILE ?= $(ENGINE_FLOW)/flow.sdc
 TILE_VIEWS ?= $(ENGINE_ROOT)/build/tile/views
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/cre_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 export CORNER = WC
-export ASAP7_USE_VT ?= LVT RVT SLVT
+export ASAP7_USE_VT ?= RVT LVT SLVT
 
 # FLOORPLAN
 # The die is the sum of the strips, tiles, channels, spine and SRAM band,

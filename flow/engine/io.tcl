@@ -105,23 +105,72 @@ for {set column 0} {$column < $engine::columns} {incr column} {
 }
 
 # EAST AND WEST EDGES
-# Each row's tiles take their bits of the link within the row's height, on
-# M6, which carries the link across the tiles.
+# The links cross the rows on M6 over the tiles. Each pin is put as near as
+# its track allows to the height of the tile pin that it feeds or is fed
+# by, so that a wire runs straight from the edge to its tile, and no row of
+# pins needs a long jog in the strip or a channel.
+proc engine::tile_pin_y {pin row} {
+  variable dbu
+  variable tile_height
+  set mterm [[[ord::get_db] findMaster cre_tile] findMTerm $pin]
+  if {$mterm eq "NULL"} {
+    error "cre_tile has no pin $pin"
+  }
+  set box [$mterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  return [expr {[row_y $row] + ($row == 0 ? $tile_height - $y : $y)}]
+}
+
+# Places pins in the order of their targets, each on the free track nearest
+# its target, with at least the given number of tracks between pins and all
+# of them between low and high.
+proc engine::place_pins_near {targets layer edge low high tracks} {
+  variable die_width
+  variable dbu
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  lassign [[$engine::block findTrackGrid $tech_layer] getGridPatternY 0] origin count step
+  set first [expr {int(ceil(($low * $dbu - $origin) / double($step)))}]
+  set last [expr {int(floor(($high * $dbu - $origin) / double($step)))}]
+  set sorted [lsort -real -index 1 $targets]
+  set slots {}
+  set previous [expr {$first - $tracks}]
+  foreach item $sorted {
+    set wanted [expr {round(([lindex $item 1] * $dbu - $origin) / double($step))}]
+    set slot [expr {max($wanted, $previous + $tracks)}]
+    lappend slots $slot
+    set previous $slot
+  }
+  set next [expr {$last + $tracks}]
+  for {set i [expr {[llength $slots] - 1}]} {$i >= 0} {incr i -1} {
+    set slot [expr {min([lindex $slots $i], $next - $tracks)}]
+    if {$slot < $first} {
+      error "$edge edge: [llength $slots] pins do not fit between $low and $high on $layer"
+    }
+    lset slots $i $slot
+    set next $slot
+  }
+  set x [expr {$edge eq "west" ? 0 : $die_width}]
+  foreach item $sorted slot $slots {
+    set y [expr {($origin + $slot * $step) / double($dbu)}]
+    place_pin -pin_name [lindex $item 0] -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+}
+
 set side_step 2
 foreach link {east west} {
-  for {set row 0} {$row < $engine::rows} {incr row} {
-    set pins {}
+  set targets {}
+  for {set tile 0} {$tile < 2 * $engine::columns} {incr tile} {
+    set row [expr {$tile % 2}]
+    set low [expr {$tile * $slice}]
     foreach direction {rx tx} {
-      for {set column 0} {$column < $engine::columns} {incr column} {
-        set tile [expr {2 * $column + $row}]
-        set low [expr {$tile * $slice}]
-        set pins [concat $pins [engine::port_bits ${link}_${direction}_data $low [expr {$low + $slice - 1}]]]
+      for {set bit 0} {$bit < $slice} {incr bit} {
+        set port [engine::port "${link}_${direction}_data\[[expr {$low + $bit}]\]"]
+        lappend targets [list $port [engine::tile_pin_y "${link}_${direction}_data\[$bit\]" $row]]
       }
     }
-    set middle [expr {[engine::row_y $row] + $engine::tile_height / 2.0}]
-    set start [engine::centred_start M6 $middle [llength $pins] $side_step]
-    engine::place_pin_row $pins M6 $link $start $side_step
   }
+  engine::place_pins_near $targets M6 $link [expr {$engine::strip + 1.0}] \
+    [expr {$engine::die_height - $engine::strip - 1.0}] $side_step
 }
 
 # LINK CONTROL

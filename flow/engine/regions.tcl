@@ -1,13 +1,14 @@
 source [file join [file dirname [info script]] floorplan.tcl]
 
-# Instance name patterns of each group, as synthesis writes them.
+# Hierarchy prefixes of each group, as synthesis names the instances
+# (link ports in north, east, south, west order).
 set groups {
-  north_ports {u_north_port.*}
-  south_ports {u_south_port.* u_local_port.*}
-  east_ports {u_east_port.*}
-  west_ports {u_west_port.*}
-  hub {u_hub.*}
-  chunk {u_chunk.*}
+  north_ports {g_link[0].}
+  east_ports {g_link[1].}
+  south_ports {g_link[2]. u_local_rx. u_skid.}
+  west_ports {g_link[3].}
+  hub {u_hub. u_config.}
+  chunk {u_chunk.}
 }
 
 # AREAS
@@ -21,25 +22,84 @@ dict set boxes west_ports [list 0 $strip $strip [expr {$height - $strip}]]
 dict set boxes east_ports [list [expr {$width - $strip}] $strip $width [expr {$height - $strip}]]
 dict set boxes hub [list [expr {$engine::middle_x - $hub_half_width}] $engine::spine_bottom \
   [expr {$engine::middle_x + $hub_half_width}] $engine::spine_top]
-dict set boxes chunk [list $strip $engine::band_bottom [expr {$width - $strip}] $engine::band_top]
+dict set boxes chunk [list [engine::column_x 2] [expr {$engine::band_top - $engine::band_gap}] \
+  [expr {[engine::column_x 3] + $engine::tile_width}] $engine::band_top]
+
+# Adds the logic that feeds only the group, a few levels back from its
+# registers' inputs. The placer keeps every other cell out of a region, so
+# the muxes in front of a strip's registers must join the strip.
+proc engine::with_input_logic {members levels} {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set frontier $members
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set source [$driver getInst]
+          set master [$source getMaster]
+          if {[dict exists $inside [$source getName]] || [$master isSequential]
+              || [$master getType] ne "CORE" || [$source getGroup] ne "NULL"} {
+            continue
+          }
+          if {[engine::loads_inside $source $inside]} {
+            dict set inside [$source getName] 1
+            lappend members $source
+            lappend next $source
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $members
+}
+
+proc engine::loads_inside {inst inside} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$iterm getNet] getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 
 # REGIONS
-# Inclusive regions: members stay inside, and repair and clock buffers may
-# still use the space.
-dict for {name patterns} $groups {
+# Members stay inside. Note that the placer also keeps every other cell out,
+# so each region holds only what its group needs.
+dict for {name prefixes} $groups {
   set members {}
   foreach inst [$engine::block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string equal -length [string length $prefix] $prefix $inst_name]} {
         lappend members $inst
         break
       }
     }
   }
   if {[llength $members] == 0} {
-    puts "regions: no instance matches $patterns, $name left free"
-    continue
+    error "no instance of $name starts with $prefixes"
   }
+  set members [engine::with_input_logic $members 3]
   set region [odb::dbRegion_create $engine::block $name]
   $region setRegionType INCLUSIVE
   lassign [dict get $boxes $name] x1 y1 x2 y2

@@ -1,0 +1,1 @@
+source constraints/engine_func.sdc
