@@ -250,10 +250,26 @@ module cre_tile #(
   end
 
   // OUTPUT STEERING
+  // Each output's select is registered once per byte, so that no select net
+  // drives more than eight muxes. The tile keeps only about 240 ps of the
+  // cycle for its outputs, and one select with 64 loads took most of it.
+  logic [LINKS-1:0][2:0]  src_in;
+  logic [LINKS-1:0][7:0]  steer_reduce_q;
   logic [LINKS-1:0][63:0] tx_data;
 
+  assign src_in[cre_pkg::NORTH] = north_src;
+  assign src_in[cre_pkg::EAST] = east_src;
+  assign src_in[cre_pkg::SOUTH] = south_src;
+  assign src_in[cre_pkg::WEST] = west_src;
+
   for (genvar o = 0; o < LINKS; o++) begin : g_steer
-    assign tx_data[o] = (src_q[o] == cre_pkg::SRC_REDUCE) ? result : pass_q[o];
+    for (genvar b = 0; b < 8; b++) begin : g_byte
+      always_ff @(posedge clk) begin
+        steer_reduce_q[o][b] <= src_in[o] == cre_pkg::SRC_REDUCE;
+      end
+
+      assign tx_data[o][8*b +: 8] = steer_reduce_q[o][b] ? result[8*b +: 8] : pass_q[o][8*b +: 8];
+    end
   end
 
   assign north_tx_data = tx_data[cre_pkg::NORTH];
