@@ -65,7 +65,6 @@ module cre_hub
   logic [3:0]               head_us;
   logic [3:0]               head_other;
   logic [3:0]               head_kill;
-  logic [3:0]               head_us_next;
   logic [3:0][3:0]          head_type;
   logic [3:0][16:0]         head_fields;
   logic [3:0]               flush;
@@ -131,7 +130,6 @@ module cre_hub
       .head_us     (head_us[p]),
       .head_other  (head_other[p]),
       .head_kill   (head_kill[p]),
-      .head_us_next(head_us_next[p]),
       .head_type   (head_type[p]),
       .head_fields (head_fields[p])
     );
@@ -140,15 +138,21 @@ module cre_hub
   // HOLD
   // A config for us at any head stops every fire. Hold also covers the
   // cycle after an apply, in which the tiles take the new configuration.
+  // It is taken from the head flags themselves rather than registered from
+  // their next state, which kept the pop and the head mux off its path.
+  logic apply_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold <= 1'b0;
+      apply_q <= 1'b0;
       hold_seen <= 1'b0;
     end else begin
-      hold <= |head_us_next || apply;
+      apply_q <= apply;
       hold_seen <= hold;
     end
   end
+
+  assign hold = |head_us || apply_q;
 
   // CREDITS
   assign credit_give = {lout_pop, tx_credit};

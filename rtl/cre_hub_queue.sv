@@ -16,7 +16,6 @@ module cre_hub_queue
   output logic        head_us,
   output logic        head_other,
   output logic        head_kill,
-  output logic        head_us_next,
   output logic [3:0]  head_type,
   output logic [16:0] head_fields
 );
@@ -54,6 +53,7 @@ module cre_hub_queue
   logic                  next_valid;
   logic                  next_kill;
   logic                  next_config;
+  logic                  head_us_next;
 
   // PUSH
   // The fill count includes pushes still on their way to the queue, so
