@@ -1,6 +1,5 @@
 # Synthesis with gatesyn, layout with laypnr driving the stock ORFS make flow, simulation with poppy.
 
-FLOW_THREADS ?= 8
 SYNTH_THREADS ?= 4
 GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
@@ -43,7 +42,7 @@ gatesyn_run = mkdir -p $(dir $(1)) $(2) && \
 	SYNTH_TOP=$(3) SYNTH_RTL="$(4)" SYNTH_SDC=$(5) SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(2) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(6)" SYNTH_BLACKBOXES="$(7)" \
 	SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_STAGES="$(8)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }; \
 	grep -E "FLOW-04|^area|^cells|^registers|worst slack" $(2)/synth.log; \
 	awk '$$NF ~ /_ASAP7_75t_/ { split($$NF, name, "_"); count[name[4]] += $$1; total += $$1 } \
@@ -52,60 +51,91 @@ gatesyn_run = mkdir -p $(dir $(1)) $(2) && \
 TILE_NETLIST := build/tile/synth/cre_tile.v
 ENGINE_NETLIST := build/engine/synth/cre_engine.v
 
+# STAGE STAMPS
+# A stage runs again only when the sha256 of its inputs differs from its stamp in build/LEVEL/stamps, or
+# its result is missing. Arguments: stage, level, input files, results, settings that also count.
+stage_begin = mkdir -p build/$(2)/stamps && \
+	{ sha256sum $(3) && echo 'settings $(strip $(5))'; } > build/$(2)/stamps/$(1).new && \
+	if ls $(4) > /dev/null 2>&1 && cmp -s build/$(2)/stamps/$(1).new build/$(2)/stamps/$(1).sha256; then \
+		echo "$(1)-$(2) is up to date"; rm build/$(2)/stamps/$(1).new; exit 0; \
+	fi && rm -f build/$(2)/stamps/$(1).sha256 && echo "$(1)-$(2): inputs changed, running"
+stage_end = mv build/$(2)/stamps/$(1).new build/$(2)/stamps/$(1).sha256
+
+SYNTH_SETTINGS = $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_THREADS)
+
 .PHONY: synth synth-tile synth-engine
 synth: synth-tile synth-engine
-synth-tile: $(TILE_NETLIST)
-synth-engine: $(ENGINE_NETLIST)
 
-$(TILE_NETLIST): $(TILE_RTL) constraints/tile_func.sdc tools/synth.tcl tools/flow.mk
-	$(call gatesyn_run,$@,$(dir $@)reports,cre_tile,$(TILE_RTL),constraints/tile_func.sdc)
+# The stages folder guides the equivalence check of this same netlist.
+synth-tile:
+	@$(call stage_begin,synth,tile,$(TILE_RTL) constraints/tile_func.sdc tools/synth.tcl,$(TILE_NETLIST),$(SYNTH_SETTINGS)); \
+	rm -rf build/tile/synth/stages; \
+	$(call gatesyn_run,$(TILE_NETLIST),build/tile/synth/reports,cre_tile,$(TILE_RTL),constraints/tile_func.sdc,,,build/tile/synth/stages) && \
+	$(call stage_end,synth,tile)
 
 # The tiles are black boxes with their slow view where one exists; the SRAM comes from its own view.
 ENGINE_MACRO_LIBS = $(wildcard build/tile/views/cre_tile_slow.lib) $(ASAP7_LIBS)/fakeram7_256x256.lib
-$(ENGINE_NETLIST): $(ENGINE_RTL) constraints/engine_func.sdc tools/synth.tcl tools/flow.mk
-	$(call gatesyn_run,$@,build/synth_engine/reports,cre_engine,$(ENGINE_RTL),constraints/engine_func.sdc,$(ENGINE_MACRO_LIBS),cre_tile)
+synth-engine:
+	@$(call stage_begin,synth,engine,$(ENGINE_RTL) constraints/engine_func.sdc tools/synth.tcl $(ENGINE_MACRO_LIBS),$(ENGINE_NETLIST),$(SYNTH_SETTINGS)); \
+	$(call gatesyn_run,$(ENGINE_NETLIST),build/synth_engine/reports,cre_engine,$(ENGINE_RTL),constraints/engine_func.sdc,$(ENGINE_MACRO_LIBS),cre_tile) && \
+	$(call stage_end,synth,engine)
+
+$(TILE_NETLIST): synth-tile ;
+$(ENGINE_NETLIST): synth-engine ;
 
 # LAYOUT
-# One ORFS work folder a level; each stage target starts again from the saved stage before it.
+# One ORFS work folder a level; each stage target starts from the saved stage before it.
+FLOW_THREADS := 8
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(2) \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	-o $(CURDIR)/build/$(1)/orfs/results/asap7/cre_$(1)/base/1_2_yosys.v \
 	-o $(CURDIR)/build/$(1)/orfs/results/asap7/cre_$(1)/base/1_2_yosys.sdc
 results = build/$(1)/orfs/results/asap7/cre_$(1)/base
 
+# Files whose content every stage of a level depends on. The top also reads the tile's views. Reports,
+# pictures, views and the ECO read a stage without changing the stages before them.
+layout_reads = %/report.tcl %/place_report.tcl %/views.tcl %/def.tcl %/eco.tcl
+layout_inputs = $(filter-out $(layout_reads),$(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/*.sdc constraints/$(1)_*.sdc)))
+layout_inputs_engine = $(wildcard build/tile/views/cre_tile.lef build/tile/views/cre_tile_slow.lib)
+layout_settings = $(FLOW_THREADS) $(LAYOUT_DONT_USE)
+
 define layout_level
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) layout-$(1)
-floorplan-$(1): $(2)
-	mkdir -p $(call results,$(1))
-	cp $(2) $(call results,$(1))/1_2_yosys.v
-	cp flow/$(1)/flow.sdc $(call results,$(1))/1_2_yosys.sdc
-	$(call orfs,$(1),$(2)) do-1_synth do-floorplan
-place-$(1): | $(call results,$(1))/2_floorplan.odb
-	$(call orfs,$(1),$(2)) do-place
-cts-$(1): | $(call results,$(1))/3_place.odb
-	$(call orfs,$(1),$(2)) do-cts
-route-$(1): | $(call results,$(1))/4_cts.odb
-	$(call orfs,$(1),$(2)) do-route
-final-$(1): | $(call results,$(1))/5_route.odb
-	$(call orfs,$(1),$(2)) do-finish do-gds
-layout-$(1): $(2)
-	$(call orfs,$(1),$(2)) finish
+floorplan-$(1): synth-$(1)
+	@$$(call stage_begin,floorplan,$(1),$(2) $$(call layout_inputs,$(1)) $$(layout_inputs_$(1)),$(call results,$(1))/2_floorplan.odb,$$(layout_settings)); \
+	mkdir -p $(call results,$(1)) && \
+	cp $(2) $(call results,$(1))/1_2_yosys.v && \
+	cp flow/$(1)/flow.sdc $(call results,$(1))/1_2_yosys.sdc && \
+	$(call orfs,$(1),$(2)) do-1_synth do-floorplan && \
+	$$(call stage_end,floorplan,$(1))
+place-$(1): floorplan-$(1)
+	@$$(call stage_begin,place,$(1),$(call results,$(1))/2_floorplan.odb $$(call layout_inputs,$(1)) $$(layout_inputs_$(1)),$(call results,$(1))/3_place.odb,$$(layout_settings)); \
+	$(call orfs,$(1),$(2)) do-place && $$(call stage_end,place,$(1))
+cts-$(1): place-$(1)
+	@$$(call stage_begin,cts,$(1),$(call results,$(1))/3_place.odb $$(call layout_inputs,$(1)) $$(layout_inputs_$(1)),$(call results,$(1))/4_cts.odb,$$(layout_settings)); \
+	$(call orfs,$(1),$(2)) do-cts && $$(call stage_end,cts,$(1))
+route-$(1): cts-$(1)
+	@$$(call stage_begin,route,$(1),$(call results,$(1))/4_cts.odb $$(call layout_inputs,$(1)) $$(layout_inputs_$(1)),$(call results,$(1))/5_route.odb,$$(layout_settings)); \
+	$(call orfs,$(1),$(2)) do-route && $$(call stage_end,route,$(1))
+final-$(1): route-$(1)
+	@$$(call stage_begin,final,$(1),$(call results,$(1))/5_route.odb $$(call layout_inputs,$(1)) $$(layout_inputs_$(1)),$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds,$$(layout_settings)); \
+	$(call orfs,$(1),$(2)) do-finish do-gds && $$(call stage_end,final,$(1))
 
-$(call results,$(1))/2_floorplan.odb:
-	$(MAKE) floorplan-$(1)
-$(call results,$(1))/3_place.odb: | $(call results,$(1))/2_floorplan.odb
-	$(MAKE) place-$(1)
-$(call results,$(1))/4_cts.odb: | $(call results,$(1))/3_place.odb
-	$(MAKE) cts-$(1)
-$(call results,$(1))/5_route.odb: | $(call results,$(1))/4_cts.odb
-	$(MAKE) route-$(1)
+$(call results,$(1))/2_floorplan.odb: floorplan-$(1) ;
+$(call results,$(1))/3_place.odb: place-$(1) ;
+$(call results,$(1))/4_cts.odb: cts-$(1) ;
+$(call results,$(1))/5_route.odb: route-$(1) ;
+$(call results,$(1))/6_final.odb: final-$(1) ;
 endef
 
 $(eval $(call layout_level,tile,$(TILE_NETLIST)))
 $(eval $(call layout_level,engine,$(ENGINE_NETLIST)))
+layout-tile: views-tile
+layout-engine: final-engine
 
 # TILE VIEWS AND EXPORTS
 TILE_RESULTS := $(call results,tile)
@@ -114,24 +144,25 @@ TILE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TILE_VIEW_SDC := build/tile/views/cre_tile_views.sdc
 laypnr_run = $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
+TILE_VIEWS := build/tile/views/cre_tile.lef $(foreach corner,slow typ fast,build/tile/views/cre_tile_$(corner).lib) \
+	build/tile/final/cre_tile.def build/tile/final/cre_tile.gds
+view_run = VIEW_LEFS="$(TILE_LEFS)" VIEW_LIBS="$(foreach vt,R L SL,$(call asap7_libs,$(vt),$(2)))" \
+	VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SDC=$(TILE_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_LIB=build/tile/views/cre_tile_$(1).lib $(3) \
+	$(call laypnr_run,flow/tile/views.tcl,build/tile/views/$(1).log)
+
 .PHONY: views-tile def-tile image-tile
-views-tile: $(TILE_RESULTS)/6_final.odb
-	mkdir -p build/tile/views build/tile/final
-	grep -v set_driving_cell constraints/tile_func.sdc > $(TILE_VIEW_SDC)
-	VIEW_LEFS="$(TILE_LEFS)" VIEW_LIBS="$(call asap7_libs,R,SS) $(call asap7_libs,L,SS) $(call asap7_libs,SL,SS)" \
-	VIEW_DB=$< VIEW_SDC=$(TILE_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	VIEW_LIB=build/tile/views/cre_tile_slow.lib VIEW_LEF=build/tile/views/cre_tile.lef \
-	$(call laypnr_run,flow/tile/views.tcl,build/tile/views/slow.log)
-	VIEW_LEFS="$(TILE_LEFS)" VIEW_LIBS="$(call asap7_libs,R,FF) $(call asap7_libs,L,FF) $(call asap7_libs,SL,FF)" \
-	VIEW_DB=$< VIEW_SDC=$(TILE_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	VIEW_LIB=build/tile/views/cre_tile_fast.lib \
-	$(call laypnr_run,flow/tile/views.tcl,build/tile/views/fast.log)
-	VIEW_LEFS="$(TILE_LEFS)" VIEW_LIBS="$(call asap7_libs,R,TT) $(call asap7_libs,L,TT) $(call asap7_libs,SL,TT)" \
-	VIEW_DB=$< VIEW_SDC=$(TILE_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	VIEW_LIB=build/tile/views/cre_tile_typ.lib \
-	$(call laypnr_run,flow/tile/views.tcl,build/tile/views/typ.log)
-	DEF_DB=$< DEF_OUT=build/tile/final/cre_tile.def $(call laypnr_run,flow/tile/def.tcl,build/tile/final/def.log)
-	cp $(TILE_RESULTS)/6_final.gds build/tile/final/cre_tile.gds
+views-tile: final-tile
+	@$(call stage_begin,views,tile,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds flow/tile/views.tcl flow/tile/def.tcl constraints/tile_func.sdc,$(TILE_VIEWS),$(FLOW_THREADS)); \
+	mkdir -p build/tile/views build/tile/final && \
+	grep -v set_driving_cell constraints/tile_func.sdc > $(TILE_VIEW_SDC) && \
+	$(call view_run,slow,SS,VIEW_LEF=build/tile/views/cre_tile.lef) && \
+	$(call view_run,typ,TT) && \
+	$(call view_run,fast,FF) && \
+	DEF_DB=$(TILE_RESULTS)/6_final.odb DEF_OUT=build/tile/final/cre_tile.def \
+	$(call laypnr_run,flow/tile/def.tcl,build/tile/final/def.log) && \
+	cp $(TILE_RESULTS)/6_final.gds build/tile/final/cre_tile.gds && \
+	$(call stage_end,views,tile)
 
 # STAGE=3_place gives build/tile/3_place.def, the placed layout for sign-off's early run.
 STAGE ?= 3_place
@@ -144,12 +175,17 @@ image-tile: def-tile
 	IMAGE_LEFS="$(TILE_LEFS)" IMAGE_DEF=build/tile/$(STAGE).def IMAGE_OUT=$(CURDIR)/build/tile/$(STAGE).png \
 	klayout -zz -r flow/tile/image.py > build/tile/$(STAGE).png.log 2>&1
 
-# STAGE=3_place times that stage at the slow corner with the functional constraints.
+# STAGE=3_place times that stage at the slow corner with the functional constraints; CORNER=FF and
+# MODE=shift give the others. Routed stages are extracted.
+CORNER ?= SS
+MODE ?= func
 REPORT_TREE = $(if $(filter 2_% 3_%,$(STAGE)),0,1)
+REPORT_OUT = build/tile/$(STAGE).$(MODE).$(CORNER).timing.txt
 .PHONY: report-tile
 report-tile:
-	REPORT_LEFS="$(TILE_LEFS)" REPORT_LIBS="$(call asap7_libs,R,SS) $(call asap7_libs,L,SS) $(call asap7_libs,SL,SS)" \
+	REPORT_LEFS="$(TILE_LEFS)" REPORT_LIBS="$(foreach vt,R L SL,$(call asap7_libs,$(vt),$(CORNER)))" \
 	REPORT_DB=$(TILE_RESULTS)/$(STAGE).odb REPORT_TREE=$(REPORT_TREE) PLATFORM_DIR=$(PLATFORM_DIR) \
-	TILE_FLOW_DIR=flow/tile $(if $(filter 5_%,$(STAGE)),REPORT_GLOBAL_ROUTE=1) \
-	$(call laypnr_run,flow/tile/report.tcl,build/tile/$(STAGE).timing.txt)
-	grep -E "^worst slack|^tns|Design area" build/tile/$(STAGE).timing.txt
+	REPORT_SDC=constraints/tile_$(MODE).sdc TILE_FLOW_DIR=flow/tile $(if $(filter 5_% 6_%,$(STAGE)),REPORT_EXTRACT=1) \
+	$(call laypnr_run,flow/tile/report.tcl,$(REPORT_OUT))
+	grep -E "^worst slack|^tns|Design area|^mean clock" $(REPORT_OUT)
+

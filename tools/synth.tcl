@@ -35,7 +35,12 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide eqcheck when it proves a netlist of this run against the RTL.
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
 
 # RESULTS
 set reports $::env(SYNTH_REPORTS)
