@@ -189,3 +189,45 @@ report-tile:
 	$(call laypnr_run,flow/tile/report.tcl,$(REPORT_OUT))
 	grep -E "^worst slack|^tns|Design area|^mean clock" $(REPORT_OUT)
 
+# EQUIVALENCE
+# eqcheck proves the routed tile against the RTL, guided by the stages of the synthesis that made it. It
+# refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder with its
+# inputs one below. Scan is held off and the scan outputs, which the RTL ties low, leave both sides.
+EQUIV_DIR = build/tile/equiv
+comma := ,
+space := $(subst x,,x x)
+EQUIV_WALL_S ?= 1800
+EQUIV_LIBS = $(foreach vt,R L SL,$(call asap7_libs,$(vt),SS))
+
+.PHONY: equiv-tile
+equiv-tile: final-tile
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in/lib
+	for lib in $(EQUIV_LIBS); do \
+		name=$$(basename $$lib .gz); \
+		case $$lib in *.gz) gzip -dc $$lib > $(EQUIV_DIR)/in/lib/$$name ;; *) cp $$lib $(EQUIV_DIR)/in/lib/$$name ;; esac; \
+	done
+	cp -r build/tile/synth/stages $(EQUIV_DIR)/in/stages
+	$(GATESYN) ref --top cre_tile $(foreach lib,$(EQUIV_LIBS),--lib $(EQUIV_DIR)/in/lib/$(notdir $(lib:.gz=))) \
+		--remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(TILE_RTL) \
+		> $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	sed -e '/^module cre_tile/,/);/{/^ *scan_out,$$/d}' -e 's/^ *output \[1:0\] scan_out;/ wire [1:0] scan_out;/' \
+		$(TILE_RESULTS)/6_final.v > $(EQUIV_DIR)/in/final.v
+	! grep -q "output.*scan_out" $(EQUIV_DIR)/in/final.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/final.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'cre_tile'"; \
+	  echo "verilog_design2_top: 'cre_tile'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'in/lib/$(notdir $(lib:.gz=))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'equiv.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	tail -5 eqcheck.out; echo "eqcheck exit $$status"; exit $$status
