@@ -214,7 +214,7 @@ A flow fires when every queue head that it needs holds a flit of the right kind 
 
 Pin-to-pin latency is counted from the cycle in which the last needed flit is at its input pin to the cycle in which the result is at the output pin, with every needed input already waiting, every credit available and ``local_tx_ready`` high. A flit fed to no output (a config forwarded at a node with no child port) leaves its queue and is dropped. The limit is 12 cycles in every mode.
 
-For the local output the engine counts a 16-entry queue in the same way as a link credit, and a fire that feeds the local port reserves one entry. A sum in flight toward a full local output therefore always has room, and while ``local_tx_ready`` stays low the flows that feed the local port stop once 16 flits are held.
+For the local output the engine counts a 16-entry queue in the same way as a link credit, and a fire that feeds the local port reserves one entry. A sum in flight toward a full local output therefore always has room. While ``local_tx_ready`` stays low, the flows that feed the local port stop once all 16 entries are counted, and the engine then holds up to 18 local flits, 16 in the queue and 2 in its output stage.
 
 Arithmetic
 ----------

@@ -1,7 +1,7 @@
 // Transmit credit counter with a registered nonzero flag.
-module cre_credit
-  import cre_pkg::*;
-(
+module cre_credit #(
+  parameter int DEPTH = cre_pkg::LINK_DEPTH
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic take,
@@ -9,7 +9,7 @@ module cre_credit
   output logic available
 );
 
-  localparam logic [4:0] FULL = 5'(LINK_DEPTH);
+  localparam logic [4:0] FULL = 5'(DEPTH);
 
   logic [4:0] count;
   logic [4:0] count_next;

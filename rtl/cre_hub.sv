@@ -160,7 +160,9 @@ module cre_hub
   for (genvar o = 0; o < 5; o++) begin : g_credit
     assign credit_take[o] = (reduce_fire && reduce_out[o]) || pass_fire[o];
 
-    cre_credit u_credit (
+    cre_credit #(
+      .DEPTH(o == LOCAL ? LOUT_DEPTH : LINK_DEPTH)
+    ) u_credit (
       .clk      (clk),
       .rst_n    (rst_n),
       .take     (credit_take[o]),
