@@ -1,0 +1,97 @@
+# Figures of a placed or routed database that CI holds to the open items.
+# Each result is one line "figure NAME VALUE"; scripts/check_layout.py judges them.
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(CHECK_DB)
+
+set routed [expr {$::env(CHECK_STAGE) eq "route"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+
+# CONSTRAINTS
+# Warnings of read_sdc are counted from the log: a constraint that matches nothing shows there.
+read_sdc $::env(CHECK_SDC)
+if {[info exists ::env(CHECK_RC)]} {
+  source $::env(CHECK_RC)
+}
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# TIMING
+puts "figure setup_wns_ps [format %.1f [sta::worst_slack -max]]"
+puts "figure setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts "figure hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set setup_report [sta::redirect_string_end]
+set setup_problems 0
+foreach line [split $setup_report "\n"] {
+  if {[string trim $line] ne "" && ![string match "Warning:*" $line]} {
+    incr setup_problems
+  }
+}
+puts "figure unconstrained_lines $setup_problems"
+if {$setup_problems > 0} {
+  puts $setup_report
+}
+
+# PLACEMENT
+set illegal 0
+if {[catch {check_placement -verbose} message]} {
+  puts "check_placement: $message"
+  set illegal 1
+}
+puts "figure illegal_placement $illegal"
+
+# SUPPLIES
+set block [ord::get_db_block]
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr floating
+      if {$floating <= 5} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+puts "figure unconnected_supply_pins $floating"
+foreach supply {VDD VSS} {
+  set broken [catch {check_power_grid -net $supply} message]
+  puts "figure grid_broken_$supply $broken"
+}
+
+# ROUTING
+if {$routed} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+      if {$unrouted <= 5} {
+        puts "unrouted net [$net getName]"
+      }
+    }
+  }
+  puts "figure unrouted_nets $unrouted"
+}

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Judge the figures of a layout check log against the open items in signoff/pending."""
+
+import argparse
+import re
+import sys
+
+# A figure fails when the test is true. Each failure needs a pending row named
+# LEVEL-layout-KEY, a project key without a colon.
+RULES = [
+    ("setup_wns_ps", "setup", lambda v: v < 0.0),
+    ("hold_wns_ps", "hold", lambda v: v < 0.0),
+    ("unconstrained_lines", "unconstrained", lambda v: v > 0),
+    ("illegal_placement", "placement", lambda v: v > 0),
+    ("unconnected_supply_pins", "supply", lambda v: v > 0),
+    ("grid_broken_VDD", "supply", lambda v: v > 0),
+    ("grid_broken_VSS", "supply", lambda v: v > 0),
+    ("unrouted_nets", "unrouted", lambda v: v > 0),
+    ("router_violations", "drc", lambda v: v > 0),
+    ("sdc_unmatched", "sdc", lambda v: v > 0),
+]
+REQUIRED = {
+    "place": ["setup_wns_ps", "hold_wns_ps", "unconstrained_lines", "illegal_placement",
+              "unconnected_supply_pins", "grid_broken_VDD", "grid_broken_VSS", "sdc_unmatched"],
+}
+REQUIRED["route"] = REQUIRED["place"] + ["unrouted_nets", "router_violations"]
+UNMATCHED = re.compile(r"\[WARNING (STA|ORD)-\d+\].*(not found|matches nothing|no objects)", re.IGNORECASE)
+
+
+def read_pending(path):
+    rows = {}
+    try:
+        with open(path) as pending:
+            for line in pending:
+                line = line.strip()
+                if line and not line.startswith("#"):
+                    key, _, reason = line.partition(" ")
+                    rows[key] = reason.strip()
+    except FileNotFoundError:
+        pass
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", choices=["place", "route"], required=True)
+    parser.add_argument("--log", required=True, help="the check at the slow corner")
+    parser.add_argument("--fast-log", required=True, help="the check at the fast corner, for hold")
+    parser.add_argument("--drc", help="the router's violation report")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    figures = {}
+    unmatched = 0
+    with open(args.log) as log:
+        for line in log:
+            match = re.match(r"^figure (\w+) (\S+)$", line.strip())
+            if match:
+                figures[match.group(1)] = float(match.group(2))
+            elif UNMATCHED.search(line):
+                unmatched += 1
+                print(f"unmatched constraint: {line.strip()}")
+    figures["sdc_unmatched"] = unmatched
+    figures.pop("hold_wns_ps", None)
+    with open(args.fast_log) as log:
+        for line in log:
+            match = re.match(r"^figure hold_wns_ps (\S+)$", line.strip())
+            if match:
+                figures["hold_wns_ps"] = float(match.group(1))
+    if args.stage == "route":
+        if not args.drc:
+            print("no router violation report given")
+            return 1
+        try:
+            with open(args.drc) as report:
+                figures["router_violations"] = sum(1 for line in report if "violation type" in line.lower())
+        except FileNotFoundError:
+            print(f"router violation report {args.drc} is missing")
+            return 1
+
+    pending = read_pending(args.pending)
+    problems = 0
+    for name in REQUIRED[args.stage]:
+        if name not in figures:
+            print(f"LAYOUT FAIL figure {name} is missing from {args.log}")
+            problems += 1
+    for name, key, failed in RULES:
+        if name not in figures:
+            continue
+        value = figures[name]
+        row = f"{args.level}-layout-{key}"
+        if failed(value):
+            if row in pending:
+                print(f"open   {name} = {value:g} (listed: {row})")
+            else:
+                print(f"LAYOUT FAIL {name} = {value:g}, and signoff/pending has no row {row}")
+                problems += 1
+        else:
+            print(f"ok     {name} = {value:g}")
+    print(f"layout check of {args.level} at {args.stage}: {'pass' if not problems else f'{problems} problems'}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
