@@ -176,7 +176,7 @@ image-tile: def-tile
 	klayout -zz -r flow/tile/image.py > build/tile/$(STAGE).png.log 2>&1
 
 # STAGE=3_place times that stage at the slow corner with the functional constraints; CORNER=FF and
-# MODE=shift give the others. Routed stages are extracted.
+# MODE=shift give the others. 5_1_grt is timed on its global routes, later stages are extracted.
 CORNER ?= SS
 MODE ?= func
 REPORT_TREE = $(if $(filter 2_% 3_%,$(STAGE)),0,1)
@@ -185,7 +185,8 @@ REPORT_OUT = build/tile/$(STAGE).$(MODE).$(CORNER).timing.txt
 report-tile:
 	REPORT_LEFS="$(TILE_LEFS)" REPORT_LIBS="$(foreach vt,R L SL,$(call asap7_libs,$(vt),$(CORNER)))" \
 	REPORT_DB=$(TILE_RESULTS)/$(STAGE).odb REPORT_TREE=$(REPORT_TREE) PLATFORM_DIR=$(PLATFORM_DIR) \
-	REPORT_SDC=constraints/tile_$(MODE).sdc TILE_FLOW_DIR=flow/tile $(if $(filter 5_% 6_%,$(STAGE)),REPORT_EXTRACT=1) \
+	REPORT_SDC=constraints/tile_$(MODE).sdc TILE_FLOW_DIR=flow/tile \
+	$(if $(filter 5_1_%,$(STAGE)),REPORT_GLOBAL_ROUTE=1,$(if $(filter 5_% 6_%,$(STAGE)),REPORT_EXTRACT=1)) \
 	$(call laypnr_run,flow/tile/report.tcl,$(REPORT_OUT))
 	grep -E "^worst slack|^tns|Design area|^mean clock" $(REPORT_OUT)
 
