@@ -12,6 +12,7 @@ export ADDITIONAL_LEFS = $(TILE_VIEWS)/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/cre_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 export CORNER = WC
 export ASAP7_USE_VT ?= RVT LVT SLVT
+export LAYER_PARASITICS_FILE = $(ENGINE_FLOW)/wire_rc.tcl
 
 # FLOORPLAN
 # The die is the sum of the strips, tiles, channels, spine and SRAM band,
@@ -40,6 +41,10 @@ export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
+# Timing weights the nets, but the placer's own repair, run on the rough
+# placement of its first passes, buffered every link wire in chains (40,000
+# buffers): repair is left to the resizing and repair steps.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
 

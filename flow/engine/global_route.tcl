@@ -14,8 +14,7 @@ foreach lib $::env(ENGINE_LIBS) {
 set placed [expr {[file exists $results/3_6_place_repair_timing.odb] ? "3_6_place_repair_timing" : "3_place"}]
 read_db $results/$placed.odb
 read_sdc $results/3_place.sdc
-source $platform/setRC.tcl
-source $flow/layer_rc.tcl
+source $flow/wire_rc.tcl
 
 # LAYERS
 set ::env(MIN_ROUTING_LAYER) M2

@@ -12,7 +12,7 @@ foreach lib $::env(ENGINE_LIBS) {
 }
 read_db $results/$stage.odb
 read_sdc $results/3_place.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 
 report_design_area
