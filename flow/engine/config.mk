@@ -30,7 +30,7 @@ ENGINE_DIE_HEIGHT := $(shell echo $(ENGINE_TILE_SIZE) | awk '{printf "%.3f", 2 *
 export DIE_AREA = 0 0 $(ENGINE_DIE_WIDTH) $(ENGINE_DIE_HEIGHT)
 export CORE_AREA = 0.54 0.54 $(shell echo $(ENGINE_DIE_WIDTH) | awk '{print $$1 - 0.54}') $(shell echo $(ENGINE_DIE_HEIGHT) | awk '{print $$1 - 0.54}')
 export FOOTPRINT_TCL = $(ENGINE_FLOW)/io.tcl
-export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/regions.tcl
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/swap.tcl
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
@@ -47,6 +47,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/place.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
