@@ -93,7 +93,7 @@ Turning the SRAMs upright (case B) is an architecture change. It was given the s
      - An unconfigured engine takes the local chunk and returns it as the total. Handled.
      - Serious
      - ``local_rx_ready`` stays low and nothing is summed while no link port is a parent or a child.
-     - Testbench: local traffic after reset with no config. The fire pipe model starts some runs unconfigured.
+     - Testbench: local traffic after reset with no config, and after a config that sets every port off.
    * - B
      - SRAMs turned a quarter cannot be built in a FinFET process. Handled.
      - Serious
