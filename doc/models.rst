@@ -71,7 +71,7 @@ What the models leave out
 Runs
 ----
 
-All figures are from ``make model`` at commit 8f6733c, four threads.
+All figures are from ``make model`` at commit 02b6dbb, four threads.
 
 .. list-table::
    :header-rows: 1
