@@ -162,7 +162,7 @@ Credit links
 
 Each link direction is credit based. A sender may have at most 16 flits outstanding toward a partner, the depth of the partner's receive queue. Each ``<link>_rx_credit`` pulse returns one entry, and the engine returns at most one per cycle per port. A transmit credit counter starts at 16 after reset, falls by one for each flit that the engine commits to that port, and rises by one for each ``<link>_tx_credit`` pulse. It never exceeds 16, and a pulse that would take it above 16 is ignored.
 
-Every valid flit that arrives on a link port enters that port's receive queue in arrival order, whatever the port's role. A flit that arrives while the queue holds 16 entries breaks the protocol, and it is dropped with no credit. The engine returns the credit for an entry when the entry leaves the queue, whether it was used, forwarded or dropped. The credit pulse is at the pin in the cycle after the entry leaves.
+Every valid flit that arrives on a link port enters that port's receive queue in arrival order, whatever the port's role. A flit that arrives while the queue holds 16 entries breaks the protocol, and it is dropped with no credit. The engine returns the credit for an entry when the entry leaves the queue, whether it was used, forwarded or dropped. The credit pulse is at the pin in the cycle after the entry leaves. When a configuration drops several entries of one port, they leave one per cycle, each with its credit.
 
 Roles, modes and flows
 ----------------------
@@ -234,7 +234,7 @@ Pass flows never change data, so a subnormal or a signaling NaN goes through a b
 Configuration
 -------------
 
-A config flit whose target ID equals ``block_id`` is consumed on any port, whatever the port's role. When it reaches the head of its queue, no flow fires until it has been applied. The engine waits until every pipe and chunk buffer read is empty, applies it, returns its credit and resumes. A config flit is processed in order with the data flits on its port.
+A config flit whose target ID equals ``block_id`` is consumed on any port, whatever the port's role. When it reaches the head of its queue, no flow fires until it has been applied. The engine waits until every pipe and chunk buffer read is empty, applies it, returns its credit and resumes. A config flit is processed in order with the data flits on its port. While a config flit for this block waits at a head, flits at the other heads are neither forwarded nor dropped, the chunk buffer is neither read nor loaded, and ``local_rx_ready`` is low.
 
 A configuration is valid when:
 
@@ -282,7 +282,7 @@ During reset every queue and pipe is emptied, every port returns to off, the mod
 
 ``rst_n`` must be held low for at least 16 cycles. This covers the two-cycle reset pipeline, the partner's own pipeline and a link flight of one cycle, with margin for the partner's reset to start a few cycles apart.
 
-The link has no reset handshake, so the wafer must reset both ends of every link in the same window. A reset of one engine alone, with a partner still running, is not supported: our transmit counters reload to 16 while the partner's queue may still hold our flits, and flits that the partner sends during our reset are dropped without a credit, so its counter toward us never recovers.
+The link has no reset handshake, so the wafer must reset both ends of every link in the same window. The host sends no config flit until every engine on the wafer has left reset. An engine out of reset has every port off and sends nothing on a link until it is configured, so the two ends of a link may leave reset on different edges. A reset of one engine alone, with a partner still running, is not supported: our transmit counters reload to 16 while the partner's queue may still hold our flits, and flits that the partner sends during our reset are dropped without a credit, so its counter toward us never recovers.
 
 Scan
 ----
