@@ -4,7 +4,7 @@ Tile runs
 Every tile layout run that decided something has a record beside this table. Slacks are at the slow
 corner (SS, 0.63 V, 100 C) under ``constraints/tile_func.sdc``, with 5% derates and 22 ps of setup
 uncertainty. Placement is timed with ideal clocks, later stages with the built tree, and global route with
-its own parasitics. Utilisation counts cells and taps over the 5,966 um2 core.
+its own parasitics. From tile_run3 on, detailed route is timed on extracted wires. Utilisation counts cells and taps over the 5,966 um2 core.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +49,42 @@ its own parasitics. Utilisation counts cells and taps over the 5,966 um2 core.
      -
      - 0
      - 4,578 (77%)
+   * - tile_run3
+     - placement
+     - +0.7
+     - 0
+     - +10.7
+     -
+     -
+     - 4,307 (72%)
+   * - tile_run3
+     - clock tree
+     - +10.4
+     - 0
+     - +34.5
+     -
+     -
+     - 4,555 (76%)
+   * - tile_run3
+     - global route
+     - +4.1
+     - 0
+     - +35.9
+     - 3 tracks (M2, M4)
+     -
+     - 4,581 (77%)
+   * - tile_run3
+     - detailed route
+     - +6.1
+     - 0
+     - +34.7
+     -
+     - 0
+     - 4,581 (77%)
 
-The worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
+In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).
+
+In tile_run3 the clock tree is built from SLVT buffers with 30 ps of skew, which brought the registers from
+235 to 281 ps down to 165 to 184 ps. Every stage then met setup, and the worst routed path is an output
+select bit to ``west_tx_data[22]`` (+6.1 ps). Hold at FF is +8.9 ps in both modes.
