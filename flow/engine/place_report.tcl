@@ -1,20 +1,9 @@
-# Timing and area of a placed top at the slow corner:
-#   ENGINE_RESULTS  folder of the flow's results
-#   ENGINE_REPORTS  folder for the reports
-#   ENGINE_STAGE    database to read, such as 3_place or 3_6_place_repair_timing
-
-set results $::env(ENGINE_RESULTS)
-set reports $::env(ENGINE_REPORTS)
+source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(ENGINE_STAGE)
-
-foreach lib $::env(ENGINE_LIBS) {
-  read_liberty $lib
-}
-read_db $results/$stage.odb
-read_sdc $results/3_place.sdc
-source [file join [file dirname [info script]] wire_rc.tcl]
+load_design $stage.odb 3_place.sdc
 estimate_parasitics -placement
 
+set reports $::env(REPORTS_DIR)
 report_design_area
 report_wns
 report_tns
