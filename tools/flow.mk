@@ -133,9 +133,85 @@ $(call results,$(1))/6_final.odb: final-$(1) ;
 endef
 
 $(eval $(call layout_level,tile,$(TILE_NETLIST)))
-$(eval $(call layout_level,engine,$(ENGINE_NETLIST)))
 layout-tile: views-tile
+
+# TOP STAGES
+# The top runs on 6 threads whatever FLOW_THREADS says. Placement ends with repair on the placed wires, whose
+# result becomes 3_place, and a global route of that placement (5_1_grt, before the clock tree) judges the
+# floorplan. Scripts given in ENGINE_READS only report on a stage and count for none before it.
+ENGINE_THREADS := 6
+ENGINE_RESULTS := $(call results,engine)
+ENGINE_REPORTS := build/engine/orfs/reports/asap7/cre_engine/base
+ENGINE_READS := %/global_route.tcl %/congestion.py %/image.py
+engine_inputs = $(filter-out $(ENGINE_READS),$(call layout_inputs,engine)) $(layout_inputs_engine)
+engine_script = $(call orfs,engine,$(ENGINE_NETLIST)) run RUN_SCRIPT=$(CURDIR)/flow/engine/$(1) \
+	RUN_LOG_NAME_STEM=$(2) > /dev/null || { tail -30 build/engine/orfs/logs/asap7/cre_engine/base/$(2).log; exit 1; }
+ENGINE_TARGETS := floorplan-engine place-engine groute-engine cts-engine route-engine final-engine \
+	def-engine image-engine
+$(ENGINE_TARGETS): FLOW_THREADS := $(ENGINE_THREADS)
+
+.PHONY: $(ENGINE_TARGETS) layout-engine
+floorplan-engine: synth-engine
+	@$(call stage_begin,floorplan,engine,$(ENGINE_NETLIST) $(engine_inputs),$(ENGINE_RESULTS)/2_floorplan.odb,$(layout_settings)); \
+	mkdir -p $(ENGINE_RESULTS) && \
+	cp $(ENGINE_NETLIST) $(ENGINE_RESULTS)/1_2_yosys.v && \
+	cp flow/engine/flow.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc && \
+	$(call orfs,engine,$(ENGINE_NETLIST)) do-1_synth do-floorplan && \
+	$(call stage_end,floorplan,engine)
+
+# Timing is reported before repair (3_5_place_dp) and after it (3_place).
+place-engine: floorplan-engine
+	@$(call stage_begin,place,engine,$(ENGINE_RESULTS)/2_floorplan.odb $(engine_inputs),$(ENGINE_RESULTS)/3_place.odb,$(layout_settings)); \
+	$(call orfs,engine,$(ENGINE_NETLIST)) do-place do-3_6_place_repair_timing && \
+	cp $(ENGINE_RESULTS)/3_6_place_repair_timing.odb $(ENGINE_RESULTS)/3_place.odb && \
+	for stage in 3_5_place_dp 3_place; do \
+		export ENGINE_STAGE=$$stage; $(call engine_script,place_report.tcl,$${stage}_report); \
+		grep -E "^(wns|tns)|Design area" build/engine/orfs/logs/asap7/cre_engine/base/$${stage}_report.log; \
+	done && \
+	$(call stage_end,place,engine)
+
+# The congestion is given by layer and by zone of the floorplan.
+groute-engine: place-engine
+	@$(call stage_begin,groute,engine,$(ENGINE_RESULTS)/3_place.odb $(engine_inputs) flow/engine/global_route.tcl flow/engine/congestion.py,$(ENGINE_RESULTS)/5_1_grt.odb,$(layout_settings)); \
+	$(call engine_script,global_route.tcl,5_1_grt) && \
+	python3 flow/engine/congestion.py build/engine/orfs/logs/asap7/cre_engine/base/5_1_grt.log \
+		$(ENGINE_RESULTS)/5_1_grt.guide $(ENGINE_REPORTS)/5_1_grt_zones.txt > $(ENGINE_REPORTS)/5_1_grt_layers.txt && \
+	cat $(ENGINE_REPORTS)/5_1_grt_layers.txt && \
+	grep -E "^(wns|tns)|Design area" build/engine/orfs/logs/asap7/cre_engine/base/5_1_grt.log && \
+	$(call stage_end,groute,engine)
+
+cts-engine: place-engine
+	@$(call stage_begin,cts,engine,$(ENGINE_RESULTS)/3_place.odb $(engine_inputs),$(ENGINE_RESULTS)/4_cts.odb,$(layout_settings)); \
+	$(call orfs,engine,$(ENGINE_NETLIST)) do-cts && $(call stage_end,cts,engine)
+
+route-engine: cts-engine
+	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/4_cts.odb $(engine_inputs),$(ENGINE_RESULTS)/5_route.odb,$(layout_settings)); \
+	$(call orfs,engine,$(ENGINE_NETLIST)) do-route && $(call stage_end,route,engine)
+
+final-engine: route-engine
+	@$(call stage_begin,final,engine,$(ENGINE_RESULTS)/5_route.odb $(engine_inputs),$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds,$(layout_settings)); \
+	$(call orfs,engine,$(ENGINE_NETLIST)) do-finish do-gds && $(call stage_end,final,engine)
+
 layout-engine: final-engine
+
+$(ENGINE_RESULTS)/2_floorplan.odb: floorplan-engine ;
+$(ENGINE_RESULTS)/3_place.odb: place-engine ;
+$(ENGINE_RESULTS)/5_1_grt.odb: groute-engine ;
+$(ENGINE_RESULTS)/4_cts.odb: cts-engine ;
+$(ENGINE_RESULTS)/5_route.odb: route-engine ;
+$(ENGINE_RESULTS)/6_final.odb: final-engine ;
+
+# STAGE=3_place gives build/engine/3_place.def, the placed top for sign-off's early run and the floorplan check.
+def-engine:
+	DEF_DB=$(ENGINE_RESULTS)/$(STAGE).odb DEF_OUT=build/engine/$(STAGE).def \
+	$(call laypnr_run,flow/engine/def.tcl,build/engine/$(STAGE).def.log)
+
+build/engine/3_place.def: $(ENGINE_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory def-engine STAGE=3_place
+
+image-engine: def-engine
+	IMAGE_LEFS="$(TILE_LEFS) build/tile/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
+	IMAGE_DEF=build/engine/$(STAGE).def IMAGE_OUT=build/engine/$(STAGE).png python3 flow/engine/image.py
 
 # TILE VIEWS AND EXPORTS
 TILE_RESULTS := $(call results,tile)
