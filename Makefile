@@ -6,6 +6,7 @@ PYTHON ?= python3
 
 -include tools/flow.mk
 -include tools/checks.mk
+-include tools/sim.mk
 -include tests/bench.mk
 -include model/model.mk
 
