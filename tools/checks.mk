@@ -39,3 +39,43 @@ $(eval $(call check_layout_level,engine))
 
 build/tile/3_place.def: $(TILE_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory def-tile STAGE=3_place
+
+# TOP EQUIVALENCE
+# eqcheck proves the top's last netlist (the placed one until the top routes) against its RTL, with the
+# tiles and SRAMs as black boxes compared at their pins. Scan is held off, and the scan outputs, which the
+# stitching rewires, leave both sides.
+EQUIV_ENGINE_DIR = build/engine/equiv
+EQUIV_ENGINE_LIBS = $(EQUIV_LIBS) $(ASAP7_LIBS)/fakeram7_256x256.lib
+EQUIV_ENGINE_RTL = $(filter-out rtl/cre_tile%.sv rtl/cre_lane.sv rtl/cre_fp_%.sv,$(ENGINE_RTL))
+
+.PHONY: equiv-engine
+equiv-engine: scan-netlist-engine
+	rm -rf $(EQUIV_ENGINE_DIR) && mkdir -p $(EQUIV_ENGINE_DIR)/in/lib
+	for lib in $(EQUIV_ENGINE_LIBS); do \
+		name=$$(basename $$lib .gz); \
+		case $$lib in *.gz) gzip -dc $$lib > $(EQUIV_ENGINE_DIR)/in/lib/$$name ;; *) cp $$lib $(EQUIV_ENGINE_DIR)/in/lib/$$name ;; esac; \
+	done
+	$(GATESYN) ref --top cre_engine $(foreach lib,$(EQUIV_ENGINE_LIBS),--lib $(EQUIV_ENGINE_DIR)/in/lib/$(notdir $(lib:.gz=))) \
+		--blackbox cre_tile --remove-port scan_out \
+		--findings $(EQUIV_ENGINE_DIR)/in/findings.txt -o $(EQUIV_ENGINE_DIR)/in/ref.v $(EQUIV_ENGINE_RTL) rtl/cre_tile.sv \
+		> $(EQUIV_ENGINE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_ENGINE_DIR)/ref.log; exit 1; }
+	sed -e '/^module cre_engine/,/);/{/^ *scan_out,$$/d}' -e 's/^ *output \[27:0\] scan_out;/ wire [27:0] scan_out;/' \
+		$(SCAN_ENGINE_NETLIST) > $(EQUIV_ENGINE_DIR)/in/final.v
+	! grep -q "output.*scan_out" $(EQUIV_ENGINE_DIR)/in/final.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/final.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'cre_engine'"; \
+	  echo "verilog_design2_top: 'cre_engine'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_ENGINE_LIBS),'in/lib/$(notdir $(lib:.gz=))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'equiv.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $(EQUIV_ENGINE_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_ENGINE_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	tail -5 eqcheck.out; echo "eqcheck exit $$status"; exit $$status
