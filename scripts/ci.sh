@@ -27,23 +27,24 @@ step() {
 # FUNCTION
 step function-tile make signoff-function-tile
 step function-engine make signoff-function-engine
+step reset-x make reset-x
 
-# TILE LAYOUT
-step synth-tile make synth-tile
-step place-tile make place-tile
+# TILE
+step layout-tile make layout-tile
 step early-tile make early-tile
-step floorplan-check-tile make check-floorplan-tile
-step route-tile make route-tile
-step route-check-tile make check-route-tile
+step floorplan-tile make check-floorplan-tile
+step layout-check-tile make check-layout-tile-route
+step scan-tile make scan-tile
 step equiv-tile make equiv-tile
 
-# TOP LAYOUT
-step synth-engine make synth-engine
-step early-engine make early-engine
+# TOP
+# The top is taken as far as it goes: through placement and its global route until it routes.
 step place-engine make place-engine
-step floorplan-check-engine make check-floorplan-engine
-step route-engine make route-engine
-step route-check-engine make check-route-engine
+step early-engine make early-engine
+step floorplan-engine make check-floorplan-engine
+step layout-check-engine make check-layout-engine-place
+step groute-engine make groute-engine
+step scan-engine make scan-engine
 step equiv-engine make equiv-engine
 
 if [ "$failed" -gt 0 ]; then
