@@ -82,7 +82,7 @@ module cre_chunk_ctrl
   end
 
   // CHECKS
-  one_access: assert property (@(posedge clk) disable iff (!rst_n) !(accept && read_go));
-  read_in_phase: assert property (@(posedge clk) disable iff (!rst_n) !read_go || !loading);
+  one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && read_go));
+  read_in_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read_go || !loading);
 
 endmodule

@@ -134,6 +134,6 @@ module cre_config
   end
 
   // CHECKS
-  apply_under_hold: assert property (@(posedge clk) disable iff (!rst_n) !apply || hold);
+  apply_under_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !apply || hold);
 
 endmodule

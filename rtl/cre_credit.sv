@@ -36,6 +36,6 @@ module cre_credit #(
   end
 
   // CHECKS
-  no_take_when_empty: assert property (@(posedge clk) disable iff (!rst_n) !take || available);
+  no_take_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take || available);
 
 endmodule

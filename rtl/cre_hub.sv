@@ -307,9 +307,9 @@ module cre_hub
   end
 
   // CHECKS
-  one_flow_per_output: assert property (@(posedge clk) disable iff (!rst_n) !(|(pass_fire & {5{reduce_fire}} & reduce_out)));
-  local_in_range: assert property (@(posedge clk) disable iff (!rst_n) local_entries <= local_count && local_count <= LOCAL_FULL);
-  apply_alone: assert property (@(posedge clk) disable iff (!rst_n) !apply || !(|(rx_pop & ~apply_pop)));
-  lout_in_range: assert property (@(posedge clk) disable iff (!rst_n) lout_count <= 5'(LOUT_DEPTH));
+  one_flow_per_output: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(pass_fire & {5{reduce_fire}} & reduce_out)));
+  local_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) local_entries <= local_count && local_count <= LOCAL_FULL);
+  apply_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !apply || !(|(rx_pop & ~apply_pop)));
+  lout_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lout_count <= 5'(LOUT_DEPTH));
 
 endmodule

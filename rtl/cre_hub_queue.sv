@@ -201,8 +201,8 @@ module cre_hub_queue
   assign head_fields = head_entry[21:5];
 
   // CHECKS
-  pop_needs_head: assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
-  head_matches_count: assert property (@(posedge clk) disable iff (!rst_n) head_valid == (count != 5'd0));
-  count_within_fill: assert property (@(posedge clk) disable iff (!rst_n) count <= fill);
+  pop_needs_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid);
+  head_matches_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid == (count != 5'd0));
+  count_within_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= fill);
 
 endmodule

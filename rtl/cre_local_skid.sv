@@ -70,7 +70,7 @@ module cre_local_skid
   end
 
   // CHECKS
-  pop_with_room: assert property (@(posedge clk) disable iff (!rst_n) !pop || room);
-  pop_when_pending: assert property (@(posedge clk) disable iff (!rst_n) !pop || pending);
+  pop_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || room);
+  pop_when_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || pending);
 
 endmodule
