@@ -8,15 +8,9 @@ ASAP7_LIBS := $(PLATFORM_DIR)/lib/NLDM
 
 # SIMULATION
 # The bench's own make include gives the file list, top and seed.
-SIM_RUN ?= poppy sim
-SIM_FILES ?=
-SIM_TOP ?=
-SIM_SEED ?= 1
-
-.PHONY: sim
-sim:
-	@test -n "$(SIM_FILES)" -a -n "$(SIM_TOP)" || { echo "sim: set SIM_FILES and SIM_TOP"; exit 1; }
-	$(SIM_RUN) -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
+# poppy compiles and runs in one call, so the bench needs no build step.
+SIM_RUN := tools/bench_run.sh
+SIM_BUILD := true
 
 # SYNTHESIS
 # Slow corner, RVT first; the sequential cells are held to RVT.
