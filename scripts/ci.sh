@@ -27,6 +27,7 @@ step() {
 # FUNCTION
 step function-tile make signoff-function-tile
 step function-engine make signoff-function-engine
+step bench make bench
 step reset-x make reset-x
 
 # TILE
