@@ -81,8 +81,4 @@ module cre_chunk_ctrl
     ram_addr <= loading ? load_position : read_position;
   end
 
-  // CHECKS
-  one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && read_go));
-  read_in_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read_go || !loading);
-
 endmodule

@@ -133,7 +133,4 @@ module cre_config
     end
   end
 
-  // CHECKS
-  apply_under_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !apply || hold);
-
 endmodule

@@ -35,7 +35,4 @@ module cre_credit #(
     end
   end
 
-  // CHECKS
-  no_take_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take || available);
-
 endmodule

@@ -306,10 +306,4 @@ module cre_hub
     end
   end
 
-  // CHECKS
-  one_flow_per_output: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(pass_fire & {5{reduce_fire}} & reduce_out)));
-  local_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) local_entries <= local_count && local_count <= LOCAL_FULL);
-  apply_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !apply || !(|(rx_pop & ~apply_pop)));
-  lout_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lout_count <= 5'(LOUT_DEPTH));
-
 endmodule

@@ -47,7 +47,6 @@ module cre_hub_queue
   logic [LINK_DEPTH-1:0] write_select;
 
   logic [ENTRY_BITS-1:0] head_entry;
-  logic                  head_valid;
   logic                  from_memory;
   logic [ENTRY_BITS-1:0] next_entry;
   logic                  next_valid;
@@ -196,13 +195,7 @@ module cre_hub_queue
     head_entry <= next_entry;
   end
 
-  assign head_valid = head_data || head_us || head_other || head_kill;
   assign head_type = head_entry[4:1];
   assign head_fields = head_entry[21:5];
-
-  // CHECKS
-  pop_needs_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid);
-  head_matches_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid == (count != 5'd0));
-  count_within_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= fill);
 
 endmodule

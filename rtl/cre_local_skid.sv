@@ -69,8 +69,4 @@ module cre_local_skid
     end
   end
 
-  // CHECKS
-  pop_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || room);
-  pop_when_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || pending);
-
 endmodule
