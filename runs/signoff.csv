@@ -1,0 +1,16 @@
+name,figure,value
+tile,bench_cycles,2072
+tile,bench_flits_per_cycle,1
+tile,bench_latency_cycles,12
+tile,cell_area_um2,4548.46
+tile,core_area_um2,5966.37
+tile,die_area_um2,6315.36
+tile,excepted_endpoints,0
+tile,exceptions,2
+tile,hold_slack_ns,0.008093
+tile,period_ns,0.741
+tile,power_mw,10.328
+tile,setup_slack_ns,0.014902
+tile,synth_cells,20474
+tile,timed_endpoints,30416
+tile,wire_length_um,128879
