@@ -51,3 +51,48 @@ early-engine: build/engine/3_place.def
 check-floorplan-%: build/%/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --level $* --def $< --config flow/$*/config.mk \
 		--lef $(CELL_LEFS) $(MACRO_LEFS_$*)
+
+# VT MIX
+.PHONY: vt-mix-tile vt-mix-engine
+vt-mix-tile: final-tile
+	$(PYTHON) scripts/vt_mix.py build/tile/final/cre_tile.def
+
+vt-mix-engine: build/engine/3_place.def
+	$(PYTHON) scripts/vt_mix.py build/engine/3_place.def
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode for each level that has them.
+HANDOFF := build/handoff
+.PHONY: handoff handoff-tile handoff-engine
+handoff: handoff-tile handoff-engine
+
+handoff-tile: views-tile
+	mkdir -p $(HANDOFF)/tile
+	cp build/tile/final/cre_tile.gds build/tile/views/cre_tile.lef build/tile/views/cre_tile_*.lib $(HANDOFF)/tile/
+	cp $(call results,tile)/6_final.v $(HANDOFF)/tile/cre_tile.v
+	cp $(call results,tile)/6_final.spef $(HANDOFF)/tile/cre_tile.spef
+	cp constraints/tile_func.sdc constraints/tile_shift.sdc $(HANDOFF)/tile/
+	ls -l $(HANDOFF)/tile
+
+handoff-engine: final-engine
+	mkdir -p $(HANDOFF)/engine
+	cp $(call results,engine)/6_final.gds $(HANDOFF)/engine/cre_engine.gds
+	cp $(call results,engine)/6_final.v $(HANDOFF)/engine/cre_engine.v
+	cp $(call results,engine)/6_final.spef $(HANDOFF)/engine/cre_engine.spef
+	cp constraints/engine_func.sdc constraints/engine_shift.sdc $(HANDOFF)/engine/
+	ls -l $(HANDOFF)/engine
+
+# SIGN-OFF
+# Every level rebuilt from the checkout, signed off, and the project's own checks run. The tile comes
+# first, since the top is built on its views and names its sign-off run.
+.PHONY: signoff signoff-tile signoff-engine own-checks
+signoff: signoff-tile signoff-engine own-checks
+
+signoff-tile: layout-tile
+	signoff run signoff/tile.toml
+
+signoff-engine: signoff-tile layout-engine
+	signoff run signoff/engine.toml
+
+own-checks: bench reset-x scan-tile scan-engine vt-mix-tile vt-mix-engine check-floorplan-tile \
+	check-floorplan-engine check-layout-tile-route check-layout-engine-route equiv-tile equiv-engine
