@@ -1,10 +1,12 @@
-Tile runs
-=========
+Runs
+====
 
-Every tile layout run that decided something has a record beside this table. Slacks are at the slow
-corner (SS, 0.63 V, 100 C) under ``constraints/tile_func.sdc``, with 5% derates and 22 ps of setup
-uncertainty. Placement is timed with ideal clocks, later stages with the built tree, and global route with
-its own parasitics. From tile_run3 on, detailed route is timed on extracted wires. Utilisation counts cells and taps over the 5,966 um2 core.
+Every layout run that decided something has a record beside this table (``tile_runN.rst`` and
+``engine-NN-*.rst``). Slacks are at the slow corner (SS, 0.63 V, 100 C) under the level's functional
+constraints, with 5% derates and 22 ps of setup uncertainty, and hold at the fast corner where a tree
+exists. Placement is timed with ideal clocks, later stages with the built tree, and global route with its
+own parasitics. From tile_run3 on, detailed route is timed on extracted wires. Tile area counts cells and
+taps over the 5,966 um2 core; top area counts the top's own cells, without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +83,46 @@ its own parasitics. From tile_run3 on, detailed route is timed on extracted wire
      -
      - 0
      - 4,581 (77%)
+   * - tile_run4
+     - sign-off, whole (SS setup, FF hold)
+     - +14.9
+     - 0
+     - +8.1
+     -
+     - 0
+     - 4,548 (77%)
+   * - engine-03
+     - placement
+     - -195
+     - -28,278
+     -
+     -
+     -
+     - 10,129
+   * - engine-03
+     - global route
+     - -293
+     - -63,356
+     -
+     - 16,676 tracks
+     -
+     - 10,129
+   * - engine-04
+     - placement
+     - 0
+     - 0
+     -
+     -
+     -
+     - 8,032
+   * - engine-04
+     - global route
+     - -497
+     - -39,896
+     -
+     - 34,864 tracks
+     -
+     - 8,032
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).
