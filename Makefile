@@ -33,9 +33,12 @@ ci:
 
 # FUNCTION
 # The bench, its mutants and the lock, from the sources alone.
-.PHONY: $(foreach level,$(LEVELS),signoff-function-$(level))
-signoff-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/function-$*
+define function_level
+.PHONY: signoff-function-$(1)
+signoff-function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/ci/function-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call function_level,$(level))))
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout.
@@ -47,10 +50,13 @@ early-engine: build/engine/3_place.def
 	signoff run signoff/engine.toml --early build/engine/3_place.def --out build/ci/early-engine
 
 # FLOORPLAN AND SCAN TARGETS
-.PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level))
-check-floorplan-%: build/%/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --level $* --def $< --config flow/$*/config.mk \
-		--lef $(CELL_LEFS) $(MACRO_LEFS_$*)
+define floorplan_level
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): build/$(1)/3_place.def
+	$$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config flow/$(1)/config.mk \
+		--lef $$(CELL_LEFS) $$(MACRO_LEFS_$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call floorplan_level,$(level))))
 
 # VT MIX
 .PHONY: vt-mix-tile vt-mix-engine
@@ -96,3 +102,12 @@ signoff-engine: signoff-tile layout-engine
 
 own-checks: bench reset-x scan-tile scan-engine vt-mix-tile vt-mix-engine check-floorplan-tile \
 	check-floorplan-engine check-layout-tile-route check-layout-engine-route equiv-tile equiv-engine
+
+# The floorplan check must fail on a placed top with one SRAM turned a quarter turn.
+.PHONY: check-floorplan-broken
+check-floorplan-broken:
+	mkdir -p build/ci
+	sed -E '0,/(fakeram7_256x256 \+ (FIXED|PLACED|FIRM) \( [0-9]+ [0-9]+ \)) [A-Z]+/s//\1 E/' build/engine/3_place.def > build/ci/broken_engine.def
+	! $(PYTHON) scripts/check_floorplan.py --level engine --def build/ci/broken_engine.def --config flow/engine/config.mk \
+		--lef $(CELL_LEFS) $(MACRO_LEFS_engine)
+	@echo "check-floorplan-broken: the bad input failed"
