@@ -7,9 +7,9 @@ import numpy as np
 # Overflow by layer and zone, from the route guides of a global route. The
 # router's own report gives layers only. Each gcell edge counts the nets
 # whose guides cross it, against the tracks in the gcell less the layer's
-# adjustment there. Blockages (straps, rails, macro obstructions) are not
-# modelled, so this overflow is an estimate: the router's totals by layer
-# are printed beside it.
+# adjustment, and less a region's cut on top of that. Blockages (straps,
+# rails, macro obstructions) are not modelled, so this overflow is an
+# estimate: the router's totals by layer are printed beside it.
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 ZONES = ["tiles", "channels", "spine", "west strip", "east strip", "north strip", "south strip", "band"]
@@ -58,7 +58,25 @@ def router_table(log):
     return overflow
 
 
-def main(log, guide, zone_file):
+def router_zones(report, zones, dbu):
+    # The router's report lists crowded gcells of both directions summed over
+    # layers, capped at 10,000 of each direction, the worst first.
+    text = open(report).read()
+    found = re.findall(r"violation type: (\w+) congestion\n.*?congestion:(\d+)\n\tbbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)",
+                       text, re.S)
+    overflow = collections.Counter()
+    kinds = collections.Counter()
+    for kind, value, x1, y1, x2, y2 in found:
+        x, y = (float(x1) + float(x2)) / 2 * dbu, (float(y1) + float(y2)) / 2 * dbu
+        kinds[kind] += 1
+        for name, (zx1, zy1, zx2, zy2) in zones:
+            if zx1 <= x < zx2 and zy1 <= y < zy2:
+                overflow[name] += int(value)
+                break
+    return overflow, max(kinds.values(), default=0) >= 10000
+
+
+def main(log, guide, zone_file, report):
     zones, layers, adjust = read_zones(zone_file)
     boxes = read_guides(guide)
     sizes = collections.Counter(x2 - x1 for layer in boxes.values() for _, x1, _, x2, _ in layer[:20000])
@@ -94,12 +112,11 @@ def main(log, guide, zone_file):
         tracks = sum(np.floor((across[1:] - 1 - origin) / step) - np.floor((across[:-1] - 1 - origin) / step)
                      for origin, step in patterns)
         tracks = tracks[None, :] if direction == "H" else tracks[:, None]
-        share = np.full((nx, ny), 1 - adjustment)
+        capacity = np.floor(tracks * (1 - adjustment)) * np.ones((nx, ny))
         for name, value, (x1, y1, x2, y2) in adjust:
             if name == layer:
                 inside = np.outer((centre_x >= x1) & (centre_x < x2), (centre_y >= y1) & (centre_y < y2))
-                share[inside] = 1 - value
-        capacity = np.floor(tracks * share)
+                capacity[inside] = np.floor(capacity[inside] * (1 - value))
         overflow = np.maximum(usage - capacity, 0)
         result[layer] = [int(overflow[zone_of == zone].sum()) for zone in ZONES] + [int(overflow.sum())]
 
@@ -109,7 +126,13 @@ def main(log, guide, zone_file):
         print("%-6s" % layer + "".join("%12d" % value for value in result[layer]) + "%12d" % router.get(layer, -1))
     totals = [sum(result[layer][k] for layer in LAYERS) for k in range(len(ZONES) + 1)]
     print("%-6s" % "Total" + "".join("%12d" % value for value in totals) + "%12d" % sum(router.values()))
+    dbu = float(open(zone_file).readline().split()[1])
+    by_zone, capped = router_zones(report, zones, dbu)
+    print("%-6s" % "Router" + "".join("%12d" % by_zone[zone] for zone in ZONES) + "%12d" % sum(by_zone.values())
+          + ("  (report capped, a lower bound)" if capped else ""))
+    print("The router column gives its own totals from its last full route, before repair; the Router line sums")
+    print("its congestion report by zone, written after the last incremental route.")
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:4])
+    main(*sys.argv[1:5])

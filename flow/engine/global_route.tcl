@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] floorplan.tcl]
 
 set reports $::env(REPORTS_DIR)
 
@@ -9,18 +10,31 @@ set reports $::env(REPORTS_DIR)
 # replace, so nets above 1,000 loads are left out.
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -skip_large_fanout_nets 1000 \
   -allow_congestion -verbose
-write_guides $::env(RESULTS_DIR)/5_1_grt.guide
-write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
 # TIMING ON THE ROUTES
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint \
-  -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_max.rpt
-report_checks -path_delay max -group_path_count 200 -format end > $reports/5_1_grt_ends.rpt
-report_failing_paths -format tsv -max_count 200 -file $reports/5_1_grt_failing.tsv
-report_design_area
-report_wns
-report_tns
+# Reported as routed, then after setup repair on the routes' wires. Hold
+# waits for the clock tree.
+proc engine::report_routes {stage} {
+  set reports $::env(REPORTS_DIR)
+  estimate_parasitics -global_routing
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -fields {slew cap fanout} -digits 1 > $reports/${stage}_max.rpt
+  report_checks -path_delay max -group_path_count 200 -format end > $reports/${stage}_ends.rpt
+  report_failing_paths -format tsv -max_count 200 -file $reports/${stage}_failing.tsv
+  puts "$stage:"
+  report_design_area
+  report_wns
+  report_tns
+}
+engine::report_routes 5_1_grt_unrepaired
+
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt
+write_guides $::env(RESULTS_DIR)/5_1_grt.guide
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+engine::report_routes 5_1_grt
 
 # ZONES
 # Boxes of each zone of the floorplan, tracks and adjustments by layer, for
@@ -63,10 +77,5 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
     lappend patterns $origin $step
   }
   puts $out "layer $layer [expr {$horizontal ? "H" : "V"}] [dict get $engine::layer_adjustment $layer] $patterns"
-}
-foreach box $engine::macro_boxes {
-  dict for {layer adjustment} $engine::macro_adjustment {
-    puts $out "adjust $layer $adjustment $box"
-  }
 }
 close $out

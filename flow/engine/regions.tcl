@@ -16,14 +16,29 @@ set width $engine::die_width
 set height $engine::die_height
 set strip $engine::strip
 set hub_half_width [expr {$engine::tile_width + $engine::channel}]
-dict set boxes north_ports [list 0 [expr {$height - $strip}] $width $height]
-dict set boxes south_ports [list 0 0 $width $strip]
-dict set boxes west_ports [list 0 $strip $strip [expr {$height - $strip}]]
-dict set boxes east_ports [list [expr {$width - $strip}] $strip $width [expr {$height - $strip}]]
-dict set boxes hub [list [expr {$engine::middle_x - $hub_half_width}] $engine::spine_bottom \
-  [expr {$engine::middle_x + $hub_half_width}] $engine::spine_top]
-dict set boxes chunk [list [engine::column_x 2] [expr {$engine::band_top - $engine::band_gap}] \
-  [expr {[engine::column_x 3] + $engine::tile_width}] $engine::band_top]
+dict set boxes north_ports [list [list 0 [expr {$height - $strip}] $width $height]]
+dict set boxes south_ports [list [list 0 0 $width $strip]]
+dict set boxes west_ports [list [list 0 $strip $strip [expr {$height - $strip}]]]
+dict set boxes east_ports [list [list [expr {$width - $strip}] $strip $width [expr {$height - $strip}]]]
+dict set boxes chunk [list [list [engine::column_x 2] [expr {$engine::band_top - $engine::band_gap}] \
+  [expr {[engine::column_x 3] + $engine::tile_width}] $engine::band_top]]
+
+# The hub takes the spine's middle and the mouths of the middle channel
+# above and below it. In the spine alone its logic cone, outside the group,
+# spilled into the channel among the link buffers, and its nets detoured up
+# to eight times their span at global route (-497 ps, engine run 04).
+set hub_reach 40.0
+set middle_channel [expr {[engine::column_x 3] - $engine::channel}]
+dict set boxes hub [list \
+  [list [expr {$engine::middle_x - $hub_half_width}] $engine::spine_bottom \
+    [expr {$engine::middle_x + $hub_half_width}] $engine::spine_top] \
+  [list $middle_channel [expr {$engine::spine_bottom - $hub_reach}] \
+    [engine::column_x 3] $engine::spine_bottom] \
+  [list $middle_channel $engine::spine_top [engine::column_x 3] [expr {$engine::spine_top + $hub_reach}]]]
+
+# Levels of logic taken into each group in front of its registers. The hub
+# takes its whole cone, up to the registers of the other groups.
+set levels {north_ports 3 east_ports 3 south_ports 3 west_ports 3 hub 16 chunk 3}
 
 # Adds the logic that feeds only the group, a few levels back from its
 # registers' inputs. The placer keeps every other cell out of a region, so
@@ -99,14 +114,16 @@ dict for {name prefixes} $groups {
   if {[llength $members] == 0} {
     error "no instance of $name starts with $prefixes"
   }
-  set members [engine::with_input_logic $members 3]
+  set members [engine::with_input_logic $members [dict get $levels $name]]
   set region [odb::dbRegion_create $engine::block $name]
   $region setRegionType INCLUSIVE
-  lassign [dict get $boxes $name] x1 y1 x2 y2
-  odb::dbBox_create $region [engine::um $x1] [engine::um $y1] [engine::um $x2] [engine::um $y2]
+  foreach box [dict get $boxes $name] {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [engine::um $x1] [engine::um $y1] [engine::um $x2] [engine::um $y2]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "regions: %-12s %6d instances in %.1f %.1f %.1f %.1f" $name [llength $members] $x1 $y1 $x2 $y2]
+  puts [format "regions: %-12s %6d instances in %s" $name [llength $members] [dict get $boxes $name]]
 }
