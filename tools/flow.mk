@@ -169,7 +169,8 @@ groute-engine: place-engine
 	@$(call stage_begin,groute,engine,$(ENGINE_RESULTS)/3_place.odb $(engine_inputs) flow/engine/global_route.tcl flow/engine/congestion.py,$(ENGINE_RESULTS)/5_1_grt.odb,$(layout_settings)); \
 	$(call engine_script,global_route.tcl,5_1_grt) && \
 	python3 flow/engine/congestion.py build/engine/orfs/logs/asap7/cre_engine/base/5_1_grt.log \
-		$(ENGINE_RESULTS)/5_1_grt.guide $(ENGINE_REPORTS)/5_1_grt_zones.txt > $(ENGINE_REPORTS)/5_1_grt_layers.txt && \
+		$(ENGINE_RESULTS)/5_1_grt.guide $(ENGINE_REPORTS)/5_1_grt_zones.txt $(ENGINE_REPORTS)/5_1_grt_congestion.rpt \
+		> $(ENGINE_REPORTS)/5_1_grt_layers.txt && \
 	cat $(ENGINE_REPORTS)/5_1_grt_layers.txt && \
 	grep -E "^(wns|tns)|Design area" build/engine/orfs/logs/asap7/cre_engine/base/5_1_grt.log && \
 	$(call stage_end,groute,engine)
