@@ -97,6 +97,34 @@ proc engine::loads_inside {inst inside} {
   return 1
 }
 
+# Adds the inverters and buffers that take a receive register's output on
+# to a tile. Synthesis drives them from QN through an inverter, which, left
+# out, the placer spread into the empty SRAM band, so that link wires ran
+# round the die through the strips (twice their span). Those in front of
+# the transmit pins stay out: with them the side strips overflowed.
+proc engine::with_output_inverters {members} {
+  set added {}
+  foreach inst $members {
+    if {![[$inst getMaster] isSequential] || ![string match {*u_rx.*} [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        if {[$load isInputSignal] && [$other getGroup] eq "NULL" && [lsearch -exact $added $other] < 0
+            && [regexp {^(INV|BUF)} [[$other getMaster] getName]]} {
+          lappend added $other
+        }
+      }
+    }
+  }
+  return [concat $members $added]
+}
+
 # REGIONS
 # Members stay inside. Note that the placer also keeps every other cell out,
 # so each region holds only what its group needs.
@@ -115,6 +143,9 @@ dict for {name prefixes} $groups {
     error "no instance of $name starts with $prefixes"
   }
   set members [engine::with_input_logic $members [dict get $levels $name]]
+  if {[string match *_ports $name]} {
+    set members [engine::with_output_inverters $members]
+  }
   set region [odb::dbRegion_create $engine::block $name]
   $region setRegionType INCLUSIVE
   foreach box [dict get $boxes $name] {
