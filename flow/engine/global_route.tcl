@@ -28,6 +28,9 @@ proc engine::report_routes {stage} {
 }
 engine::report_routes 5_1_grt_unrepaired
 
+# The flow's steps set the cells to leave out themselves, and this script
+# is not one of them.
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 detailed_placement
