@@ -5,6 +5,8 @@ CHECK_LEFS = $(TILE_LEFS) $(MACRO_LEFS_$(1))
 CHECK_LIBS_tile = $(foreach vt,R L SL,$(call asap7_libs,$(vt),$(1)))
 CHECK_LIBS_engine = $(CHECK_LIBS_tile) build/tile/views/cre_tile_$(if $(filter SS,$(1)),slow,fast).lib \
 	$(ASAP7_LIBS)/fakeram7_256x256.lib
+CHECK_RC_tile = rc.tcl
+CHECK_RC_engine = wire_rc.tcl
 CHECK_STAGE_DB_place = 3_place
 CHECK_STAGE_DB_route = 6_final
 
@@ -12,7 +14,7 @@ CHECK_STAGE_DB_route = 6_final
 check_layout_run = CHECK_LEFS="$(call CHECK_LEFS,$(1))" CHECK_LIBS="$(call CHECK_LIBS_$(1),$(3))" \
 	CHECK_DB=$(call results,$(1))/$(CHECK_STAGE_DB_$(2)).odb CHECK_SDC=constraints/$(1)_func.sdc \
 	CHECK_STAGE=$(2) $(if $(filter route,$(2)),CHECK_SPEF=$(call results,$(1))/6_final.spef) \
-	PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_RC=$(abspath flow/$(1)/$(CHECK_RC_$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -no_init -threads 4 -exit flow/check_layout.tcl > build/ci/layout-$(1)-$(2)-$(3).log 2>&1 \
 	|| { tail -20 build/ci/layout-$(1)-$(2)-$(3).log; exit 1; }
 
