@@ -19,11 +19,12 @@ RULES = [
     ("router_violations", "drc", lambda v: v > 0),
     ("sdc_unmatched", "sdc", lambda v: v > 0),
 ]
+# Hold is judged from the clock tree on; at placement the clocks are ideal.
 REQUIRED = {
-    "place": ["setup_wns_ps", "hold_wns_ps", "unconstrained_lines", "illegal_placement",
+    "place": ["setup_wns_ps", "unconstrained_lines", "illegal_placement",
               "unconnected_supply_pins", "grid_broken_VDD", "grid_broken_VSS", "sdc_unmatched"],
 }
-REQUIRED["route"] = REQUIRED["place"] + ["unrouted_nets", "router_violations"]
+REQUIRED["route"] = REQUIRED["place"] + ["hold_wns_ps", "unrouted_nets", "router_violations"]
 UNMATCHED = re.compile(r"\[WARNING (STA|ORD)-\d+\].*(not found|matches nothing|no objects)", re.IGNORECASE)
 
 
@@ -86,7 +87,7 @@ def main():
             print(f"LAYOUT FAIL figure {name} is missing from {args.log}")
             problems += 1
     for name, key, failed in RULES:
-        if name not in figures:
+        if name not in figures or name not in REQUIRED[args.stage]:
             continue
         value = figures[name]
         row = f"{args.level}-layout-{key}"
