@@ -188,4 +188,6 @@ Not checked
 - Global routing still overflows by 2,740 tracks (2,985 after repair), and setup misses by 48 ps (6.4% of the period).
 - The east link to tile 0 still routes 1.75 times its span through 12 buffers, and two hub paths route 17 times theirs inside the cross.
 - The hub strobes are past their 420 ps budget, although they meet the tile's view.
-- No early sign-off run was made on this placement.
+- A route with 100 rounds against congestion instead of the router's early end changed nothing (2,740 tracks).
+
+The early sign-off on ``build/engine/3_place.def`` passed its five checks (lock, placement with taps for all 51,867 cells, exceptions, constrained, sdc), and the floorplan check passed.
