@@ -123,6 +123,22 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - 34,864 tracks
      -
      - 8,032
+   * - engine-05
+     - placement
+     - 0
+     - 0
+     -
+     -
+     -
+     - 7,952
+   * - engine-05
+     - global route, repaired
+     - -48
+     - -254
+     -
+     - 2,740 tracks
+     -
+     - 8,316
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).
