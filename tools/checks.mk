@@ -81,3 +81,15 @@ equiv-engine: scan-netlist-engine
 	  echo "log_file: 'equiv.log'"; } > $(EQUIV_ENGINE_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_ENGINE_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	tail -5 eqcheck.out; echo "eqcheck exit $$status"; exit $$status
+
+# The top's global route before the clock tree: the setup slack after its repair on the routes and the
+# router's overflow, as groute-engine reports them.
+ENGINE_GROUTE_LOG = build/engine/orfs/logs/asap7/cre_engine/base/5_1_grt.log
+.PHONY: check-layout-engine-groute
+check-layout-engine-groute: $(ENGINE_RESULTS)/5_1_grt.odb
+	mkdir -p build/ci
+	{ grep -E "^wns max" $(ENGINE_GROUTE_LOG) | tail -1 | awk '{printf "figure setup_wns_ps %.1f\n", $$3 * 1}'; \
+	  awk '$$1 == "Router" {print "figure groute_overflow", $$NF}' $(ENGINE_REPORTS)/5_1_grt_layers.txt; \
+	} > build/ci/layout-engine-groute.log
+	cat build/ci/layout-engine-groute.log
+	$(PYTHON) scripts/check_layout.py --level engine --stage groute --log build/ci/layout-engine-groute.log
