@@ -18,12 +18,14 @@ RULES = [
     ("unrouted_nets", "unrouted", lambda v: v > 0),
     ("router_violations", "drc", lambda v: v > 0),
     ("sdc_unmatched", "sdc", lambda v: v > 0),
+    ("groute_overflow", "overflow", lambda v: v > 0),
 ]
 # Hold is judged from the clock tree on; at placement the clocks are ideal.
 REQUIRED = {
     "place": ["setup_wns_ps", "unconstrained_lines", "illegal_placement",
               "unconnected_supply_pins", "grid_broken_VDD", "grid_broken_VSS", "sdc_unmatched"],
 }
+REQUIRED["groute"] = ["setup_wns_ps", "groute_overflow"]
 REQUIRED["route"] = REQUIRED["place"] + ["hold_wns_ps", "unrouted_nets", "router_violations"]
 UNMATCHED = re.compile(r"\[WARNING (STA|ORD)-\d+\].*(not found|matches nothing|no objects)", re.IGNORECASE)
 
@@ -45,9 +47,9 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
-    parser.add_argument("--stage", choices=["place", "route"], required=True)
+    parser.add_argument("--stage", choices=["place", "groute", "route"], required=True)
     parser.add_argument("--log", required=True, help="the check at the slow corner")
-    parser.add_argument("--fast-log", required=True, help="the check at the fast corner, for hold")
+    parser.add_argument("--fast-log", help="the check at the fast corner, for hold")
     parser.add_argument("--drc", help="the router's violation report")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
@@ -62,9 +64,13 @@ def main():
             elif UNMATCHED.search(line):
                 unmatched += 1
                 print(f"unmatched constraint: {line.strip()}")
-    figures["sdc_unmatched"] = unmatched
+    if args.stage != "groute":
+        figures["sdc_unmatched"] = unmatched
     figures.pop("hold_wns_ps", None)
-    with open(args.fast_log) as log:
+    if args.stage == "route" and not args.fast_log:
+        print("no fast-corner log given")
+        return 1
+    with open(args.fast_log or "/dev/null") as log:
         for line in log:
             match = re.match(r"^figure hold_wns_ps (\S+)$", line.strip())
             if match:

@@ -45,6 +45,7 @@ step early-engine make early-engine
 step floorplan-engine make check-floorplan-engine
 step layout-check-engine make check-layout-engine-place
 step groute-engine make groute-engine
+step groute-check-engine make check-layout-engine-groute
 step scan-engine make scan-engine
 step equiv-engine make equiv-engine
 
