@@ -7,6 +7,7 @@ PYTHON ?= python3
 -include tools/flow.mk
 -include tools/checks.mk
 -include tools/sim.mk
+-include tools/flat.mk
 -include tests/bench.mk
 -include model/model.mk
 
