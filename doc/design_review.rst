@@ -97,13 +97,13 @@ Turning the SRAMs upright (case B) is an architecture change. It was given the s
    * - B
      - SRAMs turned a quarter cannot be built in a FinFET process. Handled.
      - Serious
-     - SRAMs upright (R0, R180, MX or MY only), tiles reshaped to about 62 x 103 um and the die to about 452 x 327 um.
-     - First floorplan trial and the placed and routed SRAM band.
+     - SRAMs upright (R0, R180, MX or MY only), tiles reshaped to about 62 x 103 um and the die to about 452 x 327 um (built at 62.2 x 101.5 um and 453.2 x 324.0 um).
+     - First floorplan trial and the placed and routed SRAM band; the floorplan check fails any SRAM turned a quarter turn.
    * - C
      - A tree whose root is on the wafer cannot be configured in the old order, because a config for a deeper node arrives on the root's off or child port and is dropped. Handled.
      - Serious
      - The two-pass procedure of the interface specification (Configuration, Configuring a wafer).
-     - Credit link model, which passes two passes and fails the old order. Testbench: configure a root on the wafer.
+     - Credit link model, which passes two passes and fails the old order. A bench of one engine cannot show this case, so the model is its only test.
    * - D
      - A chunk length change leaves prefetched local flits in the tiles, which are then summed with the next step. Handled.
      - Serious
