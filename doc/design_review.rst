@@ -1,5 +1,5 @@
 Collective reduction engine: design review
-=========================================
+==========================================
 
 The review went through the protocol, the hub's fire pipe, the tile and the floorplan. Every case found is listed below with its severity, the fix we adopted (or why there is none) and the test or run that covers it. Cases R1 to R9 are serious and R10 to R15 are minor. A second pass over the changed design added cases A to D, and the design now handles all four.
 
