@@ -1,0 +1,101 @@
+set out $::env(FLAT_OUT)
+set top $::env(FLAT_TOP)
+set tile_cell $::env(FLAT_TILE)
+file mkdir $out
+set summary [open $out/summary.tsv w]
+set started [clock seconds]
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_SDC} {
+    if {$::env($name) ne ""} { puts $summary "input\t[file normalize $::env($name)]" }
+}
+
+# LIBRARIES
+foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
+
+# NETLISTS
+# The tile is linked as its routed netlist, so that every path and clock branch inside it is timed.
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier $top
+
+set tiles [lsort -dictionary [lmap inst [get_cells -hierarchical *] {
+    if {[get_property $inst ref_name] ne $tile_cell} continue
+    get_full_name $inst
+}]]
+if {![llength $tiles]} { error "no instance of $tile_cell in $top" }
+puts $summary "tiles\t[llength $tiles]"
+
+# PARASITICS
+# Without a top SPEF the top's nets are timed with pin loads alone, which only a mechanics run may do.
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    puts $summary "top_spef\tread"
+} else {
+    puts $summary "top_spef\tnone"
+}
+foreach tile $tiles {
+    read_spef -path $tile $::env(FLAT_TILE_SPEF)
+}
+
+# CONSTRAINTS
+# The port budgets count from the propagated clock, so the helper that the SDC sources needs the tree flag.
+set ::clock_tree_built 1
+source $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+puts $summary "read_s\t[expr {[clock seconds] - $started}]"
+
+# ANNOTATION
+with_output_to_variable annotation { report_parasitic_annotation }
+foreach {kind pattern} {unannotated {Found (\d+) unannotated} partial {Found (\d+) partially}} {
+    set count -1
+    regexp $pattern $annotation -> count
+    puts $summary "annotation_$kind\t$count"
+}
+
+# SLACK
+foreach {check side} {setup max hold min} {
+    puts $summary "wns_$check\t[worst_slack -$side]"
+    puts $summary "tns_$check\t[total_negative_slack -$side]"
+    set failing [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+    puts $summary "failing_$check\t[llength $failing]"
+    report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/$check.rpt
+}
+puts $summary "slack_s\t[expr {[clock seconds] - $started}]"
+
+# PATHS ACROSS A TILE EDGE
+# Each tile pin is named as a through point, so only paths that enter or leave a tile are kept.
+set edge_pins {}
+foreach tile $tiles {
+    foreach pin [get_pins -of_objects [get_cells $tile]] {
+        if {![get_property $pin is_clock]} { lappend edge_pins $pin }
+    }
+}
+foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $side -through $edge_pins -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+    foreach end $ends {
+        puts $summary "edge_$check\t[get_property $end slack]\t[get_full_name [get_property $end startpoint]]\t[get_full_name [get_property $end endpoint]]"
+    }
+    report_checks -path_delay $side -through $edge_pins -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/edge_$check.rpt
+}
+puts $summary "edge_s\t[expr {[clock seconds] - $started}]"
+
+# CLOCK ARRIVALS
+# Late rising arrival at every register and SRAM clock pin, derates included, from the clock port on.
+set arrivals [open $out/clock_arrivals.tsv w]
+set groups {}
+foreach tile $tiles { dict set groups $tile $tile }
+foreach inst [get_cells -hierarchical *] {
+    if {[string match fakeram* [get_property $inst ref_name]]} { dict set groups [get_full_name $inst] sram }
+}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set group top
+    foreach owner [list [lindex [split $name /] 0] [file dirname $name]] {
+        if {[dict exists $groups $owner]} { set group [dict get $groups $owner] }
+    }
+    puts $arrivals "$group\t$name\t[get_property $pin arrival_max_rise]"
+}
+close $arrivals
+puts $summary "clock_s\t[expr {[clock seconds] - $started}]"
+
+puts $summary "end"
+close $summary

@@ -1,0 +1,8 @@
+# PLACED TOP
+foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
+read_db $::env(FLAT_TOP_DB)
+
+# WIRE ESTIMATE
+# The platform's layer and wire RC, as the flow's own placement reports use them.
+source $::env(FLAT_SET_RC)
+estimate_parasitics -placement -spef_file $::env(FLAT_TOP_SPEF)
