@@ -15,7 +15,7 @@ IR_TILE_PCT = 0.5  # implementation plan, IR drop: tile share
 IR_TOP_PCT = 2.0  # implementation plan, IR drop: top share
 IR_BLOCK_PCT = 2.5  # integration notes, Supplies: whole block
 # A level read without its parasitics leaves tens of thousands of drivers unannotated. The few that
-# remain with both SPEF files read are tie cell outputs that abut their loads.
+# remain with both levels read drive nothing (an unused carry out, tie cells left without a load).
 UNANNOTATED_DRIVERS = 1000
 
 
