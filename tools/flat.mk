@@ -12,11 +12,12 @@ FLAT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # FLAT_SOURCE=signoff reads each level as its sign-off run left it. FLAT_SOURCE=place stands in for the
 # top until it has signed off: its placed netlist, with wires estimated from the placement.
 FLAT_SOURCE ?= signoff
-FLAT_RESULTS = $(FLAT_DIR)/$(FLAT_SOURCE)
+FLAT_RESULTS ?= $(FLAT_DIR)/$(FLAT_SOURCE)
 FLAT_TILE_SIGNOFF ?= build/signoff/tile
 FLAT_ENGINE_SIGNOFF ?= build/signoff/engine
 FLAT_TILE_NETLIST ?= $(FLAT_TILE_SIGNOFF)/layout/final.v
-flat_tile_spef = $(FLAT_TILE_SIGNOFF)/parasitics/$(1).spef
+FLAT_TILE_SPEF ?=
+flat_tile_spef = $(or $(FLAT_TILE_SPEF),$(FLAT_TILE_SIGNOFF)/parasitics/$(1).spef)
 
 FLAT_TOP_NETLIST_signoff = $(FLAT_ENGINE_SIGNOFF)/layout/final.v
 flat_top_spef_signoff = $(FLAT_ENGINE_SIGNOFF)/parasitics/$(1).spef
