@@ -24,6 +24,19 @@ set tiles [lsort -dictionary [lmap inst [get_cells -hierarchical *] {
 if {![llength $tiles]} { error "no instance of $tile_cell in $top" }
 puts $summary "tiles\t[llength $tiles]"
 
+# Each tile's pins fall in its own group, the SRAMs' in one, and the rest in the top's.
+set groups {}
+foreach tile $tiles { dict set groups $tile $tile }
+foreach inst [get_cells -hierarchical *] {
+    if {[string match fakeram* [get_property $inst ref_name]]} { dict set groups [get_full_name $inst] sram }
+}
+proc group_of {name} {
+    foreach owner [list [lindex [split $name /] 0] [file dirname $name]] {
+        if {[dict exists $::groups $owner]} { return [dict get $::groups $owner] }
+    }
+    return top
+}
+
 # PARASITICS
 # Without a top SPEF the top's nets are timed with pin loads alone, which only a mechanics run may do.
 if {$::env(FLAT_TOP_SPEF) ne ""} {
@@ -78,21 +91,31 @@ foreach {check side} {setup max hold min} {
 }
 puts $summary "edge_s\t[expr {[clock seconds] - $started}]"
 
+# PATHS INSIDE THE TILES
+# From tile registers to tile registers, to set beside the tile's own sign-off slack.
+set inside_from [lmap pin [all_registers -clock_pins] {
+    if {[group_of [get_full_name $pin]] in {top sram}} continue
+    set pin
+}]
+set inside_to [lmap pin [all_registers -data_pins] {
+    if {[group_of [get_full_name $pin]] in {top sram}} continue
+    set pin
+}]
+foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $side -from $inside_from -to $inside_to -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends]} {
+        set end [lindex $ends 0]
+        puts $summary "inside_$check\t[get_property $end slack]\t[get_full_name [get_property $end startpoint]]\t[get_full_name [get_property $end endpoint]]"
+    }
+}
+puts $summary "inside_s\t[expr {[clock seconds] - $started}]"
+
 # CLOCK ARRIVALS
 # Late rising arrival at every register and SRAM clock pin, derates included, from the clock port on.
 set arrivals [open $out/clock_arrivals.tsv w]
-set groups {}
-foreach tile $tiles { dict set groups $tile $tile }
-foreach inst [get_cells -hierarchical *] {
-    if {[string match fakeram* [get_property $inst ref_name]]} { dict set groups [get_full_name $inst] sram }
-}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
-    set group top
-    foreach owner [list [lindex [split $name /] 0] [file dirname $name]] {
-        if {[dict exists $groups $owner]} { set group [dict get $groups $owner] }
-    }
-    puts $arrivals "$group\t$name\t[get_property $pin arrival_max_rise]"
+    puts $arrivals "[group_of $name]\t$name\t[get_property $pin arrival_max_rise]"
 }
 close $arrivals
 puts $summary "clock_s\t[expr {[clock seconds] - $started}]"

@@ -71,7 +71,7 @@ def read_summary(path, verdict):
                 verdict.fail(f"{path}: its input {source} is missing")
             elif source.stat().st_mtime > path.stat().st_mtime:
                 verdict.fail(f"{path}: its input {source} is newer, so the session is out of date")
-        elif words[0].startswith("edge_"):
+        elif words[0].startswith(("edge_", "inside_")) and len(words) == 4:
             paths.append(words)
         elif len(words) >= 2:
             fields[words[0]] = words[1]
@@ -114,6 +114,9 @@ def timing(args):
                     verdict.fail(f"{tag}: no {check} path crosses a tile edge")
                     continue
                 verdict.figure(f"{check}_wns_tile_edge_{tag}_ps", float(crossing[0][1]))
+                inside = [words for words in paths if words[0] == f"inside_{check}"]
+                if inside:
+                    verdict.figure(f"{check}_wns_inside_tiles_{tag}_ps", float(inside[0][1]))
                 for words in crossing[: args.paths]:
                     print(f"path {check} {tag} {float(words[1]):.1f} {words[2]} -> {words[3]}")
     return verdict.close()
