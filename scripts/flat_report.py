@@ -167,6 +167,9 @@ def clock(args):
         verdict.figure(f"clock_insertion_max_{corner}_ps", max(every), INSERTION_PS, unit=" ps")
         verdict.figure(f"clock_insertion_min_{corner}_ps", min(every))
         verdict.figure(f"clock_skew_block_{corner}_ps", max(every) - min(every), BLOCK_SKEW_PS, unit=" ps")
+        registers = [value for group, values in groups.items() if group != "sram" for value in values]
+        if registers:
+            verdict.figure(f"clock_skew_registers_{corner}_ps", max(registers) - min(registers))
         for group in ("top", "sram"):
             if groups.get(group):
                 verdict.figure(f"clock_insertion_{group}_{corner}_ps", max(groups[group]))
