@@ -82,9 +82,10 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 FLAT_SUMMARIES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_summary,$(mode),$(corner))))
 FLAT_FUNC_SUMMARIES = $(foreach corner,$(FLAT_CORNERS),$(call flat_summary,func,$(corner)))
 
-# A failed session is left to the report, which fails on its missing summary.
+# A failed session is left to the report, which fails on its missing summary. Sessions run one at a
+# time, so that FLAT_THREADS is all they take.
 flat_sessions = $(if $(FLAT_PREPARE_$(FLAT_SOURCE)),$(MAKE) --no-print-directory $(FLAT_PREPARE_$(FLAT_SOURCE)) &&) \
-	$(MAKE) --no-print-directory -k $(1) || true
+	$(MAKE) --no-print-directory -j1 -k $(1) || true
 
 # report into a file, keeping its status: arguments, file
 flat_report = set -o pipefail; $(PYTHON) scripts/flat_report.py $(1) | tee $(2)
