@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] floorplan.tcl]
 # where the H-tree to the twelve tile clock pins starts. Every sink hangs on
 # the trunk's last net until the tree is built below it.
 
-set clock_buffer BUFx12f_ASAP7_75t_R
+# SLVT: eight RVT trunk buffers and the H-tree took 497 ps to the tile
+# pins at the slow corner, against 360 ps in the budget.
+set clock_buffer BUFx12f_ASAP7_75t_SL
 set trunk_step 55.0    ;# um between trunk buffers
 
 # TRUNK PATH

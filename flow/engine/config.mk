@@ -13,6 +13,16 @@ export ADDITIONAL_LIBS = $(TILE_VIEWS)/cre_tile_slow.lib $(PLATFORM_DIR)/lib/NLD
 export CORNER = WC
 export ASAP7_USE_VT ?= RVT LVT SLVT
 export LAYER_PARASITICS_FILE = $(ENGINE_FLOW)/wire_rc.tcl
+export ENGINE_SDC = $(ENGINE_ROOT)/constraints/engine_func.sdc
+
+# Placement repairs setup at the slow corner alone. From the clock tree on,
+# the stages load the fast corner as well, for hold (ENGINE_FAST_CORNER=1).
+ifneq ($(ENGINE_FAST_CORNER),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cre_tile_fast.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export HOLD_SLACK_MARGIN = 10
+endif
 
 # FLOORPLAN
 # The die is the sum of the strips, tiles, channels, spine and SRAM band,
@@ -48,6 +58,17 @@ export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/place.tcl
+
+# CLOCK TREE
+# tree.tcl builds the spine's H-tree and hands the tree builder the
+# register branch and the gated nets.
+export PRE_CTS_TCL = $(ENGINE_FLOW)/tree.tcl
+export ENGINE_REGISTER_DELAY = 0
+export ENGINE_GATE_GROUP = 64
+export ENGINE_CTS_ARGS = -max_skew 40 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ENGINE_FLOW)/cts.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

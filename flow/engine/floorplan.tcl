@@ -56,6 +56,23 @@ namespace eval engine {
     return [expr {[column_x $column] + $tile_width / 2.0}]
   }
 
+  # Instances of a master, keyed by the first index in their names
+  # (g_tile[7].u_tile is tile 7).
+  proc instances_of {master_name} {
+    variable block
+    set found [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} {
+        continue
+      }
+      if {![regexp {(\d+)} [$inst getName] -> index]} {
+        error "cannot tell the index of [$inst getName]"
+      }
+      dict set found $index $inst
+    }
+    return $found
+  }
+
   proc um {value} {
     variable dbu
     return [expr {round($value * $dbu)}]

@@ -1,22 +1,5 @@
 source [file join [file dirname [info script]] floorplan.tcl]
 
-# Instances of a master, keyed by the first index in their names
-# (g_tile[7].u_tile is tile 7).
-proc engine::instances_of {master_name} {
-  variable block
-  set found [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
-      continue
-    }
-    if {![regexp {(\d+)} [$inst getName] -> index]} {
-      error "cannot tell the index of [$inst getName]"
-    }
-    dict set found $index $inst
-  }
-  return $found
-}
-
 # TILES
 # Tile k sits in column k/2 and row k mod 2. The north row is mirrored about
 # the x axis so that both rows have their north edge, with clock and

@@ -1,0 +1,192 @@
+source [file join [file dirname [info script]] floorplan.tcl]
+
+# The trunk from clock.tcl ends at the spine's middle, and every sink hangs
+# on its last net. Here that net is split: a placed H-tree along the spine
+# takes the twelve tile clock pins, one buffer takes the registers and
+# clock gates for the tree builder, and the SRAMs wait off the clock until
+# the tree stands (cts.tcl hangs them on its leaves).
+
+set clock_buffer BUFx12f_ASAP7_75t_SL
+set master [[ord::get_db] findMaster $clock_buffer]
+set tiles [engine::instances_of cre_tile]
+set rams [engine::instances_of fakeram7_256x256]
+set trunk_end [[[dict get $tiles 0] findITerm clk] getNet]
+puts "tree: trunk end [$trunk_end getName], [llength [$trunk_end getITerms]] pins"
+
+proc engine::pin_xy {iterm} {
+  variable dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# A buffer at x y driving a new net of the same name, fed from net.
+# Detailed placement after the tree makes its place legal.
+proc engine::clock_buffer {name master net x y} {
+  variable block
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block $name]
+  $out setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  return $out
+}
+
+# SRAMS OFF
+foreach inst [dict values $rams] {
+  [$inst findITerm clk] disconnect
+}
+
+# REGISTER BRANCH
+# Delay buffers ahead of the tree builder's root bring the registers to the
+# tile registers' arrival, which is the tile pin's plus the tile's own
+# tree (about 175 ps). ENGINE_REGISTER_DELAY counts them.
+set register_pins {}
+set kinds [dict create]
+foreach iterm [$trunk_end getITerms] {
+  set sink [[[$iterm getInst] getMaster] getName]
+  if {[$iterm isInputSignal] && $sink ni {cre_tile fakeram7_256x256}} {
+    lappend register_pins $iterm
+    dict incr kinds [regsub {_ASAP7.*} $sink {}]
+  }
+}
+puts "tree: sinks by cell: $kinds"
+set net $trunk_end
+for {set i 0} {$i < $::env(ENGINE_REGISTER_DELAY)} {incr i} {
+  set net [engine::clock_buffer clk_delay_$i $master $net [expr {$engine::middle_x - 4.0 - 3.0 * $i}] \
+    [expr {$engine::spine_middle + 1.0}]]
+}
+set register_root [engine::clock_buffer clk_registers $master $net [expr {$engine::middle_x - 2.0}] \
+  [expr {$engine::spine_middle + 1.0}]]
+foreach iterm $register_pins {
+  $iterm disconnect
+  $iterm connect $register_root
+}
+puts "tree: [llength $register_pins] register and gate pins on [$register_root getName]"
+
+# SPINE H-TREE
+# The root at the spine's middle drives a buffer over each half's middle
+# column, and each of those a leaf buffer in each column of its half. A
+# leaf stands between the column's two tile pins, 6 um from each. The
+# middle column's leaf has 74 um less wire ahead of it, about 10 ps.
+lassign [engine::pin_xy [[dict get $tiles 4] findITerm clk]] middle_left
+lassign [engine::pin_xy [[dict get $tiles 6] findITerm clk]] middle_right
+set root_x [expr {($middle_left + $middle_right) / 2.0}]
+set y $engine::spine_middle
+# The tile pins wait behind five buffers, so that the tile registers,
+# 175 ps inside, are clocked with the top's, which come at about 660 ps.
+set tile_delay 5
+set net $trunk_end
+for {set i 0} {$i < $tile_delay} {incr i} {
+  set net [engine::clock_buffer clk_tile_delay_$i $master $net [expr {$root_x + 4.0 + 3.0 * $i}] [expr {$y - 1.0}]]
+}
+set root [engine::clock_buffer clk_h_root $master $net $root_x $y]
+foreach {half columns} {west {0 1 2} east {3 4 5}} {
+  lassign [engine::pin_xy [[dict get $tiles [expr {2 * [lindex $columns 1]}]] findITerm clk]] half_x
+  set branch [engine::clock_buffer clk_h_$half $master $root $half_x $y]
+  foreach column $columns {
+    set north [[dict get $tiles [expr {2 * $column}]] findITerm clk]
+    set south [[dict get $tiles [expr {2 * $column + 1}]] findITerm clk]
+    lassign [engine::pin_xy $north] x
+    set leaf [engine::clock_buffer clk_h_column_$column $master $branch [expr {$x + 1.0}] [expr {$y - 1.5}]]
+    foreach iterm [list $north $south] {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+  }
+}
+
+set fixed {}
+foreach inst [$engine::block getInsts] {
+  if {[regexp {^clk_(h|delay|tile_delay)_} [$inst getName]]
+      || [$inst getName] eq "clk_registers"} {
+    lappend fixed [$inst getName]
+  }
+}
+set_dont_touch [get_cells $fixed]
+puts "tree: [llength $fixed] buffers placed by hand"
+
+# GATE COPIES
+# Each link's gate clocks up to 768 registers along a whole strip, and the
+# tree behind it took 200 to 360 ps. Copies of the gate, each for a run of
+# at most ENGINE_GATE_GROUP registers along the strip and placed among
+# them, keep the gated trees short. The tree builder's own copying left
+# these gates alone.
+set group_size $::env(ENGINE_GATE_GROUP)
+set gates {}
+foreach inst [$engine::block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clock_nets [list [$register_root getName]]
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  lappend clock_nets $gated
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [engine::pin_xy $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] <= 1.5 * $group_size} {
+    continue
+  }
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+  set along [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sinks [lsort -real -index $along $sinks]
+  set groups [expr {int(ceil([llength $sinks] / double($group_size)))}]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set name clk_gate_copy_${copies}
+    set copy [odb::dbInst_create $engine::block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set out [odb::dbNet_create $engine::block $name]
+    $out setSigType CLOCK
+    [$copy findITerm GCLK] connect $out
+    set x 0.0
+    set y 0.0
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    foreach sink $members {
+      lassign $sink iterm sink_x sink_y
+      $iterm disconnect
+      $iterm connect $out
+      set x [expr {$x + $sink_x / [llength $members]}]
+      set y [expr {$y + $sink_y / [llength $members]}]
+    }
+    $copy setLocation [engine::um $x] [engine::um $y]
+    $copy setPlacementStatus PLACED
+    lappend clock_nets $out
+    incr copies
+  }
+  # The gate itself moves among the registers that it keeps.
+  set x 0.0
+  set y 0.0
+  set members [lrange $sinks 0 [expr {$size - 1}]]
+  foreach sink $members {
+    set x [expr {$x + [lindex $sink 1] / [llength $members]}]
+    set y [expr {$y + [lindex $sink 2] / [llength $members]}]
+  }
+  $gate setLocation [engine::um $x] [engine::um $y]
+}
+puts "tree: $copies gate copies for [llength $gates] gates"
+global_connect
+
+# TREE BUILDER
+# It builds below the register branch and below each clock gate, which
+# the list must name, or the gated registers stay on one net each.
+set names {}
+foreach item $clock_nets {
+  if {$item ne [$register_root getName]} {
+    set item [$item getName]
+  }
+  lappend names $item
+}
+puts "tree: [llength $names] nets for the tree builder"
+set ::env(CTS_ARGS) [concat [list -clk_nets [get_nets $names]] $::env(ENGINE_CTS_ARGS)]
