@@ -137,9 +137,12 @@ ENGINE_THREADS := 6
 ENGINE_RESULTS := $(call results,engine)
 ENGINE_REPORTS := build/engine/orfs/reports/asap7/cre_engine/base
 ENGINE_READS := %/global_route.tcl %/congestion.py %/image.py
-engine_inputs = $(filter-out $(ENGINE_READS),$(call layout_inputs,engine)) $(layout_inputs_engine)
-engine_script = $(call orfs,engine,$(ENGINE_NETLIST)) run RUN_SCRIPT=$(CURDIR)/flow/engine/$(1) \
-	RUN_LOG_NAME_STEM=$(2) > /dev/null || { tail -30 build/engine/orfs/logs/asap7/cre_engine/base/$(2).log; exit 1; }
+ENGINE_TREE := %/tree.tcl %/cts.tcl %/clock_report.tcl %/vt_swap.tcl
+engine_inputs = $(filter-out $(ENGINE_READS) $(ENGINE_TREE),$(call layout_inputs,engine)) $(layout_inputs_engine)
+engine_tree_inputs = $(filter-out $(ENGINE_READS),$(call layout_inputs,engine)) $(layout_inputs_engine)
+engine_log = build/engine/orfs/logs/asap7/cre_engine/base/$(1).log
+engine_script = $(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=$(3) run RUN_SCRIPT=$(CURDIR)/flow/engine/$(1) \
+	RUN_LOG_NAME_STEM=$(2) > /dev/null || { tail -30 $(call engine_log,$(2)); exit 1; }
 ENGINE_TARGETS := floorplan-engine place-engine groute-engine cts-engine route-engine final-engine \
 	def-engine image-engine
 $(ENGINE_TARGETS): FLOW_THREADS := $(ENGINE_THREADS)
@@ -160,32 +163,46 @@ place-engine: floorplan-engine
 	cp $(ENGINE_RESULTS)/3_6_place_repair_timing.odb $(ENGINE_RESULTS)/3_place.odb && \
 	for stage in 3_5_place_dp 3_place; do \
 		export ENGINE_STAGE=$$stage; $(call engine_script,place_report.tcl,$${stage}_report); \
-		grep -E "^(wns|tns)|Design area" build/engine/orfs/logs/asap7/cre_engine/base/$${stage}_report.log; \
+		grep -E "^(wns|tns)|Design area" $(call engine_log,$${stage}_report); \
 	done && \
 	$(call stage_end,place,engine)
 
+# From the clock tree on, the slow and fast corners are both loaded.
+cts-engine: place-engine
+	@$(call stage_begin,cts,engine,$(ENGINE_RESULTS)/3_place.odb $(engine_tree_inputs),$(ENGINE_RESULTS)/4_cts.odb,$(layout_settings)); \
+	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 do-cts > /dev/null || { tail -30 $(call engine_log,4_1_cts); exit 1; }; \
+	grep -E "^(tree|cts):|^(wns|tns|worst slack)" $(call engine_log,4_1_cts) && \
+	$(call stage_end,cts,engine)
+
+# The global route after the tree, repaired on its own wires, is what detailed routing starts from.
 # The congestion is given by layer and by zone of the floorplan.
-groute-engine: place-engine
-	@$(call stage_begin,groute,engine,$(ENGINE_RESULTS)/3_place.odb $(engine_inputs) flow/engine/global_route.tcl flow/engine/congestion.py,$(ENGINE_RESULTS)/5_1_grt.odb,$(layout_settings)); \
-	$(call engine_script,global_route.tcl,5_1_grt) && \
-	python3 flow/engine/congestion.py build/engine/orfs/logs/asap7/cre_engine/base/5_1_grt.log \
+groute-engine: cts-engine
+	@$(call stage_begin,groute,engine,$(ENGINE_RESULTS)/4_cts.odb $(engine_tree_inputs) flow/engine/global_route.tcl flow/engine/congestion.py,$(ENGINE_RESULTS)/5_1_grt.odb,$(layout_settings)); \
+	$(call engine_script,global_route.tcl,5_1_grt,1) && \
+	python3 flow/engine/congestion.py $(call engine_log,5_1_grt) \
 		$(ENGINE_RESULTS)/5_1_grt.guide $(ENGINE_REPORTS)/5_1_grt_zones.txt $(ENGINE_REPORTS)/5_1_grt_congestion.rpt \
 		> $(ENGINE_REPORTS)/5_1_grt_layers.txt && \
 	cat $(ENGINE_REPORTS)/5_1_grt_layers.txt && \
-	grep -E "^(wns|tns)|Design area" build/engine/orfs/logs/asap7/cre_engine/base/5_1_grt.log && \
+	grep -E "^(wns|tns|worst slack)|Design area|clock at" $(call engine_log,5_1_grt) && \
 	$(call stage_end,groute,engine)
 
-cts-engine: place-engine
-	@$(call stage_begin,cts,engine,$(ENGINE_RESULTS)/3_place.odb $(engine_inputs),$(ENGINE_RESULTS)/4_cts.odb,$(layout_settings)); \
-	$(call orfs,engine,$(ENGINE_NETLIST)) do-cts && $(call stage_end,cts,engine)
+route-engine: groute-engine
+	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/5_1_grt.odb $(engine_tree_inputs),$(ENGINE_RESULTS)/5_route.odb,$(layout_settings)); \
+	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		> /dev/null || { tail -30 $(call engine_log,5_2_route); exit 1; }; \
+	grep -E "Total number of violations|DRVs" $(call engine_log,5_2_route) | tail -3 && \
+	$(call stage_end,route,engine)
 
-route-engine: cts-engine
-	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/4_cts.odb $(engine_inputs),$(ENGINE_RESULTS)/5_route.odb,$(layout_settings)); \
-	$(call orfs,engine,$(ENGINE_NETLIST)) do-route && $(call stage_end,route,engine)
-
+# The tiles' GDS goes into the merge. The SRAM abstract has no layout in the kit.
 final-engine: route-engine
-	@$(call stage_begin,final,engine,$(ENGINE_RESULTS)/5_route.odb $(engine_inputs),$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds,$(layout_settings)); \
-	$(call orfs,engine,$(ENGINE_NETLIST)) do-finish do-gds && $(call stage_end,final,engine)
+	@$(call stage_begin,final,engine,$(ENGINE_RESULTS)/5_route.odb $(engine_tree_inputs) build/tile/final/cre_tile.gds,$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(layout_settings)); \
+	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 ADDITIONAL_GDS=$(CURDIR)/build/tile/final/cre_tile.gds \
+		GDS_ALLOW_EMPTY=fakeram7_256x256 do-finish do-gds > /dev/null || { tail -30 $(call engine_log,6_report); exit 1; }; \
+	mkdir -p build/engine/final && \
+	DEF_DB=$(ENGINE_RESULTS)/6_final.odb DEF_OUT=build/engine/final/cre_engine.def \
+	$(call laypnr_run,flow/engine/def.tcl,build/engine/final/def.log) && \
+	cp $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.gds && \
+	$(call stage_end,final,engine)
 
 layout-engine: final-engine
 
