@@ -61,12 +61,15 @@ export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/place.tcl
 
 # CLOCK TREE
 # tree.tcl builds the spine's H-tree and hands the tree builder the
-# register branch and the gated nets.
+# register branch and the gated nets. The builder balances without regard
+# to the data paths: the port registers must stay near the mean arrival,
+# and the skew that it planned on purpose put the west receive registers
+# 120 ps after it.
 export PRE_CTS_TCL = $(ENGINE_FLOW)/tree.tcl
 export ENGINE_REGISTER_DELAY = 0
-export ENGINE_GATE_GROUP = 64
-export ENGINE_CTS_ARGS = -max_skew 40 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export ENGINE_GATE_GROUP = 32
+export ENGINE_CTS_ARGS = -max_skew 30 -no_timing \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW)/cts.tcl
 

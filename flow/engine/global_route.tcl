@@ -1,19 +1,27 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 4_cts.odb 4_cts.sdc
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] floorplan.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+# LAYER ADJUSTMENTS
+# The quarter held back on M2 to M5 left 1,365 tracks of overflow on M3
+# and M5 upright in the channels (engine run 05). The router gets 85% of
+# them here. The placer keeps the quarter, so cells stay spread for pin
+# access.
+dict for {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15} {
+  dict set engine::layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_propagated_clock [all_clocks]
 
 set reports $::env(REPORTS_DIR)
 
 # ROUTE
-# The clock's sinks still hang on the trunk's last net, which the tree will
-# replace, so nets above 1,000 loads are left out.
-global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -skip_large_fanout_nets 1000 \
-  -allow_congestion -verbose
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -allow_congestion -verbose
 
 # TIMING ON THE ROUTES
-# Reported as routed, then after setup repair on the routes' wires. Hold
-# waits for the clock tree.
+# Reported as routed, then after repair on the routes' wires.
 proc engine::report_routes {stage} {
   set reports $::env(REPORTS_DIR)
   estimate_parasitics -global_routing
@@ -23,8 +31,7 @@ proc engine::report_routes {stage} {
   report_failing_paths -format tsv -max_count 200 -file $reports/${stage}_failing.tsv
   puts "$stage:"
   report_design_area
-  report_wns
-  report_tns
+  engine::report_tree $stage
 }
 engine::report_routes 5_1_grt_unrepaired
 
@@ -32,11 +39,24 @@ engine::report_routes 5_1_grt_unrepaired
 # is not one of them.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_timing_helper
+
+# THRESHOLD MIX
+# Repair takes SLVT for speed, and the placed top was 30.9% SLVT against a
+# limit of 28%. The SLVT cells with the most setup slack go to LVT until
+# they are 27% of the cells, and the repair after that takes no SLVT.
+source [file join [file dirname [info script]] vt_swap.tcl]
+engine::report_vt 5_1_grt_repaired
+engine::vt_swap SL L 0.27 40
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+estimate_parasitics -global_routing
+repair_timing_helper
+engine::report_vt 5_1_grt_swapped
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt
 write_guides $::env(RESULTS_DIR)/5_1_grt.guide
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
 engine::report_routes 5_1_grt
 
 # ZONES

@@ -74,9 +74,9 @@ lassign [engine::pin_xy [[dict get $tiles 4] findITerm clk]] middle_left
 lassign [engine::pin_xy [[dict get $tiles 6] findITerm clk]] middle_right
 set root_x [expr {($middle_left + $middle_right) / 2.0}]
 set y $engine::spine_middle
-# The tile pins wait behind five buffers, so that the tile registers,
-# 175 ps inside, are clocked with the top's, which come at about 660 ps.
-set tile_delay 5
+# The tile pins wait behind three buffers, so that the tile registers,
+# 175 ps inside, are clocked with the top's, which come at about 580 ps.
+set tile_delay 3
 set net $trunk_end
 for {set i 0} {$i < $tile_delay} {incr i} {
   set net [engine::clock_buffer clk_tile_delay_$i $master $net [expr {$root_x + 4.0 + 3.0 * $i}] [expr {$y - 1.0}]]
@@ -113,10 +113,14 @@ puts "tree: [llength $fixed] buffers placed by hand"
 # at most ENGINE_GATE_GROUP registers along the strip and placed among
 # them, keep the gated trees short. The tree builder's own copying left
 # these gates alone.
+# Every gate is an x4: an x1 copy drove its 32 registers with a slew of
+# 311 ps and came 165 ps late.
 set group_size $::env(ENGINE_GATE_GROUP)
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set gates {}
 foreach inst [$engine::block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
     lappend gates $inst
   }
 }
