@@ -173,6 +173,9 @@ def clock(args):
         for group in ("top", "sram"):
             if groups.get(group):
                 verdict.figure(f"clock_insertion_{group}_{corner}_ps", max(groups[group]))
+        in_tiles = [value for tile in tiles for value in groups[tile]]
+        if in_tiles:
+            verdict.figure(f"clock_insertion_tiles_{corner}_ps", max(in_tiles))
         for tile in tiles:
             values = groups[tile]
             verdict.figure(f"clock_skew_{tile_label(tile)}_{corner}_ps", max(values) - min(values), TILE_SKEW_PS, unit=" ps")
