@@ -10,7 +10,7 @@ FLAT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # INPUTS
 # FLAT_SOURCE=signoff reads each level as its sign-off run left it. FLAT_SOURCE=place stands in for the
-# top until it has signed off: its placed netlist, with wires estimated from the placement.
+# top until it has signed off: a netlist and estimated wires written from one of its saved stages.
 FLAT_SOURCE ?= signoff
 FLAT_RESULTS ?= $(FLAT_DIR)/$(FLAT_SOURCE)
 FLAT_TILE_SIGNOFF ?= build/signoff/tile
@@ -21,10 +21,10 @@ flat_tile_spef = $(or $(FLAT_TILE_SPEF),$(FLAT_TILE_SIGNOFF)/parasitics/$(1).spe
 
 FLAT_TOP_NETLIST_signoff = $(FLAT_ENGINE_SIGNOFF)/layout/final.v
 flat_top_spef_signoff = $(FLAT_ENGINE_SIGNOFF)/parasitics/$(1).spef
-FLAT_PLACE_DB := build/engine/orfs/results/asap7/cre_engine/base/3_place.odb
-FLAT_PLACE_SPEF := $(FLAT_DIR)/place/cre_engine_3_place.spef
-FLAT_TOP_NETLIST_place = build/scan/cre_engine_3_place.v
-flat_top_spef_place = $(FLAT_PLACE_SPEF)
+FLAT_PLACE_DB ?= build/engine/orfs/results/asap7/cre_engine/base/3_place.odb
+FLAT_ESTIMATE ?= placement
+FLAT_TOP_NETLIST_place = $(FLAT_RESULTS)/cre_engine.v
+flat_top_spef_place = $(FLAT_RESULTS)/cre_engine.spef
 FLAT_TOP_NETLIST = $(FLAT_TOP_NETLIST_$(FLAT_SOURCE))
 flat_top_spef = $(call flat_top_spef_$(FLAT_SOURCE),$(1))
 
@@ -37,22 +37,28 @@ flat_libs = $(foreach vt,RVT LVT SLVT,$(FLAT_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nld
 	$(FLAT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(FLAT_NLDM)/fakeram7_256x256.lib
 
 # PLACED TOP WIRES
-# Rewritten whenever the placed database is newer. The database is no prerequisite, so that this never
-# starts the placement.
+# Written again whenever the saved stage is newer or another one is named. The stage is no prerequisite,
+# so that this never starts the layout flow.
+FLAT_PLACE_STAMP = $(FLAT_RESULTS)/cre_engine.from
 .PHONY: flat-place-wires
 flat-place-wires: flow/flat_wires.tcl $(call flat_libs,SS)
 	@test -f $(FLAT_PLACE_DB) || { echo "flat-place-wires: no $(FLAT_PLACE_DB)"; exit 1; }
-	@mkdir -p $(dir $(FLAT_PLACE_SPEF))
-	@if [ ! -f $(FLAT_PLACE_SPEF) ] || [ $(FLAT_PLACE_DB) -nt $(FLAT_PLACE_SPEF) ] || [ flow/flat_wires.tcl -nt $(FLAT_PLACE_SPEF) ]; then \
-		FLAT_LIBS="$(call flat_libs,SS)" FLAT_TOP_DB=$(FLAT_PLACE_DB) FLAT_TOP_SPEF=$(FLAT_PLACE_SPEF) \
+	@mkdir -p $(FLAT_RESULTS)
+	@if [ ! -f $(call flat_top_spef_place) ] || [ $(FLAT_PLACE_DB) -nt $(call flat_top_spef_place) ] || \
+		[ flow/flat_wires.tcl -nt $(call flat_top_spef_place) ] || \
+		[ "$$(cat $(FLAT_PLACE_STAMP) 2>/dev/null)" != "$(FLAT_PLACE_DB) $(FLAT_ESTIMATE)" ]; then \
+		rm -f $(FLAT_PLACE_STAMP); \
+		FLAT_LIBS="$(call flat_libs,SS)" FLAT_TOP_DB=$(FLAT_PLACE_DB) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
+		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST_place) FLAT_TOP_SPEF=$(call flat_top_spef_place) \
 		FLAT_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-		$(FLAT_LAYPNR) -no_init -threads $(FLAT_THREADS) -exit flow/flat_wires.tcl > $(FLAT_DIR)/place/wires.log 2>&1 \
-			|| { tail -20 $(FLAT_DIR)/place/wires.log; exit 1; }; \
-		echo "flat-place-wires: $(FLAT_PLACE_SPEF) from $(FLAT_PLACE_DB)"; \
+		$(FLAT_LAYPNR) -no_init -threads $(FLAT_THREADS) -exit flow/flat_wires.tcl > $(FLAT_RESULTS)/wires.log 2>&1 \
+			|| { tail -20 $(FLAT_RESULTS)/wires.log; exit 1; }; \
+		echo "$(FLAT_PLACE_DB) $(FLAT_ESTIMATE)" > $(FLAT_PLACE_STAMP); \
+		echo "flat-place-wires: $(FLAT_TOP_NETLIST_place) and its wires ($(FLAT_ESTIMATE)) from $(FLAT_PLACE_DB)"; \
 	fi
 
 FLAT_PREPARE_signoff :=
-FLAT_PREPARE_place := scan-netlist-engine flat-place-wires
+FLAT_PREPARE_place := flat-place-wires
 
 # SESSIONS
 # One mode and one corner a session: with several corners loaded, latencies and views mix. A missing
