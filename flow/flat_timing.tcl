@@ -111,11 +111,11 @@ foreach {check side} {setup max hold min} {
 puts $summary "inside_s\t[expr {[clock seconds] - $started}]"
 
 # CLOCK ARRIVALS
-# Late rising arrival at every register and SRAM clock pin, derates included, from the clock port on.
+# Early and late rising arrival at every register and SRAM clock pin, derates included, from the clock port on.
 set arrivals [open $out/clock_arrivals.tsv w]
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
-    puts $arrivals "[group_of $name]\t$name\t[get_property $pin arrival_max_rise]"
+    puts $arrivals "[group_of $name]\t$name\t[get_property $pin arrival_min_rise]\t[get_property $pin arrival_max_rise]"
 }
 close $arrivals
 puts $summary "clock_s\t[expr {[clock seconds] - $started}]"

@@ -144,13 +144,14 @@ def clock(args):
             continue
         groups = {}
         unclocked = 0
+        # Insertion is taken midway between the early and late arrival, so the derates widen neither.
         for line in path.read_text().splitlines():
-            group, pin, text = line.split("\t")
-            value = number(text)
-            if value is None:
+            group, pin, early, late = line.split("\t")
+            early, late = number(early), number(late)
+            if early is None or late is None:
                 unclocked += 1
                 continue
-            groups.setdefault(group, []).append(value)
+            groups.setdefault(group, []).append((early + late) / 2)
         if unclocked:
             verdict.fail(f"{corner}: {unclocked} clock pins have no arrival")
         tiles = sorted((group for group in groups if group not in ("top", "sram")), key=lambda group: (tile_number(group), group))
