@@ -159,15 +159,15 @@ flat-clock-broken:
 	@for summary in $(FLAT_FUNC_SUMMARIES); do \
 		arrivals=$$(dirname $$summary)/clock_arrivals.tsv; \
 		copy=$(FLAT_BROKEN)/clock/control/$${arrivals#$(FLAT_RESULTS)/}; mkdir -p $$(dirname $$copy); \
-		awk -F'\t' -v OFS='\t' '{ $$3 = 500 } 1' $$arrivals > $$copy && cp $$summary $$(dirname $$copy)/ || exit 1; \
+		awk -F'\t' -v OFS='\t' '{ $$3 = 500; $$4 = 500 } 1' $$arrivals > $$copy && cp $$summary $$(dirname $$copy)/ || exit 1; \
 	done
 	@echo "flat-clock-broken: copies of the func arrivals in $(FLAT_RESULTS), every arrival set to 500 ps"
 	@$(call flat_expect,clock-control,clock --results $(FLAT_BROKEN)/clock/control,PASS)
 	@$(call flat_case,clock,tile)
-	@$(call flat_edit,$(FLAT_BROKEN)/clock/tile/func/SS/clock_arrivals.tsv,$$1 ~ /g_tile\[7\]/ && !done { $$3 = 570; done = 1 })
+	@$(call flat_edit,$(FLAT_BROKEN)/clock/tile/func/SS/clock_arrivals.tsv,$$1 ~ /g_tile\[7\]/ && !done { $$3 = 570; $$4 = 570; done = 1 })
 	@$(call flat_expect,clock-tile-skew,clock --results $(FLAT_BROKEN)/clock/tile,FAIL,clock_skew_tile7_SS_ps)
 	@$(call flat_case,clock,insertion)
-	@$(call flat_edit,$(FLAT_BROKEN)/clock/insertion/func/FF/clock_arrivals.tsv,$$1 == "top" && !done { $$3 = 660; done = 1 })
+	@$(call flat_edit,$(FLAT_BROKEN)/clock/insertion/func/FF/clock_arrivals.tsv,$$1 == "top" && !done { $$3 = 660; $$4 = 660; done = 1 })
 	@$(call flat_expect,clock-insertion,clock --results $(FLAT_BROKEN)/clock/insertion,FAIL,clock_insertion_max_FF_ps)
 	@$(call flat_case,clock,sram)
 	@sed -i '/^sram\t/d' $(FLAT_BROKEN)/clock/sram/func/FF/clock_arrivals.tsv
