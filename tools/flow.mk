@@ -186,14 +186,13 @@ groute-engine: cts-engine
 	grep -E "^(wns|tns|worst slack)|Design area|clock at" $(call engine_log,5_1_grt) && \
 	$(call stage_end,groute,engine)
 
-# The router stops at ENGINE_ROUTE_ITERATIONS, or when build/engine/route.stop appears, with what
-# violations are left.
+# The router stops after ENGINE_ROUTE_ITERATIONS rounds with what violations are left. Stopped inside a
+# round (its stop file), it left 5,096 open ends and the flow stopped on unrouted nets.
 ENGINE_ROUTE_ITERATIONS ?= 64
 route-engine: groute-engine
 	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/5_1_grt.odb $(engine_tree_inputs),$(ENGINE_RESULTS)/5_route.odb,$(layout_settings) $(ENGINE_ROUTE_ITERATIONS)); \
-	rm -f build/engine/route.stop; \
 	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 \
-		DETAILED_ROUTE_ARGS="-droute_end_iter $(ENGINE_ROUTE_ITERATIONS) -droute_stop_file $(CURDIR)/build/engine/route.stop -verbose 1" \
+		DETAILED_ROUTE_ARGS="-droute_end_iter $(ENGINE_ROUTE_ITERATIONS) -verbose 1" \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 		> /dev/null || { tail -30 $(call engine_log,5_2_route); exit 1; }; \
 	grep -E "Total number of violations|DRVs" $(call engine_log,5_2_route) | tail -3 && \
