@@ -139,6 +139,22 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - 2,740 tracks
      -
      - 8,316
+   * - engine-06
+     - clock tree
+     - -65
+     - -9,200
+     - -167
+     -
+     -
+     -
+   * - engine-06
+     - global route after the tree, repaired
+     - -168
+     - -96,600
+     - -2.9
+     - 1,205 tracks
+     -
+     -
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).
