@@ -107,15 +107,37 @@ Cause of the hold buffers
 
 Every input port has a minimum delay of 0 from the mean clock arrival, and the port registers sit near that mean, so each needs about 20 to 30 ps of hold delay at the fast corner. That is most of the 7,282 endpoints that missed hold at the tree. The rest come from the spread of the tree (one link's gated group at 664 ps against a mean of 583) and from the move of the clock between the placement estimates and the global routes. The repair's buffer limit stopped it twice (RSZ-0508).
 
+Detailed route
+--------------
+
+Detailed routing was started from this global route, with its overflow and setup miss, because time was short. It does not close:
+
+- Without a limit, the count fell from 4,126 violations after the first rounds to about 700 in round 8 (20 minutes), mostly shorts on M6 (191) and M7 (120). That run was stopped by hand.
+- Stopped through the router's stop file inside a round, it left 5,947 violations, 5,096 of them open ends, and the flow stopped on unrouted nets.
+- With eight rounds (``make route-engine ENGINE_ROUTE_ITERATIONS=8``, 25 minutes), 938 violations were left, 49 of them opens, and the flow again stopped on unrouted nets (``detail_route.tcl``, line 79). The worst spot is 56 violations at (11.6, 206.0), where the trunk leaves the west strip for the spine: more nets than tracks.
+
+.. code-block:: text
+
+   Viol/Layer     M2   V2   M3   V3   M4   V4   M5   V5   M6   V6   M7
+   Cut Spacing     0    0    0   31    0    8    0    8    0   40    0
+   eolKeepOut    130    0   24    0  119    0   30    0   76    0   10
+   EOL            64    0   12    0   48    0    9    0   32    0    5
+   Metal Spacing   7    0    8    0    6    0    5    0   25    0    3
+   Open            2    0    9    0   10    0    8    0   15    0    4
+   Short          26    0   12    0   14    0    5    0   71    0   30
+
+No routed database exists, so the final stage, the GDS and the sign-off run were not reached.
+
 Stages
 ------
 
-On 6 threads: tree with its repair 2.5 minutes, global route with repair and the zone table 2.7 minutes. A change to ``config.mk`` reruns floorplan and placement first (1.5 minutes).
+On 6 threads: tree with its repair 2.5 minutes, global route with repair and the zone table 2.7 minutes, detailed route 20 to 25 minutes for eight rounds. A change to ``config.mk`` reruns floorplan and placement first (1.5 minutes).
 
 Not met
 -------
 
-- Global route still overflows by 1,205 tracks, and setup misses by 168 ps on the global routes. Detailed routing was started from this state because of the time left.
+- Global route still overflows by 1,205 tracks, and setup misses by 168 ps on the global routes.
+- Detailed routing does not close (938 violations after eight rounds), so there is no final layout, GDS or sign-off run.
 - The top's latest registers (789 ps on the global routes) are past the 640 ps limit.
 - The scan inputs of tiles 7 to 11 come straight from the pins, 300 ps after the mean arrival, and cannot meet the tile's budget from there.
 - 35,300 hold buffers were added, and the top's cells rose from 52,027 to 87,894.
