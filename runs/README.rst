@@ -155,6 +155,14 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - 1,205 tracks
      -
      -
+   * - engine-06
+     - detailed route, 8 rounds
+     -
+     -
+     -
+     -
+     - 938 (and unrouted nets)
+     -
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).
