@@ -320,6 +320,19 @@ module cre_engine
     .local_tx_ready(local_tx_ready)
   );
 
+  // SCAN INPUT REGISTERS
+  // Each tile chain's scan input is registered once at the top, beside the
+  // scan pins, so that no path runs from a pin straight across the die to a
+  // far tile: engine run 06 read -167.7 ps at g_tile[11].u_tile/scan_in[0],
+  // fed from scan_in[26]. Layout ties each register's scan input to its
+  // data input, so that it stays the first flop of its tile's chain in
+  // shift mode too.
+  logic [TILES*TILE_SCAN_CHAINS-1:0] tile_scan_in_q;
+
+  always_ff @(posedge clk) begin
+    tile_scan_in_q <= scan_in[SCAN_CHAINS-1:TOP_SCAN_CHAINS];
+  end
+
   // TILES
   for (genvar k = 0; k < TILES; k++) begin : g_tile
     localparam int LOW = SLICE_BITS * k;
@@ -328,7 +341,7 @@ module cre_engine
       .clk          (clk),
       .rst_n        (reset_n[RESET_TILE + k]),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[TOP_SCAN_CHAINS + TILE_SCAN_CHAINS*k +: TILE_SCAN_CHAINS]),
+      .scan_in      (tile_scan_in_q[TILE_SCAN_CHAINS*k +: TILE_SCAN_CHAINS]),
       .scan_out     (scan_out[TOP_SCAN_CHAINS + TILE_SCAN_CHAINS*k +: TILE_SCAN_CHAINS]),
       .north_rx_data(rx_data[NORTH][LOW +: SLICE_BITS]),
       .east_rx_data (rx_data[EAST][LOW +: SLICE_BITS]),
