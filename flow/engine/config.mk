@@ -21,7 +21,10 @@ ifneq ($(ENGINE_FAST_CORNER),)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cre_tile_fast.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
-export HOLD_SLACK_MARGIN = 10
+# 5 ps beside the SDC's 8 ps of hold uncertainty. Engine run 06 used 10 ps
+# and added 35,300 hold buffers, 23,500 of them between input ports and
+# their registers.
+export HOLD_SLACK_MARGIN = 5
 endif
 
 # FLOORPLAN

@@ -46,15 +46,23 @@ foreach inst [dict values [engine::instances_of fakeram7_256x256]] {
 
 # CONSTRAINTS AGAIN
 # Port budgets count from the tree's mean arrival, so the constraints are
-# read again now that it is built.
+# read again now that it is built. The wires are estimated first: read
+# without them, the reference register was picked from arrivals without
+# wire delay, and at the fast corner it stood 36 ps before the mean on the
+# global routes (engine run 06), which every input paid in hold buffers.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_sdc $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
 engine::report_tree cts_before_repair
 
-repair_timing_helper
+# Setup only: the clock moves by about 90 ps between this estimate and the
+# global routes (engine run 06), so hold is repaired there, once. Run 07,
+# repairing hold here too, added 13,800 buffers here and 46,600 more there.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

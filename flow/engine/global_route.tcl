@@ -35,6 +35,14 @@ proc engine::report_routes {stage} {
 }
 engine::report_routes 5_1_grt_unrepaired
 
+# The port budgets' reference register is picked again on the routes'
+# wires, which moved the clock by about 90 ps from the placement estimate
+# (engine run 06), before repair.
+set ::clock_tree_built 1
+read_sdc $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
 # The flow's steps set the cells to leave out themselves, and this script
 # is not one of them.
 set_dont_use $::env(DONT_USE_CELLS)

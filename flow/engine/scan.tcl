@@ -164,11 +164,24 @@ proc engine::scan_stitch {} {
   variable block
   variable dbu
   set flops {}
+  set inputs 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
     }
+    # The registers on the tile chains' scan inputs shift what they capture:
+    # their scan input joins their data input, and they join no top chain.
+    if {[string match tile_scan_in_q* [$inst getName]]} {
+      [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+      incr inputs
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  puts "scan: $inputs tile scan input registers shift their data input"
+  if {$inputs != 24} {
+    error "scan: expected 24 tile scan input registers, found $inputs"
   }
 
   # Tile chains end on a top flop next to the scan pins, so that no functional path runs from a far tile to them.

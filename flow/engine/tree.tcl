@@ -193,4 +193,17 @@ foreach item $clock_nets {
   lappend names $item
 }
 puts "tree: [llength $names] nets for the tree builder"
-set ::env(CTS_ARGS) [concat [list -clk_nets [get_nets $names]] $::env(ENGINE_CTS_ARGS)]
+# Two passes. Built in one, with the register branch and the gated nets
+# together, the gates' clock pins were balanced against the ungated
+# registers without the gate and the tree behind it: the gated registers
+# came 40 to 150 ps after the others (488 to 561 ps at the gates, 551 to
+# 664 at their registers: engine run 06's tree, placement estimate, slow
+# corner), and the link ports' registers spread over 113 ps. The gated
+# trees are built first here; the register branch, built after them by the
+# flow's own call, balances the gates with the time behind them. On run
+# 07's placement the link ports' registers then came within 598 to 627 ps
+# for four in five, and the ungated registers at 585 to 740 ps.
+set gated_names [lrange $names 1 end]
+clock_tree_synthesis -clk_nets [get_nets $gated_names] {*}$::env(ENGINE_CTS_ARGS)
+puts "tree: [llength $gated_names] gated nets built first"
+set ::env(CTS_ARGS) [concat [list -clk_nets [get_nets [lindex $names 0]]] $::env(ENGINE_CTS_ARGS)]
