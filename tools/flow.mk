@@ -138,14 +138,19 @@ ENGINE_RESULTS := $(call results,engine)
 ENGINE_REPORTS := build/engine/orfs/reports/asap7/cre_engine/base
 ENGINE_READS := %/global_route.tcl %/congestion.py %/image.py
 ENGINE_TREE := %/tree.tcl %/cts.tcl %/clock_report.tcl %/vt_swap.tcl
-engine_inputs = $(filter-out $(ENGINE_READS) $(ENGINE_TREE),$(call layout_inputs,engine)) $(layout_inputs_engine)
-engine_tree_inputs = $(filter-out $(ENGINE_READS),$(call layout_inputs,engine)) $(layout_inputs_engine)
+ENGINE_ROUTE := %/route_keep.tcl
+engine_inputs = $(filter-out $(ENGINE_READS) $(ENGINE_TREE) $(ENGINE_ROUTE),$(call layout_inputs,engine)) $(layout_inputs_engine)
+engine_tree_inputs = $(filter-out $(ENGINE_READS) $(ENGINE_ROUTE),$(call layout_inputs,engine)) $(layout_inputs_engine)
 engine_log = build/engine/orfs/logs/asap7/cre_engine/base/$(1).log
 engine_script = $(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=$(3) run RUN_SCRIPT=$(CURDIR)/flow/engine/$(1) \
 	RUN_LOG_NAME_STEM=$(2) > /dev/null || { tail -30 $(call engine_log,$(2)); exit 1; }
 ENGINE_TARGETS := floorplan-engine place-engine groute-engine cts-engine route-engine final-engine \
 	def-engine image-engine
 $(ENGINE_TARGETS): FLOW_THREADS := $(ENGINE_THREADS)
+# The top may take the delay cells HB1xp67 to HB4xp67 for hold; the other *xp* cells stay barred.
+ENGINE_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+	AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* SDF* ICG* DFFHQx4*
+$(ENGINE_TARGETS): LAYOUT_DONT_USE := $(ENGINE_DONT_USE)
 
 .PHONY: $(ENGINE_TARGETS) layout-engine
 floorplan-engine: synth-engine
@@ -187,15 +192,17 @@ groute-engine: cts-engine
 	$(call stage_end,groute,engine)
 
 # The router stops after ENGINE_ROUTE_ITERATIONS rounds with what violations are left. Stopped inside a
-# round (its stop file), it left 5,096 open ends and the flow stopped on unrouted nets.
+# round (its stop file), it left 5,096 open ends and the flow stopped on unrouted nets. A route that does
+# not close is kept by flow/engine/route_keep.tcl, which says so in the stage's log.
 ENGINE_ROUTE_ITERATIONS ?= 64
 route-engine: groute-engine
-	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/5_1_grt.odb $(engine_tree_inputs),$(ENGINE_RESULTS)/5_route.odb,$(layout_settings) $(ENGINE_ROUTE_ITERATIONS)); \
+	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/5_1_grt.odb $(engine_tree_inputs) flow/engine/route_keep.tcl,$(ENGINE_RESULTS)/5_route.odb,$(layout_settings) $(ENGINE_ROUTE_ITERATIONS)); \
 	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 \
 		DETAILED_ROUTE_ARGS="-droute_end_iter $(ENGINE_ROUTE_ITERATIONS) -verbose 1" \
+		POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/engine/route_keep.tcl \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 		> /dev/null || { tail -30 $(call engine_log,5_2_route); exit 1; }; \
-	grep -E "Total number of violations|DRVs" $(call engine_log,5_2_route) | tail -3 && \
+	grep -E "Total number of violations|DRVs|^route:" $(call engine_log,5_2_route) | tail -3 && \
 	$(call stage_end,route,engine)
 
 # The tiles' GDS goes into the merge. The SRAM abstract has no layout in the kit.
