@@ -30,10 +30,14 @@ endif
 # FLOORPLAN
 # The die is the sum of the strips, tiles, channels, spine and SRAM band,
 # so it follows the tile's outline: two 10 um port register strips, six
-# columns with five 12 um channels, two rows with a 12 um spine, and the
-# 84 um SRAMs with 5 um above them for their hold buffers.
+# columns with five 16 um channels, two rows with a 12 um spine, and the
+# 84 um SRAMs with 5 um above them for their hold buffers. With 12 um
+# channels the global route after the tree overflowed by 2,971 tracks,
+# 1,914 of them in the channels, most round the middle channel's south half
+# (engine run 08); with 16 um, by 841, 84 in the channels (trial on the
+# same netlist).
 export ENGINE_STRIP = 10
-export ENGINE_CHANNEL = 12
+export ENGINE_CHANNEL = 16
 export ENGINE_SPINE = 12
 export ENGINE_BAND_GAP = 5
 ENGINE_RAM_HEIGHT = 84

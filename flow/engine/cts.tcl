@@ -11,7 +11,7 @@ foreach inst [$engine::block getInsts] {
     continue
   }
   set out [$inst findITerm Y]
-  if {$out eq "NULL" || [$out getNet] eq "NULL" || ![string match *_clk_registers [[$out getNet] getName]]} {
+  if {$out eq "NULL" || [$out getNet] eq "NULL" || ![string match *_clk_registers_net [[$out getNet] getName]]} {
     continue
   }
   foreach iterm [[$out getNet] getITerms] {
@@ -39,9 +39,17 @@ foreach inst [dict values [engine::instances_of fakeram7_256x256]] {
       set best_distance $distance
     }
   }
-  $pin connect [[$best findITerm Y] getNet]
-  puts [format "cts: %s clk on %s, %.1f um away" [$inst getName] [[[$best findITerm Y] getNet] getName] \
-    [expr {$best_distance / double($engine::dbu)}]]
+  # A buffer of its own beside the pin, fed from the net ahead of the leaf,
+  # comes about when the leaf's registers do and keeps the edge sharp: on
+  # the leaf net itself, over 100 um away, the SRAM's clock pin had a slew
+  # of 158 ps (engine trial with 16 um channels, global routes).
+  set feed [[$best findITerm A] getNet]
+  set name clk_sram_[regsub -all {\D} [$inst getName] {}]
+  set out [engine::clock_buffer $name [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $feed \
+    [expr {$x / double($engine::dbu) - 3.0}] [expr {$y / double($engine::dbu)}]]
+  $pin connect $out
+  puts [format "cts: %s clk on %s behind %s, which stands %.1f um away" [$inst getName] $name \
+    [$feed getName] [expr {$best_distance / double($engine::dbu)}]]
 }
 
 # CONSTRAINTS AGAIN

@@ -47,7 +47,7 @@ estimate_parasitics -global_routing
 # is not one of them.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_timing_helper
+repair_timing_helper -setup
 
 # THRESHOLD MIX
 # Repair takes SLVT for speed, and the placed top was 30.9% SLVT against a
@@ -58,7 +58,16 @@ engine::report_vt 5_1_grt_repaired
 engine::vt_swap SL L 0.27 40
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
+
+# HOLD
+# The delay cells HB1xp67 to HB4xp67, which the flow leaves out with the
+# other *xp* cells, serve hold repair alone: allowed everywhere, repair put
+# one on a link's setup path as a slew buffer (113 ps).
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 engine::report_vt 5_1_grt_swapped
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt

@@ -21,10 +21,12 @@ proc engine::pin_xy {iterm} {
 
 # A buffer at x y driving a new net of the same name, fed from net.
 # Detailed placement after the tree makes its place legal.
+# Its net is named NAME_net: a net and a cell of one name stop the netlist
+# reader of sign-off.
 proc engine::clock_buffer {name master net x y} {
   variable block
   set inst [odb::dbInst_create $block $master $name]
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_net]
   $out setSigType CLOCK
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $out
@@ -151,7 +153,7 @@ foreach gate $gates {
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set out [odb::dbNet_create $engine::block $name]
+    set out [odb::dbNet_create $engine::block ${name}_net]
     $out setSigType CLOCK
     [$copy findITerm GCLK] connect $out
     set x 0.0
