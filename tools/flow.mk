@@ -147,10 +147,6 @@ engine_script = $(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=$(3) ru
 ENGINE_TARGETS := floorplan-engine place-engine groute-engine cts-engine route-engine final-engine \
 	def-engine image-engine
 $(ENGINE_TARGETS): FLOW_THREADS := $(ENGINE_THREADS)
-# The top may take the delay cells HB1xp67 to HB4xp67 for hold; the other *xp* cells stay barred.
-ENGINE_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
-	AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* SDF* ICG* DFFHQx4*
-$(ENGINE_TARGETS): LAYOUT_DONT_USE := $(ENGINE_DONT_USE)
 
 .PHONY: $(ENGINE_TARGETS) layout-engine
 floorplan-engine: synth-engine
@@ -205,10 +201,14 @@ route-engine: groute-engine
 	grep -E "Total number of violations|DRVs|^route:" $(call engine_log,5_2_route) | tail -3 && \
 	$(call stage_end,route,engine)
 
-# The tiles' GDS goes into the merge. The SRAM abstract has no layout in the kit.
+# The tiles' GDS goes into the merge. The SRAM abstract has no layout in the kit. The flow's own extraction
+# refuses a route with shorts (RCX-0577); ENGINE_FINAL_ESTIMATE=1 then lets the final report use the global
+# routes' estimate, so that an unfinished route still reaches its GDS. Sign-off extracts for itself.
+ENGINE_FINAL_ESTIMATE ?=
 final-engine: route-engine
-	@$(call stage_begin,final,engine,$(ENGINE_RESULTS)/5_route.odb $(engine_tree_inputs) build/tile/final/cre_tile.gds,$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(layout_settings)); \
+	@$(call stage_begin,final,engine,$(ENGINE_RESULTS)/5_route.odb $(engine_tree_inputs) build/tile/final/cre_tile.gds,$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(layout_settings) $(ENGINE_FINAL_ESTIMATE)); \
 	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 ADDITIONAL_GDS=$(CURDIR)/build/tile/final/cre_tile.gds \
+		$(if $(ENGINE_FINAL_ESTIMATE),RCX_RULES=) \
 		GDS_ALLOW_EMPTY=fakeram7_256x256 do-finish do-gds > /dev/null || { tail -30 $(call engine_log,6_report); exit 1; }; \
 	mkdir -p build/engine/final && \
 	DEF_DB=$(ENGINE_RESULTS)/6_final.odb DEF_OUT=build/engine/final/cre_engine.def \
