@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] floorplan.tcl]
 
 # SRAM CLOCKS
-# Each SRAM's clock pin goes on the leaf net of the ungated register tree
+# Each SRAM's clock pin goes on the leaf net of the ungated registers' tree
 # whose driver stands nearest it, so that it is clocked with the registers
 # around it.
 set leaves {}
@@ -11,7 +11,7 @@ foreach inst [$engine::block getInsts] {
     continue
   }
   set out [$inst findITerm Y]
-  if {$out eq "NULL" || [$out getNet] eq "NULL" || ![string match *_clk_registers_net [[$out getNet] getName]]} {
+  if {$out eq "NULL" || [$out getNet] eq "NULL" || ![string match *_clk_ungated_net [[$out getNet] getName]]} {
     continue
   }
   foreach iterm [[$out getNet] getITerms] {
@@ -51,6 +51,65 @@ foreach inst [dict values [engine::instances_of fakeram7_256x256]] {
   puts [format "cts: %s clk on %s behind %s, which stands %.1f um away" [$inst getName] $name \
     [$feed getName] [expr {$best_distance / double($engine::dbu)}]]
 }
+
+# UNGATED BRANCH DELAY
+# The ungated registers' branch starts at the trunk's end, like the gates'.
+# Delay buffers go ahead of it, one at a time, while its registers come
+# more than half a buffer before the gated ones on average.
+proc engine::mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set_propagated_clock [all_clocks]
+set gated_pins {}
+set ungated_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {$ref in {cre_tile fakeram7_256x256}} {
+    continue
+  }
+  if {[string match *clk_ungated_net [get_full_name [get_nets -of_objects $pin]]]} {
+    lappend ungated_pins $pin
+  } else {
+    lappend gated_pins $pin
+  }
+}
+set ungated_inst [$engine::block findInst clk_ungated]
+set step_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+for {set i 0} {$i < 12} {incr i} {
+  estimate_parasitics -placement
+  set gated_mean [engine::mean_arrival $gated_pins]
+  set ungated_mean [engine::mean_arrival $ungated_pins]
+  puts [format "cts: gated registers %.1f ps, ungated %.1f ps on average, %d delay buffers" $gated_mean $ungated_mean $i]
+  if {$i > 0} {
+    set step [expr {$ungated_mean - $last_mean}]
+  } else {
+    set step 25.0
+  }
+  if {$gated_mean - $ungated_mean < $step / 2.0} {
+    break
+  }
+  set last_mean $ungated_mean
+  lassign [$ungated_inst getLocation] x y
+  set feed [[$ungated_inst findITerm A] getNet]
+  set out [engine::clock_buffer clk_ungated_delay_$i $step_master $feed \
+    [expr {$x / double($engine::dbu) - 3.0 * ($i + 1)}] [expr {$y / double($engine::dbu)}]]
+  unset_dont_touch [get_cells clk_ungated]
+  [$ungated_inst findITerm A] disconnect
+  [$ungated_inst findITerm A] connect $out
+  set_dont_touch [get_cells [list clk_ungated clk_ungated_delay_$i]]
+}
+
+# DESIGN RULES
+# The gate copies hang on their gate's enable and test nets, which then run
+# along a whole strip, and the scan enable's root drives its trunk buffers
+# across the die: sign-off read slews of 1.1 ns at the copies' SE pins and
+# 2.5 ns at the trunk buffers (engine run 08). Repair runs here, under the
+# flow's constraints, in which scan_en is not yet held by case analysis.
+repair_design_helper
 
 # CONSTRAINTS AGAIN
 # Port budgets count from the tree's mean arrival, so the constraints are

@@ -47,6 +47,12 @@ estimate_parasitics -global_routing
 # is not one of them.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+
+# Slew, capacitance and length on the routes' wires, the scan enable's
+# nets too, which the functional constraints hold at 0.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 
 # THRESHOLD MIX
@@ -64,9 +70,14 @@ repair_timing_helper -setup
 # The delay cells HB1xp67 to HB4xp67, which the flow leaves out with the
 # other *xp* cells, serve hold repair alone: allowed everywhere, repair put
 # one on a link's setup path as a slew buffer (113 ps).
+# Every input needs about 60 ps of hold at the fast corner: the port
+# budget counts from the mean arrival, and the 5% derates part the early
+# reference from the late register by about 40 ps of that. Repair stopped
+# at its default limit of 20% more buffers with 1.6 ns of hold missed
+# (engine trial with the ungated branch, 16,011 buffers); it may add 30%.
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing_helper -hold
+repair_timing_helper -hold -max_buffer_percent 30
 set_dont_use $delay_cells
 engine::report_vt 5_1_grt_swapped
 detailed_placement

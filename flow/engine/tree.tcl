@@ -61,10 +61,24 @@ for {set i 0} {$i < $::env(ENGINE_REGISTER_DELAY)} {incr i} {
 }
 set register_root [engine::clock_buffer clk_registers $master $net [expr {$engine::middle_x - 2.0}] \
   [expr {$engine::spine_middle + 1.0}]]
+# The ungated registers get a branch of their own, clk_ungated: on one tree
+# with the gates, which the builder balances with the time behind them,
+# registers of the hub a few microns apart came 106 ps apart (engine trial
+# with 16 um channels, global routes). cts.tcl puts delay ahead of this
+# branch until its registers come with the gated ones.
+set ungated_root [engine::clock_buffer clk_ungated $master $trunk_end [expr {$engine::middle_x - 2.0}] \
+  [expr {$engine::spine_middle - 1.0}]]
+set ungated 0
 foreach iterm $register_pins {
   $iterm disconnect
-  $iterm connect $register_root
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect $register_root
+  } else {
+    $iterm connect $ungated_root
+    incr ungated
+  }
 }
+puts "tree: $ungated ungated registers on [$ungated_root getName]"
 puts "tree: [llength $register_pins] register and gate pins on [$register_root getName]"
 
 # SPINE H-TREE
@@ -102,7 +116,7 @@ foreach {half columns} {west {0 1 2} east {3 4 5}} {
 set fixed {}
 foreach inst [$engine::block getInsts] {
   if {[regexp {^clk_(h|delay|tile_delay)_} [$inst getName]]
-      || [$inst getName] eq "clk_registers"} {
+      || [$inst getName] in {clk_registers clk_ungated}} {
     lappend fixed [$inst getName]
   }
 }
@@ -126,7 +140,7 @@ foreach inst [$engine::block getInsts] {
     lappend gates $inst
   }
 }
-set clock_nets [list [$register_root getName]]
+set clock_nets [list [$register_root getName] $ungated_root]
 set copies 0
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
@@ -195,17 +209,20 @@ foreach item $clock_nets {
   lappend names $item
 }
 puts "tree: [llength $names] nets for the tree builder"
-# Two passes. Built in one, with the register branch and the gated nets
+# Three passes. Built in one, with the register branch and the gated nets
 # together, the gates' clock pins were balanced against the ungated
 # registers without the gate and the tree behind it: the gated registers
 # came 40 to 150 ps after the others (488 to 561 ps at the gates, 551 to
 # 664 at their registers: engine run 06's tree, placement estimate, slow
-# corner), and the link ports' registers spread over 113 ps. The gated
-# trees are built first here; the register branch, built after them by the
-# flow's own call, balances the gates with the time behind them. On run
-# 07's placement the link ports' registers then came within 598 to 627 ps
-# for four in five, and the ungated registers at 585 to 740 ps.
-set gated_names [lrange $names 1 end]
+# corner). The gated trees are built first here, and the gates' branch
+# after them, so that it balances the gates with the time behind them. On
+# one tree with the gates the ungated registers spread over 585 to 740 ps
+# (trial on run 07's placement), so their branch is built last, by the
+# flow's own call, and cts.tcl delays it to the gated registers' mean.
+# The ungated registers' branch is built last, by the flow's own call.
+set gated_names [lrange $names 2 end]
 clock_tree_synthesis -clk_nets [get_nets $gated_names] {*}$::env(ENGINE_CTS_ARGS)
 puts "tree: [llength $gated_names] gated nets built first"
-set ::env(CTS_ARGS) [concat [list -clk_nets [get_nets [lindex $names 0]]] $::env(ENGINE_CTS_ARGS)]
+clock_tree_synthesis -clk_nets [get_nets [lindex $names 0]] {*}$::env(ENGINE_CTS_ARGS)
+puts "tree: [lindex $names 0] built second"
+set ::env(CTS_ARGS) [concat [list -clk_nets [get_nets [lindex $names 1]]] $::env(ENGINE_CTS_ARGS)]
