@@ -1,7 +1,7 @@
 Collective reduction engine: integration notes
 ==============================================
 
-The engine ``cre_engine`` is one hard block of 453.248 x 324.04 um (engine run 03) with twelve ``cre_tile`` macros and three fakeram7_256x256 SRAMs inside. It has one clock, ``clk``, at 741 ps in the functional mode and 10 ns in the shift mode, and it is timed at the slow corner (SS, 0.63 V, 100 C). What the ports do is set out in the interface specification.
+The engine ``cre_engine`` is one hard block of 473.248 x 324.04 um (engine run 09; 453.248 um wide with the first plan's 12 um channels) with twelve ``cre_tile`` macros and three fakeram7_256x256 SRAMs inside. It has one clock, ``clk``, at 741 ps in the functional mode and 10 ns in the shift mode, and it is timed at the slow corner (SS, 0.63 V, 100 C). What the ports do is set out in the interface specification.
 
 Views
 -----

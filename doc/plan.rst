@@ -266,10 +266,10 @@ Die
 
 The die is the sum of its parts, and the floorplan scripts compute it from the tile's abstract:
 
-- Width: two 10 um strips, six tile columns and five 12 um channels, 2 x 10 + 6 x 62.208 + 5 x 12 = 453.248 um.
+- Width: two 10 um strips, six tile columns and five 16 um channels, 2 x 10 + 6 x 62.208 + 5 x 16 = 473.248 um.
 - Height: two 10 um strips, two tile rows, the 12 um spine, the 84 um SRAMs and 5 um above them for their hold buffers, 2 x 10 + 2 x 101.52 + 12 + 84 + 5 = 324.04 um.
 
-Engine run 03 came out at exactly 453.248 x 324.04 um (146,870 um2). The tiles take 75,784 um2 of it (52%) and the SRAMs 8,379 um2.
+Engine run 03 came out at exactly 453.248 x 324.04 um (146,870 um2) with the first plan's 12 um channels. Those channels overflowed in the global route after the clock tree (1,914 of 2,971 tracks, engine run 08), and from engine run 09 they are 16 um: the die is 473.248 x 324.04 um (153,351 um2, aspect 1.46), of which the tiles take 75,784 um2 (49%) and the SRAMs 8,379 um2.
 
 The strips must hold their registers and the logic in front of them. The south strip holds the most, 3,854 registers (south link, local input register and skid), about 1,400 um2 at the scan flop's size, which is 31% of its 4,532 um2. The north strip's 1,548 registers fill 12% of the same area, and each side strip's 1,548 fill 19% of its 3,040 um2.
 
@@ -362,7 +362,7 @@ Floorplan
      - Size
      - Holds
    * - Tile columns
-     - Six of 62.208 um, 12 um channels between them
+     - Six of 62.208 um, 16 um channels between them
      - Tile ``k`` in column ``k/2``, row ``k mod 2`` (row 0 north)
    * - Spine
      - 12 um, between the rows
