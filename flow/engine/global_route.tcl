@@ -47,12 +47,6 @@ estimate_parasitics -global_routing
 # is not one of them.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-
-# Slew, capacitance and length on the routes' wires, the scan enable's
-# nets too, which the functional constraints hold at 0.
-unset_case_analysis [get_ports scan_en]
-repair_design_helper
-set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 
 # THRESHOLD MIX
