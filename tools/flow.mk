@@ -190,7 +190,7 @@ groute-engine: cts-engine
 # The router stops after ENGINE_ROUTE_ITERATIONS rounds with what violations are left. Stopped inside a
 # round (its stop file), it left 5,096 open ends and the flow stopped on unrouted nets. A route that does
 # not close is kept by flow/engine/route_keep.tcl, which says so in the stage's log.
-ENGINE_ROUTE_ITERATIONS ?= 64
+ENGINE_ROUTE_ITERATIONS ?= 20
 route-engine: groute-engine
 	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/5_1_grt.odb $(engine_tree_inputs) flow/engine/route_keep.tcl,$(ENGINE_RESULTS)/5_route.odb,$(layout_settings) $(ENGINE_ROUTE_ITERATIONS)); \
 	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 \
