@@ -102,7 +102,8 @@ signoff-engine: signoff-tile layout-engine
 	signoff run signoff/engine.toml
 
 own-checks: bench reset-x scan-tile scan-engine vt-mix-tile vt-mix-engine check-floorplan-tile \
-	check-floorplan-engine check-layout-tile-route check-layout-engine-route equiv-tile equiv-engine
+	check-floorplan-engine check-layout-tile-route check-layout-engine-route equiv-tile equiv-engine \
+	flat-timing flat-clock ir-sum
 
 # The floorplan check must fail on a placed top with one SRAM turned a quarter turn.
 .PHONY: check-floorplan-broken

@@ -50,7 +50,7 @@ def main():
     parser.add_argument("--stage", choices=["place", "groute", "route"], required=True)
     parser.add_argument("--log", required=True, help="the check at the slow corner")
     parser.add_argument("--fast-log", help="the check at the fast corner, for hold")
-    parser.add_argument("--drc", help="the router's violation report")
+    parser.add_argument("--drc", help="the router's log: its last 'Number of violations' line counts")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -79,12 +79,22 @@ def main():
         if not args.drc:
             print("no router violation report given")
             return 1
+        # The router's report file keeps the last round that it wrote out, not the last round; the log
+        # has the count of every round.
+        counts = []
         try:
-            with open(args.drc) as report:
-                figures["router_violations"] = sum(1 for line in report if "violation type" in line.lower())
+            with open(args.drc) as log:
+                for line in log:
+                    match = re.search(r"Number of violations = (\d+)", line)
+                    if match:
+                        counts.append(int(match.group(1)))
         except FileNotFoundError:
-            print(f"router violation report {args.drc} is missing")
+            print(f"router log {args.drc} is missing")
             return 1
+        if not counts:
+            print(f"router log {args.drc} has no count of violations")
+            return 1
+        figures["router_violations"] = counts[-1]
 
     pending = read_pending(args.pending)
     problems = 0
