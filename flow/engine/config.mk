@@ -75,7 +75,10 @@ export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/place.tcl
 export PRE_CTS_TCL = $(ENGINE_FLOW)/tree.tcl
 export ENGINE_REGISTER_DELAY = 0
 export ENGINE_GATE_GROUP = 32
-export ENGINE_CTS_ARGS = -max_skew 30 -no_timing \
+# Leaves aim at 4/5 of -max_sink_slew on the placement's estimate; at the
+# default they came out at 40 ps there and reached 99 ps on the global routes
+# (engine run 10), and sign-off read 113 ps at TT against 60 (run 08).
+export ENGINE_CTS_ARGS = -max_skew 30 -no_timing -max_sink_slew 35 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW)/cts.tcl

@@ -107,9 +107,13 @@ for {set i 0} {$i < 12} {incr i} {
 # The gate copies hang on their gate's enable and test nets, which then run
 # along a whole strip, and the scan enable's root drives its trunk buffers
 # across the die: sign-off read slews of 1.1 ns at the copies' SE pins and
-# 2.5 ns at the trunk buffers (engine run 08). Repair runs here, under the
-# flow's constraints, in which scan_en is not yet held by case analysis.
+# 2.5 ns at the trunk buffers (engine run 08). The constraints hold scan_en
+# at 0, and repair leaves a constant's nets alone: 1.4 ns stayed at the
+# copies' SE pins on run 11, whose scan enable leaf in the east strip had 54
+# pins over 300 um. Repair runs with scan_en released.
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 
 # CONSTRAINTS AGAIN
 # Port budgets count from the tree's mean arrival, so the constraints are

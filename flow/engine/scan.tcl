@@ -203,6 +203,10 @@ proc engine::scan_stitch {} {
     set tile_net [[$block findBTerm $name] getNet]
     [$best findITerm SI] connect $tile_net
     [$block findBTerm $name] connect [output_net $best]
+    # The tile's net keeps no port, so it loses the port's name: a net named
+    # scan_out[N] beside the port scan_out[N] read as two drivers on one net
+    # in sign-off's structure check (engine run 11).
+    $tile_net rename "scan_tile_out_$port"
     puts [format "scan: %-12s ends on %s, %.1f um from its pin" $name [$best getName] $best_distance]
   }
 
