@@ -196,6 +196,41 @@ foreach gate $gates {
   $gate setLocation [engine::um $x] [engine::um $y]
 }
 puts "tree: $copies gate copies for [llength $gates] gates"
+
+# Each gate, copy or not, takes its test enable from the scan enable leaf
+# nearest it. On their gate's own leaf the copies stretched it along a
+# whole strip (54 pins over 300 um in the east strip), and sign-off read
+# 1.46 ns of slew at their SE pins (engine run 12).
+set scan_leaves {}
+foreach inst [$engine::block getInsts] {
+  if {[string match scan_en_leaf_buf* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend scan_leaves [list [[$inst findITerm Y] getNet] $x $y]
+  }
+}
+set moved 0
+foreach inst [$engine::block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach leaf $scan_leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set pin [$inst findITerm SE]
+  if {$best ne "" && [$pin getNet] ne $best} {
+    $pin disconnect
+    $pin connect $best
+    incr moved
+  }
+}
+puts "tree: [llength $scan_leaves] scan enable leaves, $moved gate SE pins moved to the nearest"
 global_connect
 
 # TREE BUILDER
