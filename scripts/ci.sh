@@ -39,13 +39,16 @@ step scan-tile make scan-tile
 step equiv-tile make equiv-tile
 
 # TOP
-# The top is taken as far as it goes: through placement and its global route until it routes.
+# The top from placement through its detailed route and final stage (GDS), with the layout checks at
+# placement, global route and the routed layout. Its whole sign-off is make signoff, outside CI.
 step place-engine make place-engine
 step early-engine make early-engine
 step floorplan-engine make check-floorplan-engine
 step layout-check-engine make check-layout-engine-place
 step groute-engine make groute-engine
 step groute-check-engine make check-layout-engine-groute
+step final-engine make final-engine
+step route-check-engine make check-layout-engine-route
 step scan-engine make scan-engine
 step equiv-engine make equiv-engine
 
