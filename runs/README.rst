@@ -163,6 +163,62 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      -
      - 938 (and unrouted nets)
      -
+   * - engine-07
+     - global route after the tree, repaired
+     - -258
+     - -124,907
+     - -35.5
+     - 7,043 tracks
+     - -
+     - -
+   * - engine-08
+     - global route after the tree, repaired
+     - -124
+     - -69,893
+     - -25.0
+     - 3,180 tracks
+     - -
+     - -
+   * - engine-08
+     - detailed route, 6 rounds
+     - -
+     - -
+     - -
+     - -
+     - 4,138
+     - -
+   * - engine-08
+     - sign-off, whole, on the unfinished route
+     - -201.5
+     - -46,110
+     - -25.7 (FF)
+     - -
+     - failed; 445 shorts
+     - -
+   * - engine-09
+     - global route after the tree, repaired
+     - -182
+     - -38,821
+     - -24.0
+     - 841 tracks
+     - -
+     - -
+   * - engine-10
+     - global route after the tree, repaired
+     - -65.5
+     - -7,179
+     - +0.8
+     - 1,092 tracks
+     - -
+     - -
+   * - engine-11
+     - global route after the tree, repaired
+     - -110
+     - -43,224
+     - +0.8
+     - 948 tracks
+     - -
+     - -
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).
