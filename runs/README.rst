@@ -219,6 +219,54 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - 948 tracks
      - -
      - -
+   * - engine-11
+     - detailed route
+     - -88.8
+     - -
+     - -14.4
+     - -
+     - 0
+     - -
+   * - engine-12
+     - global route after the tree, repaired
+     - -49.9
+     - -12,768
+     - -14.7
+     - 922 tracks
+     - -
+     - -
+   * - engine-12
+     - detailed route (flow's extraction)
+     - -70.8
+     - -
+     - -9.6
+     - -
+     - 0
+     - -
+   * - engine-12
+     - sign-off, whole (SS setup, FF hold)
+     - -61.8
+     - -8,786
+     - -13.1
+     - -
+     - 0 (317 of 1,584 windows)
+     - -
+   * - engine-13
+     - global route after the tree, repaired
+     - -37.2
+     - -7,851
+     - -11.4
+     - 1,024 tracks
+     - -
+     - -
+   * - engine-13
+     - detailed route (flow's extraction)
+     - -49.5
+     - -
+     - -9.0
+     - -
+     - 0
+     - -
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).
