@@ -14,6 +14,7 @@ TILE_SCAN_CHAINS = 2
 ENGINE_ROUTING_LAYER = "M7"
 ENGINE_ASPECT = (1.30, 1.50)
 ENGINE_CHANNEL_MAX = 16.0             # the plan's channels, widened from 12 um after engine run 08
+ENGINE_CHANNEL_SNAP = 0.048          # place_macro puts tile pins on M4 tracks: channels of 15.984 and 16.032 um
 ENGINE_SPINE_MAX = 12.0
 ENGINE_TOP_SCAN_CHAINS = 4
 CLOCK_CORNER_MAX = 20.0              # clk within this distance of the north-west corner
@@ -245,7 +246,7 @@ def check_engine(design, settings, sizes, problems):
             xs = sorted(x for x, _, _ in rows[y])
             for left, right in zip(xs, xs[1:]):
                 gap = (right - left) / dbu - tile_width
-                if gap > ENGINE_CHANNEL_MAX + EDGE_TOLERANCE or gap < 0:
+                if gap > ENGINE_CHANNEL_MAX + ENGINE_CHANNEL_SNAP + EDGE_TOLERANCE or gap < 0:
                     fail(problems, f"channel of {gap:.2f} um between tile columns")
 
     # SRAMS
