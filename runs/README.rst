@@ -267,6 +267,14 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - -
      - 0
      - -
+   * - engine-13
+     - sign-off, whole (SS setup, FF hold)
+     - -43.6
+     - -6,498
+     - -2.2
+     - -
+     - 0 (317 of 1,584 windows)
+     - -
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).

@@ -203,4 +203,54 @@ parasitics, each tile by its instance path, one mode and corner a session:
 Whole sign-off of run 13
 ------------------------
 
-(filled in from the run below)
+``signoff run signoff/engine.toml --out build/signoff/engine --record`` on run 13 took 48 minutes
+(beside CI's dry run) and wrote the engine's figures to ``runs/signoff.csv`` in place of run 12's:
+
+.. code-block:: text
+
+   PASS   lock, size, structure, placement, coverage, bench, design, crossings, grid, equiv, rtl,
+          macros, gatesim, parasitics, corners, power (256.6 mW), mutants, lvs (7 of 7), routing (6 of 6),
+          drc (3 of 3), exceptions, constrained, sdc, levels, goals
+   FAIL   electrical slew/func/SS: 172 pins over; worst scan_en_branch_buf277181/A 0.7284 ns (at most 0.32)
+   FAIL   electrical capacitance/func/SS: 2 pins over; worst hold731272/Y 24.64 fF (at most 23.04)
+   FAIL   slack setup/func/SS: -0.04363 ns, east_rx_data[530] to g_link[1].u_rx.payload_q[530]$_DFF_P_/D;
+          530 of 26473 endpoints miss, by 6.498 ns in all
+   FAIL   slack output_setup/func/SS: -0.000252 ns, 1 of 3894 endpoints miss
+   FAIL   slack hold/func/FF: -0.002168 ns, g_link[1].u_tx.tx_data[656]$_DFF_P_/QN to
+          g_link[1].u_rx.fields_q[16]$_DFF_P_/SI; 2 of 26473 endpoints miss (also at SS and TT, and in shift)
+   FAIL   ir drop/VDD: 4.6403 % (at most 2), 32.5 mV at g_link[1].u_tx.tx_data[552]$_DFF_P_ (467.559, 251.37)
+   FAIL   ir drop/VSS: 5.078 % (at most 2), 35.5 mV at clkbuf_0_clk_gate_copy_45_net (399.06, 313.74)
+   FAIL   clocks slew/func/TT: 99.846 ps (at most 60), g_link[3].u_rx.payload_q[274]$_DFF_P_/CLK;
+          1279 of 10482 pins over
+   SIGNOFF FAIL engine (not signed off): 25 passed; failed: ir, slack, clocks, electrical
+
+The gate copies' SE slew is gone; what remains of the electrical check is the scan enable's branch level
+(32 um bins, up to 16 loads) and two hold cells. As in run 12, the DRC deck ran on 317 of 1,584 windows.
+
+Flat timing and clock on run 13's sign-off outputs
+--------------------------------------------------
+
+.. code-block:: text
+
+   figure setup_wns_func_SS_ps -59.3            FAIL
+   figure setup_wns_tile_edge_func_SS_ps 2.9
+   figure setup_wns_inside_tiles_func_SS_ps 14.7
+   figure hold_wns_func_SS_ps -6.7              FAIL
+   figure hold_wns_func_FF_ps -3.4              FAIL
+   figure hold_wns_tile_edge_func_FF_ps 25.0
+   figure hold_wns_inside_tiles_func_FF_ps 8.1
+   figure clock_insertion_max_SS_ps 593.5
+   figure clock_skew_block_SS_ps 70.0
+   figure clock_skew_tile0_SS_ps 20.0
+   flat-clock: PASS
+
+``make ir-sum``: tile 0.20% + top 5.078% = 5.273%, FAIL against 2.5%.
+
+Not met
+-------
+
+- Setup at SS (-43.6 ps, 530 ends) and hold (-2.2 ps, 2 ends) at sign-off; clock-pin slew at TT
+  (99.8 ps against 60); the scan enable's branch slew (0.73 ns); IR drop 5.08% against the top's 2.0%.
+- The global route still overflows (1,024 tracks) before the detailed route closes.
+- The project's own equivalence check of the routed top is inconclusive: it pairs no clock gate copy.
+  CI runs it on the placed netlist; sign-off's own equivalence and RTL checks pass on run 13.
