@@ -29,6 +29,22 @@ set east_first [expr {int(ceil(($engine::die_width - $engine::strip - $core_x - 
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0 -number_of_straps 2
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
   -offset [expr {3.0 + 5.4 * $east_first}] -number_of_straps 2
+
+# Each channel's rows end 1 um from the tiles, and the regular M5 straps,
+# which stop at the tiles' edges, left up to 4.7 um of rail beyond the last
+# of them. The release run's worst drops, 4.54% on VSS and 4.04% on VDD,
+# stood at such rail ends with clock buffers on them. A pair of straps
+# near each end of every channel took the same layout and power from
+# 4.54% to 2.28% (analysis of the release run's power by instance).
+for {set column 1} {$column < $engine::columns} {incr column} {
+  set right [engine::column_x $column]
+  set left [expr {$right - $engine::channel}]
+  foreach x [list [expr {$left + 1.15}] [expr {$right - 1.15 - 0.312}]] {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+      -offset [expr {$x - $core_x}] -number_of_straps 1
+  }
+}
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0

@@ -56,3 +56,67 @@ puts "place: $moved east and west port registers level with their pins"
 # pins, where that placement had put them.
 engine::scan_stitch
 engine::scan_enable_tree
+
+# PORT BUFFERS
+# Each switching port meets a buffer or an inverter first. Synthesis left a
+# few inputs on gates (the valid and credit inputs, local_tx_ready) and the
+# chains end on their last flop, so the release run's sign-off found 34
+# ports that meet logic directly (electrical, port_buffers). A buffer goes
+# in at each such pin, after the chains are stitched.
+set buffered 0
+foreach bterm [$engine::block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $name eq "clk" || $net eq "NULL"} {
+    continue
+  }
+  set logic_driver 0
+  set logic_load 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|HB|INV|CKINV)} [$master getName]] && [$master getType] eq "CORE"} {
+      if {[$iterm isOutputSignal]} {
+        set logic_driver 1
+      } else {
+        set logic_load 1
+      }
+    }
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set unbuffered [expr {$input ? $logic_load : $logic_driver}]
+  if {!$unbuffered} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $engine::dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $engine::dbu}]
+  set x [expr {min(max($x, 1.0), $engine::die_width - 2.0)}]
+  set y [expr {min(max($y, 1.0), $engine::die_height - 2.0)}]
+  set tag [regsub -all {[^A-Za-z0-9]} $name _]
+  if {$input} {
+    set loads [lmap iterm [$net getITerms] {sta::db_to_sta_pin $iterm}]
+  } else {
+    set loads [get_ports $name]
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+    -buffer_name port_buffer_$tag -net_name port_buffer_${tag}_net
+  incr buffered
+}
+puts "place: $buffered ports buffered"
+
+# REGIONS OFF
+# The regions kept each group's logic in its strip or in the hub while the
+# cells were spread. The legaliser keeps every other cell out of them, so
+# from here on they are taken down: clock gate copies and the tree's
+# buffers, placed among their registers, were moved out of the strips to
+# the channels' ends, up to 70 um away, where their leaves took clock-pin
+# slews of 100 ps and their buffers crowded the rails (release run,
+# engine run 18); repair and hold buffers went the same way.
+set regions [llength [$engine::block getRegions]]
+foreach group [$engine::block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$engine::block getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "place: $regions regions taken down after the chains were stitched"
