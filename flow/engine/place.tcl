@@ -104,6 +104,77 @@ foreach bterm [$engine::block getBTerms] {
 }
 puts "place: $buffered ports buffered"
 
+# PORT CHAINS
+# The buffers and inverters between a pin and its port register stand on
+# the line between them. The transmit pins' inverters were left out of the
+# strips' groups, so the placer kept them out of the strips: one stood
+# 16 um from its register and its pin, and the register's output took
+# 190 ps of slew (engine run 20, global routes, -79.5 ps to
+# west_tx_data[453]).
+proc engine::port_chain {bterm} {
+  set net [$bterm getNet]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set chain {}
+  for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
+    set next ""
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {$input == [$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set next $inst
+      } else {
+        incr others
+      }
+    }
+    if {$next eq "" || $others > 0 || ($input && [llength [$net getITerms]] > 1)} {
+      break
+    }
+    lappend chain $next
+    set net [[$next findITerm [expr {$input ? "Y" : "A"}]] getNet]
+  }
+  # The register at the chain's far end.
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && ($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+      return [list $chain $inst]
+    }
+  }
+  return {}
+}
+set moved 0
+foreach bterm [$engine::block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set found [engine::port_chain $bterm]
+  if {[llength $found] == 0 || [llength [lindex $found 0]] == 0} {
+    continue
+  }
+  lassign $found chain register
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  lassign [$register getLocation] reg_x reg_y
+  set count [llength $chain]
+  set margin [engine::um 1.0]
+  for {set i 0} {$i < $count} {incr i} {
+    set share [expr {($i + 1.0) / ($count + 1.0)}]
+    set x [expr {round($pin_x + ($reg_x - $pin_x) * $share)}]
+    set y [expr {round($pin_y + ($reg_y - $pin_y) * $share)}]
+    set x [expr {min(max($x, $margin), [engine::um $engine::die_width] - 2 * $margin)}]
+    set y [expr {min(max($y, $margin), [engine::um $engine::die_height] - 2 * $margin)}]
+    [lindex $chain $i] setLocation $x $y
+    incr moved
+  }
+}
+puts "place: $moved buffers and inverters moved between their pins and port registers"
+
 # REGIONS OFF
 # The regions kept each group's logic in its strip or in the hub while the
 # cells were spread. The legaliser keeps every other cell out of them, so
