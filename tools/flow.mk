@@ -201,11 +201,16 @@ groute-engine: cts-engine
 # round (its stop file), it left 5,096 open ends and the flow stopped on unrouted nets. A route that does
 # not close is kept by flow/engine/route_keep.tcl, which says so in the stage's log.
 ENGINE_ROUTE_ITERATIONS ?= 20
+# A complete route is then mended by tools/eco_engine.tcl (repair_routed_timing) with a hold margin of
+# ENGINE_ECO_HOLD_MARGIN ps on the flow's extraction.
+ENGINE_ECO_HOLD_MARGIN ?= 8
 route-engine: groute-engine
-	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/5_1_grt.odb $(engine_tree_inputs) flow/engine/route_keep.tcl,$(ENGINE_RESULTS)/5_route.odb,$(layout_settings) $(ENGINE_ROUTE_ITERATIONS)); \
+	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/5_1_grt.odb $(engine_tree_inputs) flow/engine/route_keep.tcl tools/eco_engine.tcl,$(ENGINE_RESULTS)/5_route.odb,$(layout_settings) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_ECO_HOLD_MARGIN)); \
 	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 \
 		DETAILED_ROUTE_ARGS="-droute_end_iter $(ENGINE_ROUTE_ITERATIONS) -verbose 1" \
 		POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/engine/route_keep.tcl \
+		ENGINE_ECO_TCL=$(CURDIR)/tools/eco_engine.tcl ENGINE_ECO_HOLD_MARGIN=$(ENGINE_ECO_HOLD_MARGIN) \
+		ENGINE_ROUTE_ITERATIONS=$(ENGINE_ROUTE_ITERATIONS) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 		> /dev/null || { tail -30 $(call engine_log,5_2_route); exit 1; }; \
 	grep -E "Total number of violations|DRVs|^route:" $(call engine_log,5_2_route) | tail -3 && \

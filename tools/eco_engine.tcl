@@ -1,0 +1,15 @@
+# Routed ECO of the top, sourced at the end of flow/engine/route_keep.tcl (the detailed route's last hook)
+# when the route is complete. laypnr's repair_routed_timing extracts the routed wires with the platform's
+# rules, repairs hold (and setup and slew where they broke) at the corners that the stage has loaded,
+# routes the changed nets again and undoes a round that ends worse. The hold margin covers the gap
+# between this extraction and sign-off's: engine run 21 read -1.2 ps of hold at FF here and -6.2 ps at
+# sign-off on the same input. The delay cells, which the flow leaves out, serve its hold repair as they
+# do at the global route.
+set eco_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set eco_delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+unset_dont_use $eco_delay_cells
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $::env(ENGINE_ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $eco_rules] \
+  -route_args [list -droute_end_iter $::env(ENGINE_ROUTE_ITERATIONS)]
+set_dont_use $eco_delay_cells
+puts "eco: repair on the routed wires done, hold margin $::env(ENGINE_ECO_HOLD_MARGIN) ps"
