@@ -62,7 +62,9 @@ engine::scan_enable_tree
 # few inputs on gates (the valid and credit inputs, local_tx_ready) and the
 # chains end on their last flop, so the release run's sign-off found 34
 # ports that meet logic directly (electrical, port_buffers). A buffer goes
-# in at each such pin, after the chains are stitched.
+# in at each such pin, after the chains are stitched. Repair took four of
+# them out again where they fed gates (engine run 21: local_rx_valid,
+# local_tx_ready, south_tx_credit, west_rx_valid), so they are held.
 set buffered 0
 foreach bterm [$engine::block getBTerms] {
   set name [$bterm getName]
@@ -100,6 +102,7 @@ foreach bterm [$engine::block getBTerms] {
   }
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
     -buffer_name port_buffer_$tag -net_name port_buffer_${tag}_net
+  set_dont_touch [get_cells port_buffer_$tag]
   incr buffered
 }
 puts "place: $buffered ports buffered"

@@ -17,3 +17,10 @@ if {![design_is_routed]} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit 0
 }
+
+# ROUTED ECO
+# The last misses are mended on the routed database, by the script that the
+# tools' make include names (ENGINE_ECO_TCL); the stage's log says so.
+if {[info exists ::env(ENGINE_ECO_TCL)] && $::env(ENGINE_ECO_TCL) ne ""} {
+  source $::env(ENGINE_ECO_TCL)
+}
