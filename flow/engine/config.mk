@@ -88,9 +88,6 @@ export ENGINE_CTS_ARGS = $(CTS_TOOL_ARGS) -apply_ndr none \
 # Capture registers at least 20 ps before the mean of all registers on the
 # placement's estimate, well inside the port budget's window of 37 ps.
 export ENGINE_CAPTURE_LEAD = 20
-# The ungated registers' branch stops this far before the gated registers
-# on the placement's estimate (cts.tcl).
-export ENGINE_UNGATED_LEAD = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW)/cts.tcl
 

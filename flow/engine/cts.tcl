@@ -47,11 +47,7 @@ foreach inst [dict values [engine::instances_of fakeram7_256x256]] {
 # UNGATED BRANCH DELAY
 # The ungated registers' branch starts at the trunk's end, like the gates'.
 # Delay buffers go ahead of it, one at a time, while its registers come
-# more than ENGINE_UNGATED_LEAD and half a buffer before the gated ones on
-# average. Balanced on the placement's estimate, its registers came 35 ps
-# after the gated ones on the routed wires, since its tree spans the die,
-# and its port registers (credits, valids) stood 48 ps after the port
-# registers' mean at SS against 37 (engine run 21).
+# more than half a buffer before the gated ones on average.
 proc engine::mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -88,7 +84,7 @@ for {set i 0} {$i < 12} {incr i} {
   } else {
     set step 25.0
   }
-  if {$gated_mean - $ungated_mean < $::env(ENGINE_UNGATED_LEAD) + $step / 2.0} {
+  if {$gated_mean - $ungated_mean < $step / 2.0} {
     break
   }
   set last_mean $ungated_mean

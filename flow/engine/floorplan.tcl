@@ -87,21 +87,34 @@ namespace eval engine {
       if {$net eq "NULL"} {
         continue
       }
-      # Through the buffers and delay cells that repair put in front.
-      set nets [list $net]
+      # Through the buffers and delay cells that repair put in front, and
+      # through one gate: the valid and credit inputs reach their registers
+      # through an AND, and on the ungated branch those registers came 48 ps
+      # after the port registers' mean at SS, against 37 (engine run 21).
+      set nets [list [list $net 0]]
       while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets item]
+        lassign $item net gates
         foreach iterm [$net getITerms] {
           if {![$iterm isInputSignal]} {
             continue
           }
           set inst [$iterm getInst]
+          set master [$inst getMaster]
           if {[[$iterm getMTerm] getName] eq "D"} {
             dict set capture [$inst getName] 1
-          } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            set out [[$inst findITerm Y] getNet]
-            if {$out ne "NULL"} {
-              lappend nets $out
+            continue
+          }
+          if {[$master isSequential] || [$master getType] ne "CORE"} {
+            continue
+          }
+          set logic [expr {![regexp {^(BUF|HB)} [$master getName]]}]
+          if {$gates + $logic > 1} {
+            continue
+          }
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend nets [list [$out getNet] [expr {$gates + $logic}]]
             }
           }
         }
