@@ -100,9 +100,9 @@ foreach bterm [$engine::block getBTerms] {
   } else {
     set loads [get_ports $name]
   }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
-    -buffer_name port_buffer_$tag -net_name port_buffer_${tag}_net
-  set_dont_touch [get_cells port_buffer_$tag]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+    -buffer_name port_buffer_$tag -net_name port_buffer_${tag}_net]
+  set_dont_touch $buffer
   incr buffered
 }
 puts "place: $buffered ports buffered"
