@@ -51,9 +51,23 @@ foreach tile $tiles {
 
 # CONSTRAINTS
 # The port budgets count from the propagated clock, so the helper that the SDC sources needs the tree flag.
+# They count from the mean arrival at the top's registers, as at the top's sign-off, where the tiles are
+# macros, so the drivers of the tiles' clock pins are cut while the SDC picks its reference register.
+# Flat, the tiles' 88,716 registers took the reference to a tile register (559.9 ps late at SS), and the
+# link inputs missed setup by up to 32.5 ps where the top's sign-off read +6.9 ps (release 1.1 run).
 set ::clock_tree_built 1
+set tile_clock_pins {}
+foreach tile $tiles {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $tile/clk]]] {
+        if {[get_property $pin direction] eq "output"} { lappend tile_clock_pins $pin }
+    }
+}
+if {![llength $tile_clock_pins]} { error "no driver found for the tiles' clock pins" }
+set_disable_timing $tile_clock_pins
 source $::env(FLAT_SDC)
+unset_disable_timing $tile_clock_pins
 set_propagated_clock [all_clocks]
+puts $summary "port_reference\t$outside"
 puts $summary "read_s\t[expr {[clock seconds] - $started}]"
 
 # ANNOTATION
