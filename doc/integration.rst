@@ -6,7 +6,7 @@ The engine ``cre_engine`` is one hard block of 453.248 x 324.04 um (engine run 1
 Views
 -----
 
-The engine is handed over as the files below, one folder for each level. ``make handoff`` writes them into ``build/handoff`` from the final databases that ``make layout-tile`` and ``make layout-engine`` leave, and it never starts the layout flow itself. The same target lists every file with its size and sha256 in ``build/handoff/MANIFEST.tsv``, and the databases, DEF, GDS and tile views that it read in ``build/handoff/SOURCES.tsv``, and then runs the check of the views described below. On the release run's databases it took 2.5 minutes and wrote 131 MB for the tile and 1.0 GB for the engine, most of it SPEF.
+The engine is handed over as the files below, one folder for each level. ``make handoff`` writes them into ``build/handoff`` from the final databases that ``make layout-tile`` and ``make layout-engine`` leave, and it never starts the layout flow itself. The same target lists every file with its size and sha256 in ``build/handoff/MANIFEST.tsv``, and the databases, DEF, GDS and tile views that it read in ``build/handoff/SOURCES.tsv``, and then runs the check of the views described below. On release 1.0's databases it took 2.5 minutes and wrote 131 MB for the tile and 1.0 GB for the engine, most of it SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -38,13 +38,13 @@ The corners are those of the ASAP7 cells: SS at 0.63 V and 100 C, TT at 0.70 V a
 The views can be read in three ways:
 
 - As a hard block: the technology LEF and ``cre_engine.lef`` for placement and routing, and ``cre_engine_CORNER.lib`` beside the cells' Liberty of the same corner for timing, one corner a session. The model counts from the engine's ``clk`` pin, with the tree inside the block in its clock tree path, so the chip's tree balances to that pin.
-- Flat: ``cre_engine.v`` and ``cre_tile.v`` with the cells' Liberty and the SRAM's typical view, linked at ``cre_engine``. The top's SPEF is read as it is and the tile's once for each tile instance (``read_spef -path``), under the engine's SDC of the mode.
+- Flat: ``cre_engine.v`` and ``cre_tile.v`` with the cells' Liberty and the SRAM's typical view, linked at ``cre_engine``. The top's SPEF is read as it is and the tile's once for each tile instance (``read_spef -path``), under the engine's SDC of the mode. The SDC picks the reference register of the port budgets from every register that the clock reaches, so the tiles' clock pins must be cut while it is read (as ``flow/flat_timing.tcl`` does), or the tiles' registers pull the reference about 40 ps later (release 1.1 run).
 - As layout: ``cre_engine.gds`` holds the cells and the tiles, and takes the SRAMs' layout at the chip's stream-out (see SRAMs below). Once the SRAMs are in, ``cre_engine_pg.v`` and ``cre_tile_pg.v`` are the netlists for its LVS, which has not been run.
 
 Abstract LEF
 ~~~~~~~~~~~~
 
-.. list-table:: Abstract LEF (tile run 5, engine run 18's placement)
+.. list-table:: Abstract LEF (tile run 5, engine run 24's placement)
    :header-rows: 1
 
    * - Item
@@ -63,7 +63,7 @@ Abstract LEF
      - The whole outline on M1 to M5 and on the Vt layers, so that the top routes over a tile on M6 and M7 only
      - The whole die on M1 to M9 and on the Vt layers
 
-The table describes the current floorplan, and the hand-off figures in this section come from the release run (tile run 5 and engine run 18).
+The table describes the current floorplan, and the hand-off figures in this section come from the release 1.1 run (tile run 5 and engine run 24).
 
 The obstructions cover the pins as well, in the form that OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` gives. The top was routed and its grid joined to the tiles on the tile's abstract in that same form. The pins of the tile and of the engine carry no antenna values.
 
@@ -104,7 +104,7 @@ Check of the views
 - The GDS has one top cell, of the DEF's die. In the engine's GDS the ``cre_tile`` cell has the same shapes on every layer and the same instances as ``cre_tile.gds``.
 - The setup arc of ``rst_n`` and that of the input with the largest setup value in the SS Liberty are timed in OpenSTA on the netlist and the SS SPEF, as data arrival less the register's clock latency plus its setup time, with the clock propagated, the SDC's derates and no uncertainty. Each must be within 5 ps of the Liberty's entry at zero transitions, for a rising and a falling input.
 
-On the release run's databases (tile run 5 and engine run 18) every part passed. The arcs read:
+On the release 1.1 run's databases (tile run 5 and engine run 24) every part passed. The arcs read:
 
 .. list-table::
    :header-rows: 1
@@ -126,26 +126,26 @@ On the release run's databases (tile run 5 and engine run 18) every part passed.
      - 0.06
    * - Engine
      - ``rst_n``, rise
-     - -302.08
-     - -302.18
+     - -212.15
+     - -212.25
      - 0.10
    * - Engine
      - ``rst_n``, fall
-     - -301.42
-     - -301.50
-     - 0.08
+     - -208.19
+     - -208.29
+     - 0.10
    * - Engine
      - ``local_tx_ready``, rise
-     - -165.32
-     - -169.79
-     - 4.47
+     - -113.00
+     - -113.24
+     - 0.24
    * - Engine
      - ``local_tx_ready``, fall
-     - -183.77
-     - -188.32
-     - 4.55
+     - -110.69
+     - -111.19
+     - 0.50
 
-``make handoff-check-broken`` runs the check on two copies of the engine's views, one with ``rst_n`` moved from M4 to M5 in the LEF and one with its rising setup arc 20 ps longer in the SS Liberty. Both failed, each with its own line (release run):
+``make handoff-check-broken`` runs the check on two copies of the engine's views, one with ``rst_n`` moved from M4 to M5 in the LEF and one with its rising setup arc 20 ps longer in the SS Liberty. Both failed, each with its own line (release 1.0 run):
 
 .. code-block:: text
 
@@ -220,7 +220,9 @@ Clock
 - An H-tree along the spine to the twelve tile clock pins, delayed so that the tile registers are clocked with the top's.
 - The clock gates. A gate with more than 48 registers is copied for runs of at most 32.
 - The ungated registers, delayed to the gated registers' mean arrival.
-- The capture registers, whose D an input port drives. The other branches wait for this one until the capture registers lead the mean of all registers by 20 ps on the placement's estimate, inside the port budgets' window of 5% of the period.
+- The capture registers, whose D an input port drives through buffers or one gate. The other branches wait for this one until the capture registers lead the mean of all registers by 20 ps on the placement's estimate, inside the port budgets' window of 5% of the period.
+
+The clock gate copies and the tree's buffers stand among the registers that they clock, in the strips and the hub.
 
 Each SRAM has a clock buffer of its own, fed from the capture registers' branch next to the local receive register's gate copies, so the SRAM is clocked before the registers that write it.
 
@@ -232,21 +234,21 @@ Each SRAM has a clock buffer of its own, fed from the capture registers' branch 
      - Measured
    * - Tile clock pin to its registers
      - About 230 ps
-     - 171.4 ps at the mean, 21.2 ps of skew (release run, tile sign-off)
+     - 171.4 ps at the mean, 21.2 ps of skew (release 1.1 run, tile sign-off)
    * - Pin to registers (insertion)
      - 590 ps, limit 640 ps
-     - 447.6 to 626.4 ps at SS, 315.5 to 452.1 ps at FF; the top's registers 555.4 ps at the mean (SS)
+     - 410.1 to 544.9 ps at SS, 281.1 to 365.7 ps at FF; the top's registers 484.9 ps at the mean (SS)
    * - Skew across the block
      - 120 ps
-     - 178.8 ps at SS and 136.5 ps at FF, over the target (release run, flat clock)
+     - 134.8 ps at SS and 84.6 ps at FF with the SRAM clock pins, over the target at SS; the registers alone 86.7 ps and 55.0 ps (release 1.1 run, flat clock)
    * - Port registers about the mean
      - 37.1 ps
-     - up to 65.8 ps (the transmit registers), over the limit
+     - up to 26.6 ps at SS, 21.1 ps at TT and FF
    * - SRAM clock pins
      -
-     - 512.0 ps at SS
+     - up to 464.4 ps at SS, clocked early for the hold of their write data
 
-The figures come from the release run's sign-off and its flat clock check (``make flat-clock``). Because the two ends of a link have the same insertion, the chip's clock should reach the two blocks' ``clk`` pins with as little skew between them as the 39 ps above allows. The skew across the block and at the port registers is open, as the README lists.
+The figures come from the release 1.1 run's sign-off and its flat clock check (``make flat-clock``), with insertion taken midway between the early and late arrival. Because the two ends of a link have the same insertion, the chip's clock should reach the two blocks' ``clk`` pins with as little skew between them as the 39 ps above allows. The skew across the block, with the SRAM clock pins, is open, as the README lists.
 
 Reset
 -----
@@ -305,7 +307,7 @@ Supplies
    * - Supply pins
      - The M9 straps of the top's M8/M9 mesh, 1.6 um wide at a 10.8 um pitch
    * - Grid below the pins
-     - M8 straps at 10.8 um, M7 straps at 10.8 um outside the tiles and 21.6 um over them, M6 straps at 5.4 um over the whole die, M5 straps at 5.4 um in the top's rows (two more in each of the east and west strips) and in the tiles, M1 and M2 rails
+     - M8 straps at 10.8 um, M7 straps at 10.8 um outside the tiles and 21.6 um over them, M6 straps at 5.4 um over the whole die, M5 straps at 5.4 um in the top's rows (two more in each of the east and west strips, and a pair near each end of every channel) and in the tiles, M1 and M2 rails
    * - IR drop, whole block
      - 2.5% of the supply, counted from the M9 pins
    * - IR drop, top
@@ -315,4 +317,4 @@ Supplies
    * - SRAM power in the top's share
      - 6 mW per SRAM at full read rate (estimate, typical view)
 
-The chip's grid must land on the M9 straps. Any drop above the block's pins is the chip's own and is outside the 2.5%. In the release run the block drew 240.4 mW at the workload (the tiles 10.8 mW each, 16.2 mW in the top's clock), and the static drop read 4.54% in the top (VSS, worst at a clock buffer) and 0.17% in the tile, 4.71% in all, over the 2.5%.
+The chip's grid must land on the M9 straps. Any drop above the block's pins is the chip's own and is outside the 2.5%. In the release 1.1 run the block drew 230.1 mW at the workload (the tiles 10.8 mW each), and the static drop read 1.64% in the top (VDD, worst at a tile's supply pins) and 0.17% in the tile, 1.81% in all, within the 2.5%.

@@ -371,6 +371,102 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - -
      - 0
      - -
+   * - engine-20
+     - global route after the tree, repaired (regions down)
+     - -79.5
+     - -2,583
+     - +8.4
+     - 88 tracks
+     - -
+     - -
+   * - engine-21
+     - global route after the tree, repaired (port chains)
+     - 0.0
+     - 0
+     - +5.0
+     - 4 tracks
+     - -
+     - -
+   * - engine-21
+     - detailed route (flow's extraction)
+     - +22.2
+     - 0
+     - -1.2
+     - -
+     - 0
+     - -
+   * - engine-21
+     - top sign-off, whole (second checkout)
+     - +25.7
+     - 0
+     - -6.2
+     - -
+     - 0 (304 of 1,518 windows)
+     - -
+   * - engine-22
+     - global route after the tree, repaired
+     - -3.9
+     - -14
+     - +9.9
+     - 5 tracks
+     - -
+     - -
+   * - engine-22
+     - detailed route, ECO's extraction
+     - -12.4
+     - -76
+     - +8.6
+     - -
+     - 0
+     - -
+   * - engine-23
+     - global route after the tree, repaired
+     - 0.0
+     - 0
+     - +4.7
+     - 3 tracks
+     - -
+     - -
+   * - engine-23
+     - detailed route and ECO (flow's extraction)
+     - +2.1
+     - 0
+     - +8.2
+     - -
+     - 0
+     - -
+   * - engine-24
+     - global route after the tree, repaired (release 1.1 run)
+     - 0.0
+     - 0
+     - +5.2
+     - 3 tracks
+     - -
+     - -
+   * - engine-24
+     - detailed route and ECO (flow's extraction)
+     - -0.7
+     - -
+     - +9.0
+     - -
+     - 0
+     - -
+   * - release-1.1
+     - top sign-off, whole (SS setup, FF hold)
+     - +6.9
+     - 0
+     - +7.2
+     - -
+     - 0 (304 of 1,518 windows)
+     - -
+   * - release-1.1
+     - tile sign-off, whole
+     - +17.6
+     - 0
+     - +6.1
+     - -
+     - 0
+     - -
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).
