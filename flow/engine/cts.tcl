@@ -10,6 +10,9 @@ source [file join [file dirname [info script]] floorplan.tcl]
 # 74 ps before repair (engine run 14). On a leaf net itself, over 100 um
 # away, an SRAM's clock pin had a slew of 158 ps (engine trial with 16 um
 # channels).
+# Only the leaves of that branch serve: fed from a net two levels up the
+# tree, one SRAM came 54 ps before the others, and its clock pin set the
+# flat skew across the block, 134.8 ps at SS against 120 (release 1.1 run).
 set capture [engine::capture_registers]
 set taps {}
 foreach inst [$engine::block getInsts] {
@@ -17,7 +20,7 @@ foreach inst [$engine::block getInsts] {
     continue
   }
   set out [$inst findITerm Y]
-  if {$out ne "NULL" && [$out getNet] ne "NULL" && [string match *clk_early_net [[$out getNet] getName]]} {
+  if {$out ne "NULL" && [$out getNet] ne "NULL" && [string match clknet_leaf_*_clk_early_net [[$out getNet] getName]]} {
     lappend taps $inst
   }
 }
