@@ -44,7 +44,7 @@ The views can be read in three ways:
 Abstract LEF
 ~~~~~~~~~~~~
 
-.. list-table:: Abstract LEF (tile run 5, engine run 24's placement)
+.. list-table:: Abstract LEF (tile run 5, engine run 25's placement)
    :header-rows: 1
 
    * - Item
@@ -63,7 +63,7 @@ Abstract LEF
      - The whole outline on M1 to M5 and on the Vt layers, so that the top routes over a tile on M6 and M7 only
      - The whole die on M1 to M9 and on the Vt layers
 
-The table describes the current floorplan, and the hand-off figures in this section come from the release 1.1 run (tile run 5 and engine run 24).
+The table describes the current floorplan, and the hand-off figures in this section come from the release 1.2 run (tile run 5 and engine run 25).
 
 The obstructions cover the pins as well, in the form that OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` gives. The top was routed and its grid joined to the tiles on the tile's abstract in that same form. The pins of the tile and of the engine carry no antenna values.
 
@@ -104,7 +104,7 @@ Check of the views
 - The GDS has one top cell, of the DEF's die. In the engine's GDS the ``cre_tile`` cell has the same shapes on every layer and the same instances as ``cre_tile.gds``.
 - The setup arc of ``rst_n`` and that of the input with the largest setup value in the SS Liberty are timed in OpenSTA on the netlist and the SS SPEF, as data arrival less the register's clock latency plus its setup time, with the clock propagated, the SDC's derates and no uncertainty. Each must be within 5 ps of the Liberty's entry at zero transitions, for a rising and a falling input.
 
-On the release 1.1 run's databases (tile run 5 and engine run 24) every part passed. The arcs read:
+On the release 1.2 run's databases (tile run 5 and engine run 25) every part passed. The arcs read:
 
 .. list-table::
    :header-rows: 1
@@ -126,24 +126,24 @@ On the release 1.1 run's databases (tile run 5 and engine run 24) every part pas
      - 0.06
    * - Engine
      - ``rst_n``, rise
-     - -212.15
-     - -212.25
-     - 0.10
+     - -244.58
+     - -244.57
+     - 0.01
    * - Engine
      - ``rst_n``, fall
-     - -208.19
-     - -208.29
-     - 0.10
+     - -242.05
+     - -242.05
+     - 0.00
    * - Engine
      - ``local_tx_ready``, rise
-     - -113.00
-     - -113.24
-     - 0.24
+     - -106.85
+     - -106.97
+     - 0.12
    * - Engine
      - ``local_tx_ready``, fall
-     - -110.69
-     - -111.19
-     - 0.50
+     - -106.63
+     - -107.50
+     - 0.87
 
 ``make handoff-check-broken`` runs the check on two copies of the engine's views, one with ``rst_n`` moved from M4 to M5 in the LEF and one with its rising setup arc 20 ps longer in the SS Liberty. Both failed, each with its own line (release 1.0 run):
 
@@ -234,21 +234,21 @@ Each SRAM has a clock buffer of its own, fed from the capture registers' branch 
      - Measured
    * - Tile clock pin to its registers
      - About 230 ps
-     - 171.4 ps at the mean, 21.2 ps of skew (release 1.1 run, tile sign-off)
+     - 171.4 ps at the mean, 21.2 ps of skew (release 1.2 run, tile sign-off)
    * - Pin to registers (insertion)
      - 590 ps, limit 640 ps
-     - 410.1 to 544.9 ps at SS, 281.1 to 365.7 ps at FF; the top's registers 484.9 ps at the mean (SS)
+     - 460.6 to 541.4 ps at SS, 311.8 to 363.5 ps at FF; the top's registers 483.6 ps at the mean (SS)
    * - Skew across the block
      - 120 ps
-     - 134.8 ps at SS and 84.6 ps at FF with the SRAM clock pins, over the target at SS; the registers alone 86.7 ps and 55.0 ps (release 1.1 run, flat clock)
+     - 80.7 ps at SS and 51.7 ps at FF (release 1.2 run, flat clock)
    * - Port registers about the mean
      - 37.1 ps
-     - up to 26.6 ps at SS, 21.1 ps at TT and FF
+     - up to 23.0 ps at SS, 19.4 ps at TT, 18.9 ps at FF
    * - SRAM clock pins
      -
-     - up to 464.4 ps at SS, clocked early for the hold of their write data
+     - up to 466.4 ps at SS, fed from the capture branch's leaves for the hold of their write data
 
-The figures come from the release 1.1 run's sign-off and its flat clock check (``make flat-clock``), with insertion taken midway between the early and late arrival. Because the two ends of a link have the same insertion, the chip's clock should reach the two blocks' ``clk`` pins with as little skew between them as the 39 ps above allows. The skew across the block, with the SRAM clock pins, is open, as the README lists.
+The figures come from the release 1.2 run's sign-off and its flat clock check (``make flat-clock``), with insertion taken midway between the early and late arrival. Because the two ends of a link have the same insertion, the chip's clock should reach the two blocks' ``clk`` pins with as little skew between them as the 39 ps above allows.
 
 Reset
 -----
@@ -317,4 +317,4 @@ Supplies
    * - SRAM power in the top's share
      - 6 mW per SRAM at full read rate (estimate, typical view)
 
-The chip's grid must land on the M9 straps. Any drop above the block's pins is the chip's own and is outside the 2.5%. In the release 1.1 run the block drew 230.1 mW at the workload (the tiles 10.8 mW each), and the static drop read 1.64% in the top (VDD, worst at a tile's supply pins) and 0.17% in the tile, 1.81% in all, within the 2.5%.
+The chip's grid must land on the M9 straps. Any drop above the block's pins is the chip's own and is outside the 2.5%. In the release 1.2 run the block drew 231.3 mW at the workload (the tiles 10.8 mW each), and the static drop read 1.64% in the top (VDD, worst at a tile's supply pins) and 0.17% in the tile, 1.81% in all, within the 2.5%.

@@ -467,6 +467,38 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - -
      - 0
      - -
+   * - engine-25
+     - global route after the tree, repaired (release 1.2 run)
+     - -0.8
+     - -0.9
+     - +6.1
+     - 7 tracks
+     - -
+     - -
+   * - engine-25
+     - detailed route and ECO (flow's extraction)
+     - -0.2
+     - -
+     - +4.1
+     - -
+     - 0
+     - -
+   * - release-1.2
+     - top sign-off, whole (SS setup, FF hold)
+     - +5.6
+     - 0
+     - +3.4
+     - -
+     - 0 (304 of 1,518 windows)
+     - -
+   * - release-1.2
+     - tile sign-off, whole
+     - +17.6
+     - 0
+     - +6.1
+     - -
+     - 0
+     - -
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).

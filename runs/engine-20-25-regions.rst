@@ -1,15 +1,15 @@
-Engine runs 20 to 24: regions taken down, port chains placed, a routed ECO
+Engine runs 20 to 25: regions taken down, port chains placed, a routed ECO
 ==========================================================================
 
-Runs 20 to 23 are ``make final-engine`` on tile run 5, each from the files of the commit named, and run
-24 is the layout of the release 1.1 run (``make signoff`` from a clean checkout). Figures are at the slow
+Runs 20 to 23 are ``make final-engine`` on tile run 5, each from the files of the commit named, and runs
+24 and 25 are the layouts of the release 1.1 and 1.2 runs (``make signoff`` from a clean checkout). Figures are at the slow
 corner on the global routes after repair unless marked. Run 21 was signed off in a second checkout of its
 files, whose copy of the tile's sign-off report the command did not take as this tile's own run, and run
 23 in the working checkout, where the tile's report was stale for the same reason.
 
-.. image:: engine-24-route.png
+.. image:: engine-25-route.png
 
-Run 24 routed: tiles grey, registers and gates blue, buffers red, other logic and filler green, the three
+Run 25 routed: tiles grey, registers and gates blue, buffers red, other logic and filler green, the three
 SRAMs white in the band.
 
 Cause
@@ -104,6 +104,13 @@ Fixes
      - 0.0
      - +5.2
      - -0.7 / +9.0
+   * - 25
+     - SRAM clocks from the capture branch's leaves only (commit 5747bec, release 1.2 run)
+     - 7
+     - 13,650
+     - -0.8
+     - +6.1
+     - -0.2 / +4.1
 
 Routed figures are ``make check-layout-engine-route`` on the flow's extraction; run 22's come from the
 ECO's own extraction before its rounds. Router violations were 0 in every run, and the detailed route took
@@ -196,4 +203,41 @@ Engine run 24 is the first top to meet setup and hold on its routed layout at si
 +7.2 ps at FF). Its routed Vt mix, read from the final DEF with ``scripts/vt_mix.py``, is SLVT 13.2%, LVT
 8.4% and RVT 78.4% of 68,225 cells, and the tile's (tile run 5, same run) SLVT 11.9%, LVT 15.2% and RVT
 72.9% of 25,127, against at most 28% SLVT and at least 30% RVT for each.
+
+Engine run 25 and the release 1.2 run
+-------------------------------------
+
+The SRAM clock buffers took the nearest net of the capture branch, and for SRAM 0 that was a net two
+levels up the tree (``clknet_4_4__f_clk_early_net``), so its clock pin came 54 ps before the other two on
+the global routes (453.0 against 517 ps) and set the flat block skew. Run 25 feeds them from the branch's
+leaves only: the three SRAM clock pins now come within 4.3 ps of each other on the global routes (514.1 to
+518.4 ps). In the routed ECO its hold round (2,299 buffers) was undone, since it cost 0.6 ps of setup,
+and the route kept +4.1 ps of hold on the flow's extraction against run 24's +9.0 ps.
+
+The release 1.2 run is ``make signoff`` from a clean checkout at commit 5747bec, in an empty build folder,
+and it ended without error:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   slack pass setup/func/SS | 0.005595 ns (at least 0), north_rx_data[504] to g_link[0].u_rx.payload_q[504]$_DFF_P_/D
+   slack pass hold/func/FF | 0.003355 ns (at least 0), g_link[2].u_tx.tx_data[391]$_DFF_P_/QN to g_link[2].u_rx.payload_q[497]$_DFF_P_/SI
+   clocks pass port_skew/func/SS/clk | 0.023028 ns (at most 0.03705), g_link[1].u_rx.flit_type[1]$_DFF_P_/CLK at 0.4606, mean 0.4836
+   clocks pass slew/func/TT | 24.98 ps (at most 60); 0 of 10482 pins over
+   ir pass drop/VDD | 1.6424 % (at most 2), 11.5 mV at g_tile[3].u_tile (115.512, 149.784)
+   electrical pass port_buffers | 0 ports meet logic with no buffer or pad between
+   power pass total | 231.3 mW on the run test=workload, mode func, corner TT
+   flat-timing: PASS    (setup +5.8 ps SS, hold +3.3 ps FF at the top; tile edges +20.2 / +19.9 ps)
+   flat-clock: PASS     (block skew 80.7 ps SS, 51.7 ps FF; insertion 460.6 to 541.4 ps SS)
+   ir-sum: PASS         (0.169% + 1.642% = 1.811%)
+
+Every other own check passed in the same run (bench, reset-x, scan of every chain, Vt mix, floorplan,
+the routed layout checks, equivalence of both levels). The DRC deck again ran on 304 of 1,518 windows. The routed Vt mix of run 25 is SLVT 9.5%, LVT 13.3% and
+RVT 77.3% of 69,220 cells (``scripts/vt_mix.py`` on the final DEF), beside the tile's 11.9% and 72.9%. Its
+top counts 69,220 routed cells (14,452 hold cells and 25,129 repair buffers, ``make cells-engine``), and
+370,744 with the twelve tiles. ``make handoff`` then wrote the views and passed its check, the engine's
+port-to-register arcs at SS within 0.87 ps of the layout.
+The flow's routed setup (-0.2 ps on its own extraction) and 7 tracks of overflow after repair on the
+global routes stay listed in ``signoff/pending``.
 
