@@ -2,10 +2,10 @@ Engine runs 20 to 25: regions taken down, port chains placed, a routed ECO
 ==========================================================================
 
 Runs 20 to 23 are ``make final-engine`` on tile run 5, each from the files of the commit named, and runs
-24 and 25 are the layouts of the release 1.1 and 1.2 runs (``make signoff`` from a clean checkout). Figures are at the slow
-corner on the global routes after repair unless marked. Run 21 was signed off in a second checkout of its
-files, whose copy of the tile's sign-off report the command did not take as this tile's own run, and run
-23 in the working checkout, where the tile's report was stale for the same reason.
+24 and 25 are the layouts of the release 1.1 and 1.2 runs (``make signoff`` from a clean checkout).
+Figures are at the slow corner on the global routes after repair unless marked. Run 21 was signed off in
+a second checkout of its files, whose copy of the tile's sign-off report the command did not take as this
+tile's own run, and run 23 in the working checkout, where the tile's report was stale.
 
 .. image:: engine-25-route.png
 
@@ -15,7 +15,7 @@ SRAMs white in the band.
 Cause
 -----
 
-The release run's sign-off (engine run 18) read clock-pin slews of 110 ps at TT, the port registers 66 ps
+Release 1.0's sign-off (engine run 18) read clock-pin slews of 110 ps at TT, the port registers 66 ps
 from their mean, 4.5% of IR drop at clock buffers on the rail ends of the channels, and setup misses of up
 to 59 ps on the link inputs, whose hold cells took the time. All four came from one cause. The placement
 regions keep each strip's and the hub's logic in place while the cells are spread, and the legaliser
