@@ -71,11 +71,50 @@ puts $summary "port_reference\t$outside"
 puts $summary "read_s\t[expr {[clock seconds] - $started}]"
 
 # ANNOTATION
-with_output_to_variable annotation { report_parasitic_annotation }
-foreach {kind pattern} {unannotated {Found (\d+) unannotated} partial {Found (\d+) partially}} {
-    set count -1
-    regexp $pattern $annotation -> count
-    puts $summary "annotation_$kind\t$count"
+# Every driver that lacks parasitics, whole or in part, is written with its net, wire and the loads that
+# it reaches over the flat design (pins and output ports), so that the report can tell those that drive
+# nothing from the rest.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set listed {}
+set kind ""
+foreach line [split $annotation \n] {
+    if {[regexp {Found (\d+) unannotated} $line -> count]} {
+        set kind unannotated
+        puts $summary "annotation_$kind\t$count"
+    } elseif {[regexp {Found (\d+) partially} $line -> count]} {
+        set kind partial
+        puts $summary "annotation_$kind\t$count"
+    } elseif {$kind ne "" && [string trim $line] ne ""} {
+        lappend listed $kind [string trim $line]
+    }
+}
+
+foreach {kind name} $listed {
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} { set driver [get_ports -quiet $name] }
+    if {[llength $driver] != 1} {
+        puts $summary "$kind\t$name\tunresolved"
+        continue
+    }
+    set loads [lmap object [get_fanout -from $driver -pin_levels 1 -trace_arcs all] {
+        set direction [get_property $object direction]
+        if {[get_property $object is_port]} {
+            if {$direction eq "input"} continue
+        } elseif {$direction ni {input bidirect}} continue
+        get_full_name $object
+    }]
+    set net [get_nets -of_objects $driver]
+    if {[get_property $driver is_port]} {
+        set cell port
+        set role port
+    } else {
+        set inst [get_cells -of_objects $driver]
+        set cell [get_property $inst ref_name]
+        set inputs [lsearch -all [lmap pin [get_pins -of_objects $inst] {get_property $pin direction}] input]
+        set role [expr {[llength $inputs] ? "output" : "tie"}]
+    }
+    puts $summary [join [list $kind [get_full_name $driver] [get_full_name $net] $cell $role \
+        [get_property $net wire_capacitance] [llength $loads] [join [lrange $loads 0 7] " "]] \t]
 }
 
 # SLACK
