@@ -14,9 +14,6 @@ TILE_SKEW_PS = 60.0  # integration notes, Clock: skew inside a tile
 IR_TILE_PCT = 0.5  # implementation plan, IR drop: tile share
 IR_TOP_PCT = 2.0  # implementation plan, IR drop: top share
 IR_BLOCK_PCT = 2.5  # integration notes, Supplies: whole block
-# A level read without its parasitics leaves tens of thousands of drivers unannotated. The few that
-# remain with both levels read drive nothing (an unused carry out, tie cells left without a load).
-UNANNOTATED_DRIVERS = 1000
 
 
 class Verdict:
@@ -60,6 +57,7 @@ def read_summary(path, verdict):
         return None
     fields = {}
     paths = []
+    drivers = []
     ended = False
     for line in path.read_text().splitlines():
         words = line.split("\t")
@@ -73,32 +71,71 @@ def read_summary(path, verdict):
                 verdict.fail(f"{path}: its input {source} is newer, so the session is out of date")
         elif words[0].startswith(("edge_", "inside_")) and len(words) == 4:
             paths.append(words)
+        elif words[0] in ("unannotated", "partial"):
+            drivers.append(words)
         elif len(words) >= 2:
             fields[words[0]] = words[1]
     if not ended:
         verdict.fail(f"{path} stops before its end line: the session failed")
         return None
-    return fields, paths
+    return fields, paths, drivers
+
+
+# PARASITIC ANNOTATION
+# A driver may go without parasitics only where it reaches no load and has no wire, as an unused output
+# or a tie cell left without a load does. Any other driver without them, and any driver that has them for
+# part of its net, fails by name.
+def annotation(tag, fields, drivers, verdict):
+    unloaded = []
+    for kind in ("unannotated", "partial"):
+        count = number(fields.get(f"annotation_{kind}", ""))
+        if count is None or count < 0:
+            verdict.fail(f"{tag}: no annotation count ({kind})")
+            continue
+        verdict.figure(f"{kind}_drivers_{tag}", int(count))
+        listed = [words for words in drivers if words[0] == kind]
+        if len(listed) != count:
+            verdict.fail(f"{tag}: {len(listed)} {kind} drivers listed where {int(count)} are counted")
+        for words in listed:
+            if len(words) != 8:
+                verdict.fail(f"{tag}: {kind} driver {words[1]} is not found in the netlist")
+                continue
+            _, driver, net, cell, role, wire, reached, loads = words
+            wire, reached = number(wire), number(reached)
+            if wire is None or reached is None:
+                verdict.fail(f"{tag}: {kind} driver {driver} has no wire or load figure")
+                continue
+            shown = f"{int(reached)} load{'' if reached == 1 else 's'}: " + ", ".join(loads.split())
+            if reached > len(loads.split()):
+                shown += ", ..."
+            if kind == "partial":
+                verdict.fail(f"{tag}: {driver} ({cell}) has parasitics for only part of net {net}, which drives {shown}")
+            elif reached > 0:
+                verdict.fail(f"{tag}: {driver} ({cell}) has no parasitics on net {net}, which drives {shown}")
+            elif wire > 0:
+                verdict.fail(f"{tag}: {driver} ({cell}) has no parasitics on net {net}, "
+                             f"which has {wire:g} fF of wire and no load")
+            else:
+                unloaded.append((driver, net, cell, role))
+    verdict.figure(f"unloaded_drivers_{tag}", len(unloaded))
+    return unloaded
 
 
 # FLAT TIMING
 def timing(args):
     verdict = Verdict("flat-timing")
+    unloaded = {}
     for mode in args.modes:
         for corner in args.corners:
             found = read_summary(Path(args.results, mode, corner, "summary.tsv"), verdict)
             if found is None:
                 continue
-            fields, paths = found
+            fields, paths, drivers = found
             tag = f"{mode}_{corner}"
             if fields.get("top_spef", "none") == "none":
                 verdict.fail(f"{tag}: the top was timed without its parasitics")
-            for kind in ("unannotated", "partial"):
-                count = number(fields.get(f"annotation_{kind}", ""))
-                if count is None or count < 0:
-                    verdict.fail(f"{tag}: no annotation count ({kind})")
-                    continue
-                verdict.figure(f"{kind}_drivers_{tag}", int(count), UNANNOTATED_DRIVERS)
+            for driver in annotation(tag, fields, drivers, verdict):
+                unloaded.setdefault(driver, []).append(tag)
             for check in ("setup", "hold"):
                 worst = number(fields.get(f"wns_{check}", ""))
                 total = number(fields.get(f"tns_{check}", ""))
@@ -119,6 +156,8 @@ def timing(args):
                     verdict.figure(f"{check}_wns_inside_tiles_{tag}_ps", float(inside[0][1]))
                 for words in crossing[: args.paths]:
                     print(f"path {check} {tag} {float(words[1]):.1f} {words[2]} -> {words[3]}")
+    for (driver, net, cell, role), tags in unloaded.items():
+        print(f"unloaded {driver} on net {net} ({cell} {role}) drives nothing in {' '.join(tags)}")
     return verdict.close()
 
 
