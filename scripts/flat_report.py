@@ -108,6 +108,8 @@ def annotation(tag, fields, drivers, verdict):
             shown = f"{int(reached)} load{'' if reached == 1 else 's'}: " + ", ".join(loads.split())
             if reached > len(loads.split()):
                 shown += ", ..."
+            elif not reached:
+                shown = "nothing"
             if kind == "partial":
                 verdict.fail(f"{tag}: {driver} ({cell}) has parasitics for only part of net {net}, which drives {shown}")
             elif reached > 0:
