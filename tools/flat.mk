@@ -26,7 +26,8 @@ FLAT_ESTIMATE ?= placement
 FLAT_TOP_NETLIST_place = $(FLAT_RESULTS)/cre_engine.v
 flat_top_spef_place = $(FLAT_RESULTS)/cre_engine.spef
 FLAT_TOP_NETLIST = $(FLAT_TOP_NETLIST_$(FLAT_SOURCE))
-flat_top_spef = $(call flat_top_spef_$(FLAT_SOURCE),$(1))
+FLAT_TOP_SPEF ?=
+flat_top_spef = $(or $(FLAT_TOP_SPEF),$(call flat_top_spef_$(FLAT_SOURCE),$(1)))
 
 # LIBERTY
 # R, L and SL cells at the session's corner, and the SRAM's one typical view, which the SDC derates.
@@ -132,13 +133,31 @@ flat_case = rm -rf $(FLAT_BROKEN)/$(1)/$(2) && cp -r $(FLAT_BROKEN)/$(1)/control
 # an awk edit of a tab-separated file in place: file, pattern and action
 flat_edit = awk -F'\t' -v OFS='\t' '$(2) 1' $(1) > $(1).new && mv $(1).new $(1)
 
+# sed edits that set every slack of a summary to 5 ps
+flat_slack_edits = -e 's/^wns_\([a-z]*\)\t.*/wns_\1\t5.0/' -e 's/^tns_\([a-z]*\)\t.*/tns_\1\t0/' \
+	-e 's/^failing_\([a-z]*\)\t.*/failing_\1\t0/'
+
+# a SPEF copy without the section of the net that one pin drives: source, copy, instance/pin
+flat_cut_spef = awk -v driver='$(3)' ' \
+	BEGIN { pin = driver; sub(/.*\//, "", pin); cell = substr(driver, 1, length(driver) - length(pin) - 1) } \
+	/^\*D_NET / { held = $$0 "\n"; inside = 1; drop = 0; next } \
+	inside { held = held $$0 "\n"; if ($$1 == "*I" && $$2 == id ":" pin && $$3 == "O") drop = 1; \
+		if ($$1 == "*END") { if (drop) cut = 1; else printf "%s", held; inside = 0 }; next } \
+	$$1 ~ /^\*[0-9]+$$/ && id == "" { name = $$2; gsub(/\\/, "", name); if (name == cell) id = $$1 } \
+	{ print } \
+	END { if (!cut) { print "no net driven by " driver > "/dev/stderr"; exit 1 } }' $(1) > $(2)
+
+# The cut net is the one at the start of the worst path across a tile edge at SS, driven by a register
+# of the top whose name comes from the RTL.
+FLAT_CUT_DRIVER = u_skid.local_tx_valid$$_SDFFE_PP0P_/QN
+FLAT_CUT_SPEF = $(FLAT_BROKEN)/timing/cut_SS.spef
+
 flat-timing-broken:
 	@$(call flat_sessions,$(FLAT_SUMMARIES))
 	@rm -rf $(FLAT_BROKEN)/timing && mkdir -p $(FLAT_BROKEN)/timing
 	@for summary in $(FLAT_SUMMARIES); do \
 		copy=$(FLAT_BROKEN)/timing/control/$${summary#$(FLAT_RESULTS)/}; mkdir -p $$(dirname $$copy); \
-		sed -e 's/^wns_\([a-z]*\)\t.*/wns_\1\t5.0/' -e 's/^tns_\([a-z]*\)\t.*/tns_\1\t0/' \
-			-e 's/^failing_\([a-z]*\)\t.*/failing_\1\t0/' $$summary > $$copy || exit 1; \
+		sed $(flat_slack_edits) $$summary > $$copy || exit 1; \
 	done
 	@echo "flat-timing-broken: copies of $(FLAT_RESULTS), every slack set to 5 ps"
 	@$(call flat_expect,timing-control,timing --results $(FLAT_BROKEN)/timing/control,PASS)
@@ -151,6 +170,20 @@ flat-timing-broken:
 	@$(call flat_case,timing,stopped)
 	@sed -i '/^end$$/d' $(FLAT_BROKEN)/timing/stopped/func/FF/summary.tsv
 	@$(call flat_expect,timing-session-stopped,timing --results $(FLAT_BROKEN)/timing/stopped,FAIL,func/FF/summary.tsv stops)
+	@$(call flat_case,timing,partial)
+	@$(call flat_edit,$(FLAT_BROKEN)/timing/partial/shift/SS/summary.tsv,$$1 == "unannotated" && !done { $$1 = "partial"; done = 1 } \
+		$$1 == "annotation_unannotated" { $$2 -= 1 } $$1 == "annotation_partial" { $$2 += 1 })
+	@$(call flat_expect,timing-partial-driver,timing --results $(FLAT_BROKEN)/timing/partial,FAIL,shift_SS: .* only part of net)
+	@$(call flat_case,timing,unlisted)
+	@$(call flat_edit,$(FLAT_BROKEN)/timing/unlisted/func/FF/summary.tsv,$$1 == "unannotated" && !done { done = 1; next })
+	@$(call flat_expect,timing-driver-unlisted,timing --results $(FLAT_BROKEN)/timing/unlisted,FAIL,func_FF: .* listed where)
+	@$(call flat_cut_spef,$(call flat_top_spef,SS),$(FLAT_CUT_SPEF),$(FLAT_CUT_DRIVER))
+	@echo 'flat-timing-broken: the SS parasitics of the top without the net of $(FLAT_CUT_DRIVER), timed in a session of their own'
+	@$(MAKE) --no-print-directory FLAT_RESULTS=$(FLAT_BROKEN)/timing/cut FLAT_TOP_SPEF=$(FLAT_CUT_SPEF) \
+		$(FLAT_BROKEN)/timing/cut/func/SS/summary.tsv
+	@$(call flat_case,timing,unannotated)
+	@sed $(flat_slack_edits) $(FLAT_BROKEN)/timing/cut/func/SS/summary.tsv > $(FLAT_BROKEN)/timing/unannotated/func/SS/summary.tsv
+	@$(call flat_expect,timing-unannotated-driver,timing --results $(FLAT_BROKEN)/timing/unannotated,FAIL,local_tx_valid.* has no parasitics)
 
 # The control sets every arrival to 500 ps, within each limit, so that each change below is the only fault.
 flat-clock-broken:
