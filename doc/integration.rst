@@ -38,7 +38,7 @@ The corners are those of the ASAP7 cells: SS at 0.63 V and 100 C, TT at 0.70 V a
 The views can be read in three ways:
 
 - As a hard block: the technology LEF and ``cre_engine.lef`` for placement and routing, and ``cre_engine_CORNER.lib`` beside the cells' Liberty of the same corner for timing, one corner a session. The model counts from the engine's ``clk`` pin, with the tree inside the block in its clock tree path, so the chip's tree balances to that pin.
-- Flat: ``cre_engine.v`` and ``cre_tile.v`` with the cells' Liberty and the SRAM's typical view, linked at ``cre_engine``. The top's SPEF is read as it is and the tile's once for each tile instance (``read_spef -path``), under the engine's SDC of the mode. The SDC picks the reference register of the port budgets from every register that the clock reaches, so the tiles' clock pins must be cut while it is read (as ``flow/flat_timing.tcl`` does), or the tiles' registers pull the reference about 40 ps later (release 1.1 run).
+- Flat: ``cre_engine.v`` and ``cre_tile.v`` with the cells' Liberty and the SRAM's typical view, linked at ``cre_engine``. The top's SPEF is read as it is and the tile's once for each tile instance (``read_spef -path``), under the engine's SDC of the mode. The SDC picks the reference register of the port budgets from every register that the clock reaches, so the tiles' clock pins must be cut while it is read (as ``flow/flat_timing.tcl`` does), or the tiles' registers pull the reference about 40 ps later (release 1.1 run). Read this way, 37 drivers have no parasitics, and none of them drives anything: the unused carry output of one full adder in the top, and in each tile one such output and two tie cells without a load (release 1.2 databases, engine run 25, on the sign-off outputs at SS and FF and on these views at SS). Any other driver without parasitics points to a SPEF that lacks part of its netlist, and ``make flat-timing`` fails on it by name.
 - As layout: ``cre_engine.gds`` holds the cells and the tiles, and takes the SRAMs' layout at the chip's stream-out (see SRAMs below). Once the SRAMs are in, ``cre_engine_pg.v`` and ``cre_tile_pg.v`` are the netlists for its LVS, which has not been run.
 
 Abstract LEF
