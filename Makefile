@@ -197,6 +197,29 @@ own-checks: bench reset-x scan-tile scan-engine vt-mix-tile vt-mix-engine check-
 cells-engine: def-engine
 	$(PYTHON) scripts/cell_kinds.py build/engine/$(STAGE).def --tile build/tile/final/cre_tile.def --label $(STAGE)
 
+# CAUSES
+# The top's added cells by cause at STAGE, from one session at FF for hold and one at SS for setup. The final
+# stage is timed on sign-off's parasitics, 5_1_grt on its global routes again, the others on the placement.
+CAUSES_DIR = build/engine/causes/$(STAGE)
+causes_tile_view_SS := slow
+causes_tile_view_FF := fast
+causes_parasitics = $(if $(filter 6_%,$(STAGE)),spef,$(if $(filter 5_1_%,$(STAGE)),global_route,placement))
+causes_session = CAUSES_DB=$(ENGINE_RESULTS)/$(STAGE).odb CAUSES_SDC=constraints/engine_func.sdc \
+	CAUSES_LIBS="$(foreach vt,R L SL,$(call asap7_libs,$(vt),$(1))) build/tile/views/cre_tile_$(causes_tile_view_$(1)).lib \
+	$(ASAP7_LIBS)/fakeram7_256x256.lib" CAUSES_CHECK=$(2) CAUSES_TREE=$(if $(filter 2_% 3_%,$(STAGE)),0,1) \
+	CAUSES_PARASITICS=$(causes_parasitics) CAUSES_SPEF=build/signoff/engine/parasitics/$(1).spef \
+	CAUSES_OUT=$(CAUSES_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call laypnr_run,flow/engine/causes.tcl,$(CAUSES_DIR)/$(1).log)
+
+.PHONY: causes-engine
+causes-engine: FLOW_THREADS := 4
+causes-engine:
+	@test -f $(ENGINE_RESULTS)/$(STAGE).odb || { echo "causes-engine: $(ENGINE_RESULTS)/$(STAGE).odb is missing"; exit 1; }
+	rm -rf $(CAUSES_DIR) && mkdir -p $(CAUSES_DIR)
+	$(call causes_session,FF,min)
+	$(call causes_session,SS,max)
+	$(PYTHON) scripts/causes.py $(CAUSES_DIR) --label $(STAGE)
+
 # Each own check on a bad input, where it must fail.
 .PHONY: own-check-failures
 own-check-failures: check-floorplan-broken scan-tile-broken scan-engine-broken reset-x-broken bench-reset-short \
