@@ -211,7 +211,7 @@ causes_session = CAUSES_DB=$(ENGINE_RESULTS)/$(STAGE).odb CAUSES_SDC=constraints
 	CAUSES_OUT=$(CAUSES_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call laypnr_run,flow/engine/causes.tcl,$(CAUSES_DIR)/$(1).log)
 
-.PHONY: causes-engine
+.PHONY: causes-engine power-groups-engine
 causes-engine: FLOW_THREADS := 4
 causes-engine:
 	@test -f $(ENGINE_RESULTS)/$(STAGE).odb || { echo "causes-engine: $(ENGINE_RESULTS)/$(STAGE).odb is missing"; exit 1; }
@@ -219,6 +219,11 @@ causes-engine:
 	$(call causes_session,FF,min)
 	$(call causes_session,SS,max)
 	$(PYTHON) scripts/causes.py $(CAUSES_DIR) --label $(STAGE)
+
+# Sign-off's power of each instance of the top (TT, with the workload's activity) by the same groups.
+power-groups-engine:
+	mkdir -p build/engine/causes
+	$(PYTHON) scripts/power_groups.py build/signoff/engine --out build/engine/causes/power_groups.tsv
 
 # Each own check on a bad input, where it must fail.
 .PHONY: own-check-failures
