@@ -59,6 +59,7 @@ def read_table(path, columns, numbers=()):
             if len(fields) != len(header):
                 raise FactError(f"{path}:{number}: {len(fields)} fields, expected {len(header)}")
             row = dict(zip(header, fields))
+            row["line"] = number
             for name in numbers:
                 try:
                     row[name] = float(row[name])
@@ -108,12 +109,12 @@ def endpoint_class(row):
     return "other"
 
 
-def branch(row, prefix):
-    master = row[f"{prefix}_master"] if prefix == "start" else row["endpoint_master"]
-    clock = row["launch_branch" if prefix == "start" else "capture_branch"]
-    if master == "port":
-        return "port"
-    return clock
+def launch_branch(row):
+    return "port" if row["start_master"] == "port" else row["launch_branch"]
+
+
+def capture_branch(row):
+    return "port" if row["endpoint_master"] == "port" else row["capture_branch"]
 
 
 def hold_report(folder, instances):
@@ -127,8 +128,8 @@ def hold_report(folder, instances):
     hold.sort(key=lambda row: row["slack_ps"])
     owner = {}
     ends = []
-    for number, row in enumerate(hold, start=2):
-        cells = hold_cells(row["hold_cells"], f"endpoints_min.tsv row {number}")
+    for row in hold:
+        cells = hold_cells(row["hold_cells"], f"endpoints_min.tsv:{row['line']}")
         if not cells:
             continue
         own = [(name, delay) for name, delay in cells if name not in owner]
@@ -139,8 +140,8 @@ def hold_report(folder, instances):
         ends.append({
             "endpoint": plain(row["endpoint"]) + ("" if row["endpoint_master"] == "port" else "/" + row["endpoint_pin"]),
             "class": endpoint_class(row),
-            "launch": branch(row, "start"),
-            "capture": branch(row, "end"),
+            "launch": launch_branch(row),
+            "capture": capture_branch(row),
             "start": plain(row["start"]),
             "cells_on_path": len(cells),
             "own_cells": len(own),

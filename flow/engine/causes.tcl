@@ -1,3 +1,4 @@
+# INPUTS
 foreach name {CAUSES_DB CAUSES_LIBS CAUSES_SDC CAUSES_CHECK CAUSES_PARASITICS CAUSES_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "causes: $name is not set"
