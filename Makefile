@@ -201,13 +201,14 @@ cells-engine: def-engine
 # The top's added cells by cause at STAGE, from one session at FF for hold and one at SS for setup. The final
 # stage is timed on sign-off's parasitics, 5_1_grt on its global routes again, the others on the placement.
 CAUSES_DIR = build/engine/causes/$(STAGE)
+CAUSES_SIGNOFF ?= build/signoff/engine
 causes_tile_view_SS := slow
 causes_tile_view_FF := fast
 causes_parasitics = $(if $(filter 6_%,$(STAGE)),spef,$(if $(filter 5_1_%,$(STAGE)),global_route,placement))
 causes_session = CAUSES_DB=$(ENGINE_RESULTS)/$(STAGE).odb CAUSES_SDC=constraints/engine_func.sdc \
 	CAUSES_LIBS="$(foreach vt,R L SL,$(call asap7_libs,$(vt),$(1))) build/tile/views/cre_tile_$(causes_tile_view_$(1)).lib \
 	$(ASAP7_LIBS)/fakeram7_256x256.lib" CAUSES_CHECK=$(2) CAUSES_TREE=$(if $(filter 2_% 3_%,$(STAGE)),0,1) \
-	CAUSES_PARASITICS=$(causes_parasitics) CAUSES_SPEF=build/signoff/engine/parasitics/$(1).spef \
+	CAUSES_PARASITICS=$(causes_parasitics) CAUSES_SPEF=$(CAUSES_SIGNOFF)/parasitics/$(1).spef \
 	CAUSES_OUT=$(CAUSES_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call laypnr_run,flow/engine/causes.tcl,$(CAUSES_DIR)/$(1).log)
 
@@ -223,7 +224,7 @@ causes-engine:
 # Sign-off's power of each instance of the top (TT, with the workload's activity) by the same groups.
 power-groups-engine:
 	mkdir -p build/engine/causes
-	$(PYTHON) scripts/power_groups.py build/signoff/engine --out build/engine/causes/power_groups.tsv
+	$(PYTHON) scripts/power_groups.py $(CAUSES_SIGNOFF) --out build/engine/causes/power_groups.tsv
 
 # Each own check on a bad input, where it must fail.
 .PHONY: own-check-failures
