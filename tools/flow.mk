@@ -91,9 +91,19 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 CTS_TOOL_ARGS_tile := -repair_clock_nets -max_skew 30
 CTS_TOOL_ARGS_engine := -max_skew 30 -no_timing -max_sink_slew 35
 EXTRACT_TOOL_ARGS := -for_timing
+
+# laypnr's repairs at the top aim at sign-off by tables alone (tools/aim.tcl, kept in the database from the
+# floorplan on). Without that, repair_design also cut long wires against crosstalk, which sign-off does not
+# time: on release 1.2's placement it put 19,309 buffers where 6,406 met the same slew and load limits.
+# Hold repair pads only the ends that miss (-hold_missed_only): without it, the global route's hold repair
+# gave the input u_local_rx.data[486] 89.6 ps of delay cells where it missed by 42.1 ps, and the routed
+# ECO put 2,299 delay cells on 11 ends that missed its margin (release 1.2, engine run 25).
+ENGINE_AIM_TCL := tools/aim.tcl
+HOLD_TOOL_ARGS_engine := -hold_missed_only
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS_$(1))" \
+	HOLD_TOOL_ARGS="$(HOLD_TOOL_ARGS_$(1))" $(if $(filter engine,$(1)),ENGINE_AIM_TCL=$(CURDIR)/$(ENGINE_AIM_TCL)) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(2) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	-o $(CURDIR)/build/$(1)/orfs/results/asap7/cre_$(1)/base/1_2_yosys.v \
@@ -104,7 +114,7 @@ results = build/$(1)/orfs/results/asap7/cre_$(1)/base
 # pictures, views and the ECO read a stage without changing the stages before them.
 layout_reads = %/report.tcl %/place_report.tcl %/views.tcl %/def.tcl %/eco.tcl
 layout_inputs = $(filter-out $(layout_reads),$(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/*.sdc constraints/$(1)_*.sdc)))
-layout_inputs_engine = $(wildcard build/tile/views/cre_tile.lef build/tile/views/cre_tile_slow.lib)
+layout_inputs_engine = $(wildcard build/tile/views/cre_tile.lef build/tile/views/cre_tile_slow.lib) $(ENGINE_AIM_TCL)
 layout_settings = $(FLOW_THREADS) $(LAYOUT_DONT_USE) $(CTS_TOOL_ARGS_tile) $(CTS_TOOL_ARGS_engine)
 
 define layout_level
@@ -151,6 +161,7 @@ ENGINE_TREE := %/tree.tcl %/cts.tcl %/clock_report.tcl %/vt_swap.tcl
 ENGINE_ROUTE := %/route_keep.tcl
 engine_inputs = $(filter-out $(ENGINE_READS) $(ENGINE_TREE) $(ENGINE_ROUTE),$(call layout_inputs,engine)) $(layout_inputs_engine)
 engine_tree_inputs = $(filter-out $(ENGINE_READS) $(ENGINE_ROUTE),$(call layout_inputs,engine)) $(layout_inputs_engine)
+engine_settings = $(layout_settings) $(HOLD_TOOL_ARGS_engine)
 engine_log = build/engine/orfs/logs/asap7/cre_engine/base/$(1).log
 engine_script = $(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=$(3) run RUN_SCRIPT=$(CURDIR)/flow/engine/$(1) \
 	RUN_LOG_NAME_STEM=$(2) > /dev/null || { tail -30 $(call engine_log,$(2)); exit 1; }
@@ -160,7 +171,7 @@ $(ENGINE_TARGETS): FLOW_THREADS := $(ENGINE_THREADS)
 
 .PHONY: $(ENGINE_TARGETS) layout-engine
 floorplan-engine: synth-engine
-	@$(call stage_begin,floorplan,engine,$(ENGINE_NETLIST) $(engine_inputs),$(ENGINE_RESULTS)/2_floorplan.odb,$(layout_settings)); \
+	@$(call stage_begin,floorplan,engine,$(ENGINE_NETLIST) $(engine_inputs),$(ENGINE_RESULTS)/2_floorplan.odb,$(engine_settings)); \
 	mkdir -p $(ENGINE_RESULTS) && \
 	cp $(ENGINE_NETLIST) $(ENGINE_RESULTS)/1_2_yosys.v && \
 	cp flow/engine/flow.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc && \
@@ -169,7 +180,7 @@ floorplan-engine: synth-engine
 
 # Timing is reported before repair (3_5_place_dp) and after it (3_place).
 place-engine: floorplan-engine
-	@$(call stage_begin,place,engine,$(ENGINE_RESULTS)/2_floorplan.odb $(engine_inputs),$(ENGINE_RESULTS)/3_place.odb,$(layout_settings)); \
+	@$(call stage_begin,place,engine,$(ENGINE_RESULTS)/2_floorplan.odb $(engine_inputs),$(ENGINE_RESULTS)/3_place.odb,$(engine_settings)); \
 	$(call orfs,engine,$(ENGINE_NETLIST)) do-place do-3_6_place_repair_timing && \
 	cp $(ENGINE_RESULTS)/3_6_place_repair_timing.odb $(ENGINE_RESULTS)/3_place.odb && \
 	for stage in 3_5_place_dp 3_place; do \
@@ -180,7 +191,7 @@ place-engine: floorplan-engine
 
 # From the clock tree on, the slow and fast corners are both loaded.
 cts-engine: place-engine
-	@$(call stage_begin,cts,engine,$(ENGINE_RESULTS)/3_place.odb $(engine_tree_inputs),$(ENGINE_RESULTS)/4_cts.odb,$(layout_settings)); \
+	@$(call stage_begin,cts,engine,$(ENGINE_RESULTS)/3_place.odb $(engine_tree_inputs),$(ENGINE_RESULTS)/4_cts.odb,$(engine_settings)); \
 	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 do-cts > /dev/null || { tail -30 $(call engine_log,4_1_cts); exit 1; }; \
 	grep -E "^(tree|cts):|^(wns|tns|worst slack)" $(call engine_log,4_1_cts) && \
 	$(call stage_end,cts,engine)
@@ -188,7 +199,7 @@ cts-engine: place-engine
 # The global route after the tree, repaired on its own wires, is what detailed routing starts from.
 # The congestion is given by layer and by zone of the floorplan.
 groute-engine: cts-engine
-	@$(call stage_begin,groute,engine,$(ENGINE_RESULTS)/4_cts.odb $(engine_tree_inputs) flow/engine/global_route.tcl flow/engine/congestion.py,$(ENGINE_RESULTS)/5_1_grt.odb,$(layout_settings)); \
+	@$(call stage_begin,groute,engine,$(ENGINE_RESULTS)/4_cts.odb $(engine_tree_inputs) flow/engine/global_route.tcl flow/engine/congestion.py,$(ENGINE_RESULTS)/5_1_grt.odb,$(engine_settings)); \
 	$(call engine_script,global_route.tcl,5_1_grt,1) && \
 	python3 flow/engine/congestion.py $(call engine_log,5_1_grt) \
 		$(ENGINE_RESULTS)/5_1_grt.guide $(ENGINE_REPORTS)/5_1_grt_zones.txt $(ENGINE_REPORTS)/5_1_grt_congestion.rpt \
@@ -205,7 +216,7 @@ ENGINE_ROUTE_ITERATIONS ?= 20
 # ENGINE_ECO_HOLD_MARGIN ps on the flow's extraction.
 ENGINE_ECO_HOLD_MARGIN ?= 8
 route-engine: groute-engine
-	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/5_1_grt.odb $(engine_tree_inputs) flow/engine/route_keep.tcl tools/eco_engine.tcl,$(ENGINE_RESULTS)/5_route.odb,$(layout_settings) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_ECO_HOLD_MARGIN)); \
+	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/5_1_grt.odb $(engine_tree_inputs) flow/engine/route_keep.tcl tools/eco_engine.tcl,$(ENGINE_RESULTS)/5_route.odb,$(engine_settings) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_ECO_HOLD_MARGIN)); \
 	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 \
 		DETAILED_ROUTE_ARGS="-droute_end_iter $(ENGINE_ROUTE_ITERATIONS) -verbose 1" \
 		POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/engine/route_keep.tcl \
@@ -221,7 +232,7 @@ route-engine: groute-engine
 # routes' estimate, so that an unfinished route still reaches its GDS. Sign-off extracts for itself.
 ENGINE_FINAL_ESTIMATE ?=
 final-engine: route-engine
-	@$(call stage_begin,final,engine,$(ENGINE_RESULTS)/5_route.odb $(engine_tree_inputs) build/tile/final/cre_tile.gds,$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(layout_settings) $(ENGINE_FINAL_ESTIMATE)); \
+	@$(call stage_begin,final,engine,$(ENGINE_RESULTS)/5_route.odb $(engine_tree_inputs) build/tile/final/cre_tile.gds,$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(engine_settings) $(ENGINE_FINAL_ESTIMATE)); \
 	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 ADDITIONAL_GDS=$(CURDIR)/build/tile/final/cre_tile.gds \
 		$(if $(ENGINE_FINAL_ESTIMATE),RCX_RULES=) \
 		GDS_ALLOW_EMPTY=fakeram7_256x256 do-finish do-gds > /dev/null || { tail -30 $(call engine_log,6_report); exit 1; }; \
