@@ -73,7 +73,9 @@ repair_timing_helper -setup
 # whose tree put the registers 154 ps apart on the routes); it may add 40%.
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing_helper -hold -max_buffer_percent 40
+# The tools' make include adds its options for padding only the ends that
+# miss (HOLD_TOOL_ARGS).
+repair_timing_helper -hold -max_buffer_percent 40 {*}$::env(HOLD_TOOL_ARGS)
 set_dont_use $delay_cells
 
 # SCAN ENABLE

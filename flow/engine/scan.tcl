@@ -210,19 +210,29 @@ proc engine::scan_stitch {} {
     puts [format "scan: %-12s ends on %s, %.1f um from its pin" $name [$best getName] $best_distance]
   }
 
-  # Four top chains, each once round the die in blocks of eight flops in turn, so that every chain starts and ends at the north-west corner.
-  set rest {}
+  # Four top chains, each once round the die in blocks of eight flops in
+  # turn, so that every chain starts and ends at the north-west corner.
+  # Chains 0 and 1 take the registers that the tree builds under the gates
+  # and the ungated branch, chains 2 and 3 the capture registers, which get
+  # a branch of their own (tree.tcl). Chains stitched across the branches
+  # by place alone had 703 shift hops from a capture register into a later
+  # branch, which took 1,491 hold cells (release 1.2, engine run 25).
+  set capture [capture_registers]
+  set groups [dict create late {} early {}]
   foreach flop $flops {
-    if {![dict exists $taken [[lindex $flop 0] getName]]} {
-      lappend rest $flop
+    set name [[lindex $flop 0] getName]
+    if {![dict exists $taken $name]} {
+      dict lappend groups [expr {[dict exists $capture $name] ? "early" : "late"}] $flop
     }
   }
-  set order [ring_order $rest 2.0]
   set chains [dict create 0 {} 1 {} 2 {} 3 {}]
-  set index 0
-  foreach inst $order {
-    dict lappend chains [expr {($index / 8) % 4}] $inst
-    incr index
+  foreach {group first} {late 0 early 2} {
+    set index 0
+    foreach inst [ring_order [dict get $groups $group] 2.0] {
+      dict lappend chains [expr {$first + ($index / 8) % 2}] $inst
+      incr index
+    }
+    puts "scan: [llength [dict get $groups $group]] $group registers on chains $first and [expr {$first + 1}]"
   }
   foreach chain {0 1 2 3} {
     set previous [port_net "scan_in\[$chain\]"]
