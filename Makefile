@@ -84,6 +84,13 @@ tile_view_TT := typ
 tile_view_FF := fast
 tile_view = build/tile/views/cre_tile_$(tile_view_$(1)).lib
 
+# The project's SDC files take the reference of their port budgets from the sign-off kit's at_mean_arrival,
+# which chip integration lacks. Each corner's session writes every mode's SDC out whole, with the register
+# that at_mean_arrival picked there. Arguments: level, corner.
+HANDOFF_MODES := func shift
+handoff_modes = $(foreach mode,$(HANDOFF_MODES),$(mode) constraints/$(1)_$(mode).sdc \
+	$(HANDOFF)/$(1)/cre_$(1)_$(mode)_$(2).sdc)
+
 HANDOFF_INPUTS_tile = $(TILE_RESULTS)/6_final.odb build/tile/final/cre_tile.def build/tile/final/cre_tile.gds \
 	build/tile/views/cre_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(call tile_view,$(corner)))
 HANDOFF_INPUTS_engine = $(ENGINE_RESULTS)/6_final.odb build/engine/final/cre_engine.def \
@@ -98,28 +105,30 @@ handoff: handoff-tile handoff-engine
 	{ printf 'source\tbytes\tsha256\n'; for input in $(sort $(HANDOFF_INPUTS_engine)); do \
 		printf '%s\t%s\t%s\n' $$input $$(stat -c %s $$input) $$(sha256sum $$input | cut -d ' ' -f 1); done; } \
 		> $(HANDOFF)/SOURCES.tsv
-	awk -F '\t' '{ printf "%-28s %12s  %s\n", $$1, $$2, $$3 }' $(HANDOFF)/MANIFEST.tsv
+	awk -F '\t' '{ printf "%-32s %12s  %s\n", $$1, $$2, $$3 }' $(HANDOFF)/MANIFEST.tsv
 	$(MAKE) --no-print-directory handoff-check
 
-# The tile's LEF and Liberty are the views that the top was built on. Its netlists and SPEF come from the
-# final database.
+# The tile's LEF and Liberty are the views that the top was built on. Its netlists, SPEF and SDC come from
+# the final database, one session a corner, and the SS session also writes the netlists.
+tile_session = HANDOFF_LEFS="$(CELL_LEFS)" HANDOFF_LIBS="$(call handoff_cell_libs,$(1))" \
+	HANDOFF_DB=$(TILE_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_SPEF=$(HANDOFF)/tile/cre_tile_$(1).spef \
+	HANDOFF_MODES="$(call handoff_modes,tile,$(1))" $(if $(filter SS,$(1)),HANDOFF_NETLIST=$(HANDOFF)/tile/cre_tile) \
+	$(call handoff_session,flow/tile/handoff.tcl,$(HANDOFF_WORK)/tile_$(1).log)
+
 handoff-tile:
 	@$(call handoff_inputs,tile)
 	rm -rf $(HANDOFF)/tile && mkdir -p $(HANDOFF)/tile $(HANDOFF_WORK)
-	cp build/tile/final/cre_tile.gds build/tile/views/cre_tile.lef constraints/tile_func.sdc \
-		constraints/tile_shift.sdc $(HANDOFF)/tile/
+	cp build/tile/final/cre_tile.gds build/tile/views/cre_tile.lef $(HANDOFF)/tile/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call tile_view,$(corner)) $(HANDOFF)/tile/cre_tile_$(corner).lib &&) true
-	HANDOFF_LEFS="$(CELL_LEFS)" HANDOFF_LIBS="$(call handoff_cell_libs,SS)" HANDOFF_DB=$(TILE_RESULTS)/6_final.odb \
-	HANDOFF_NETLIST=$(HANDOFF)/tile/cre_tile PLATFORM_DIR=$(PLATFORM_DIR) \
-	HANDOFF_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tile/cre_tile_$(corner).spef)" \
-	$(call handoff_session,flow/tile/handoff.tcl,$(HANDOFF_WORK)/tile.log)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call tile_session,$(corner)) &&) true
 
-# One session a corner, each with the tile's view at that corner. The SS session also writes the LEF and
-# netlists. The GDS is the flow's merge of the top with the tile's GDS.
+# One session a corner, each with the tile's view at that corner, writes the Liberty, SPEF and SDC. The SS
+# session also writes the LEF and netlists. The GDS is the flow's merge of the top with the tile's GDS.
 engine_view = VIEW_LEFS="$(CELL_LEFS) $(MACRO_LEFS_engine)" VIEW_DB=$(ENGINE_RESULTS)/6_final.odb \
 	VIEW_LIBS="$(call handoff_cell_libs,$(1)) $(call tile_view,$(1)) $(HANDOFF_SRAM_LIB)" \
 	VIEW_SDC=$(HANDOFF_WORK)/engine_views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	VIEW_SPEF=$(HANDOFF)/engine/cre_engine_$(1).spef VIEW_LIB=$(HANDOFF)/engine/cre_engine_$(1).lib \
+	VIEW_MODES="$(call handoff_modes,engine,$(1))" \
 	$(if $(filter SS,$(1)),VIEW_LEF=$(HANDOFF)/engine/cre_engine.lef VIEW_NETLIST=$(HANDOFF)/engine/cre_engine) \
 	$(call handoff_session,flow/engine/views.tcl,$(HANDOFF_WORK)/engine_$(1).log)
 
@@ -128,7 +137,7 @@ handoff-engine:
 	rm -rf $(HANDOFF)/engine && mkdir -p $(HANDOFF)/engine $(HANDOFF_WORK)
 	grep -v set_driving_cell constraints/engine_func.sdc > $(HANDOFF_WORK)/engine_views.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call engine_view,$(corner)) &&) true
-	cp build/engine/final/cre_engine.gds constraints/engine_func.sdc constraints/engine_shift.sdc $(HANDOFF)/engine/
+	cp build/engine/final/cre_engine.gds $(HANDOFF)/engine/
 
 # CHECK OF THE VIEWS
 # Pins of the netlist against the LEF, every Liberty view and the final DEF, the GDS against the DEF's die,

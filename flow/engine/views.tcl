@@ -46,3 +46,9 @@ if {[info exists ::env(VIEW_NETLIST)]} {
   write_verilog -include_pwr_gnd $::env(VIEW_NETLIST)_pg.v
 }
 report_checks -path_delay min_max -format end
+
+# CONSTRAINTS FOR INTEGRATION
+# Each mode's SDC is read again and written out whole, so that its port budgets name the register that
+# at_mean_arrival picked at this corner and the copy needs nothing from the sign-off kit.
+source [file join [file dirname [info script]] .. handoff_sdc.tcl]
+write_handoff_sdcs $::env(VIEW_MODES) $::env(VIEW_SPEF)
