@@ -2,3 +2,6 @@
 # laypnr reads the flow's final databases, which OpenROAD can't, on four threads.
 handoff_session = $(call laypnr_run,$(1),$(2))
 handoff-tile handoff-engine: FLOW_THREADS := 4
+
+# The hand-off check times each delivered SDC and the project's own in fresh laypnr sessions, one thread each.
+HANDOFF_TIMER = $(LAYPNR) -no_init -threads 1 -exit
