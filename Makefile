@@ -154,14 +154,29 @@ check_views = $(PYTHON) scripts/check_views.py --top cre_$(1) --def build/$(1)/f
 	--timing-libs $(call handoff_cell_libs,SS) $(HANDOFF_MACRO_LIBS_$(1)) --spef $(HANDOFF)/$(1)/cre_$(1)_SS.spef \
 	--sdc constraints/$(1)_func.sdc --arc rst_n --work $(4)
 
+# Every mode and corner of the delivered SDC against the project's own, each read in a fresh session of the
+# hand-off timer on the delivered netlist and that corner's SPEF. The project's SDC resolves its port budgets
+# there as at the hand-off. Arguments: level, corners, --mode options, work folder.
+HANDOFF_LINK_LEFS_tile = $(CELL_LEFS)
+HANDOFF_LINK_LEFS_engine = $(CELL_LEFS) $(HANDOFF)/tile/cre_tile.lef $(PLATFORM_LEF)/fakeram7_256x256.lef
+HANDOFF_CORNER_LIBS_engine = $(HANDOFF)/tile/cre_tile_{corner}.lib $(HANDOFF_SRAM_LIB)
+handoff_sdc_modes = $(foreach mode,$(HANDOFF_MODES),--mode $(mode) constraints/$(1)_$(mode).sdc \
+	$(HANDOFF)/$(1)/cre_$(1)_$(mode)_{corner}.sdc)
+check_sdc = $(PYTHON) scripts/check_sdc.py --top cre_$(1) --netlist $(HANDOFF)/$(1)/cre_$(1).v \
+	--lefs $(HANDOFF_LINK_LEFS_$(1)) --libs $(call handoff_cell_libs,{corner}) $(HANDOFF_CORNER_LIBS_$(1)) \
+	--spef $(HANDOFF)/$(1)/cre_$(1)_{corner}.spef --timer "$(HANDOFF_TIMER)" --corners $(2) $(3) --work $(4)
+
 handoff-check:
 	set -o pipefail; $(call check_views,tile,$(HANDOFF)/tile/cre_tile.lef,$(HANDOFF)/tile/cre_tile_SS.lib,$(HANDOFF_WORK)/check_tile) \
 		| tee $(HANDOFF_WORK)/check_tile.txt
 	set -o pipefail; $(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(HANDOFF_WORK)/check_engine) \
 		| tee $(HANDOFF_WORK)/check_engine.txt
+	set -o pipefail; $(foreach level,$(LEVELS),$(call check_sdc,$(level),$(HANDOFF_CORNERS),\
+		$(call handoff_sdc_modes,$(level)),$(HANDOFF_WORK)/sdc_$(level)) | tee $(HANDOFF_WORK)/check_sdc_$(level).txt &&) true
 
-# The check must fail on a copy of the engine's LEF with rst_n moved from M4 to M5, and on a copy of its
-# SS Liberty with the setup arc of rst_n 20 ps longer.
+# The check must fail on a copy of the engine's LEF with rst_n moved from M4 to M5, on a copy of its SS
+# Liberty with the setup arc of rst_n 20 ps longer, and on a copy of its functional SS SDC without the input
+# delays of rst_n.
 HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
 handoff_expect = $(2) > $(HANDOFF_BROKEN)/$(1).txt 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL $(3)' $(HANDOFF_BROKEN)/$(1).txt; then \
@@ -178,9 +193,14 @@ handoff-check-broken:
 		$$0 = substr($$0, 1, RSTART + 7) (value + 20) substr($$0, RSTART + RLENGTH); pin = 0; setup = 0 } { print }' \
 		$(HANDOFF)/engine/cre_engine_SS.lib > $(HANDOFF_BROKEN)/cre_engine_SS.lib
 	@! cmp -s $(HANDOFF)/engine/cre_engine_SS.lib $(HANDOFF_BROKEN)/cre_engine_SS.lib
+	@grep -v 'set_input_delay .*\[get_ports {rst_n}\]' $(HANDOFF)/engine/cre_engine_func_SS.sdc \
+		> $(HANDOFF_BROKEN)/cre_engine_func_SS.sdc
+	@! cmp -s $(HANDOFF)/engine/cre_engine_func_SS.sdc $(HANDOFF_BROKEN)/cre_engine_func_SS.sdc
 	@echo "handoff-check-broken: copies of the engine's views in $(HANDOFF_BROKEN)"
 	@$(call handoff_expect,pin-layer,$(call check_views,engine,$(HANDOFF_BROKEN)/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(HANDOFF_BROKEN)/pin-layer),lef: rst_n)
 	@$(call handoff_expect,arc-delay,$(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF_BROKEN)/cre_engine_SS.lib,$(HANDOFF_BROKEN)/arc-delay),arc: rst_n)
+	@$(call handoff_expect,port-budget,$(call check_sdc,engine,SS,--mode func constraints/engine_func.sdc \
+		$(HANDOFF_BROKEN)/cre_engine_func_SS.sdc,$(HANDOFF_BROKEN)/port-budget),sdc cre_engine_func_SS.sdc: rst_n)
 
 # SIGN-OFF
 # Every level rebuilt from the checkout, signed off, and the project's own checks run. Each sign-off run
