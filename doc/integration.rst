@@ -29,16 +29,16 @@ The engine is handed over as the files below, one folder for each level. ``make 
    * - SPEF
      - ``cre_tile_SS.spef``, ``cre_tile_TT.spef``, ``cre_tile_FF.spef``
      - ``cre_engine_SS.spef``, ``cre_engine_TT.spef``, ``cre_engine_FF.spef``
-   * - SDC by mode
-     - ``tile_func.sdc``, ``tile_shift.sdc``
-     - ``engine_func.sdc``, ``engine_shift.sdc``
+   * - SDC by mode and corner
+     - ``cre_tile_func_SS.sdc`` to ``cre_tile_shift_FF.sdc``, six files
+     - ``cre_engine_func_SS.sdc`` to ``cre_engine_shift_FF.sdc``, six files
 
-The corners are those of the ASAP7 cells: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. The tile's LEF and Liberty files are copies of ``build/tile/views``, the views on which the top was built and timed. The GDS and SDC files are copies too, and the netlists, SPEF and the engine's LEF and Liberty are written afresh from the final databases.
+The corners are those of the ASAP7 cells: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. The tile's LEF and Liberty files are copies of ``build/tile/views``, the views on which the top was built and timed. The GDS files are copies too, and the netlists, SPEF, SDC and the engine's LEF and Liberty are written afresh from the final databases.
 
 The views can be read in three ways:
 
 - As a hard block: the technology LEF and ``cre_engine.lef`` for placement and routing, and ``cre_engine_CORNER.lib`` beside the cells' Liberty of the same corner for timing, one corner a session. The model counts from the engine's ``clk`` pin, with the tree inside the block in its clock tree path, so the chip's tree balances to that pin.
-- Flat: ``cre_engine.v`` and ``cre_tile.v`` with the cells' Liberty and the SRAM's typical view, linked at ``cre_engine``. The top's SPEF is read as it is and the tile's once for each tile instance (``read_spef -path``), under the engine's SDC of the mode. The SDC picks the reference register of the port budgets from every register that the clock reaches, so the tiles' clock pins must be cut while it is read (as ``flow/flat_timing.tcl`` does), or the tiles' registers pull the reference about 40 ps later (release 1.1 run). Read this way, 37 drivers have no parasitics, and none of them drives anything: the unused carry output of one full adder in the top, and in each tile one such output and two tie cells without a load (release 1.2 databases, engine run 25, on the sign-off outputs at SS and FF and on these views at SS). Any other driver without parasitics points to a SPEF that lacks part of its netlist, and ``make flat-timing`` fails on it by name.
+- Flat: ``cre_engine.v`` and ``cre_tile.v`` with the cells' Liberty and the SRAM's typical view, linked at ``cre_engine``. The top's SPEF is read as it is and the tile's once for each tile instance (``read_spef -path``), under the engine's SDC of the mode and corner. Its port budgets count from a named register of the top, so the tiles' registers do not move them. The project's own SDC picks that register from every register that the clock reaches, so the tiles' clock pins must be cut while it is read (as ``flow/flat_timing.tcl`` does), or the tiles' registers pull the reference about 40 ps later (release 1.1 run). Read this way, 37 drivers have no parasitics, and none of them drives anything: the unused carry output of one full adder in the top, and in each tile one such output and two tie cells without a load (release 1.2 databases, engine run 25, on the sign-off outputs at SS and FF and on these views at SS). Any other driver without parasitics points to a SPEF that lacks part of its netlist, and ``make flat-timing`` fails on it by name.
 - As layout: ``cre_engine.gds`` holds the cells and the tiles, and takes the SRAMs' layout at the chip's stream-out (see SRAMs below). Once the SRAMs are in, ``cre_engine_pg.v`` and ``cre_tile_pg.v`` are the netlists for its LVS, which has not been run.
 
 Abstract LEF
@@ -85,7 +85,30 @@ The kit has one set of extraction rules, so the SS, TT and FF files are one extr
 
 ``cre_tile.v`` and ``cre_engine.v`` leave out the cells without signal pins (taps, fill and decaps) and serve timing and simulation. ``cre_tile_pg.v`` and ``cre_engine_pg.v`` keep every cell and its supply connections, for LVS. In the engine's netlists the tiles are instances of ``cre_tile`` (``g_tile[0].u_tile`` to ``g_tile[11].u_tile``) and the SRAMs of ``fakeram7_256x256``.
 
-Every SDC reads the sign-off kit's port budget helper for ``at_mean_arrival``, because port budgets count from the mean clock arrival at the port registers. A tool that reads these SDC files must have that helper as well.
+SDC
+~~~
+
+The port budgets count from the mean clock arrival at the block's registers. The project's own SDC files take the register nearest that mean from ``at_mean_arrival`` in the sign-off kit, which chip integration does not have. ``make handoff`` therefore reads each mode's SDC again in every corner session on the final database and writes it out whole as ``cre_LEVEL_MODE_CORNER.sdc``. Every input and output delay in it names the register that ``at_mean_arrival`` picked in that session (``-reference_pin`` on its clock pin), and the file needs nothing beyond plain SDC. The register depends on the corner and not on the mode:
+
+.. list-table:: Reference registers of the port budgets (release 1.2 databases, tile run 5 and engine run 25)
+   :header-rows: 1
+
+   * - Corner
+     - Tile
+     - Engine
+   * - SS
+     - ``g_link[0].u_queue.g_entry[6].entry_q[20]$_DFF_P_``
+     - ``g_link[1].u_tx.tx_data[232]$_DFF_P_``
+   * - TT
+     - ``u_lout_queue.g_entry[1].entry_q[1]$_DFF_P_``
+     - ``u_skid.spare_data[706]$_DFFE_PP_``
+   * - FF
+     - ``pass_q[34]$_DFFE_PP_``
+     - ``g_link[2].u_tx.tx_data[605]$_DFF_P_``
+
+``make handoff-check`` reads each file in a fresh session of the layout's timer without the kit, on ``cre_LEVEL.v`` and the SPEF of the corner, and compares every port's worst setup and hold slack, rising and falling, with those under the project's own SDC on the same netlist and SPEF. The limit is 1 ps. On the release 1.2 databases (engine run 25) the 2,750 timed arcs of the tile and the 31,186 of the engine showed no difference (0.000 ps) in either mode at any corner. A copy of ``cre_engine_func_SS.sdc`` without the input delays of ``rst_n`` fails with ``FAIL sdc cre_engine_func_SS.sdc: rst_n setup, rise: untimed``.
+
+Other timers read these files differently, and the figures below are from OpenSTA on the same databases. Its own reading of the project's SDC picks other registers near the mean (sign-off chose ``u_skid.local_tx_data[425]`` at SS), so the functional port arcs at SS differ by up to 1.38 ps for the engine and 0.48 ps for the tile. It also passes only the falling clock edge through a clock gate whose ``SE`` is held at 1, so in the shift mode every port arc of the tile at SS and TT, where the reference register sits behind a gate, is untimed.
 
 SRAMs
 ~~~~~
