@@ -14,18 +14,25 @@ if {$routed} {
   set ::clock_tree_built 1
 }
 
-# CONSTRAINTS
-# Warnings of read_sdc are counted from the log: a constraint that matches nothing shows there.
-read_sdc $::env(CHECK_SDC)
+# PARASITICS
+# Before the constraints: their port budgets take the register nearest the mean clock arrival on the
+# wires there are. Read after them, the routed top's budgets took a register that the extracted wires put
+# 3.9 ps late (release 1.2).
 if {[info exists ::env(CHECK_RC)]} {
   source $::env(CHECK_RC)
 }
+set extracted [expr {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]}]
+if {$extracted} {
+  read_spef $::env(CHECK_SPEF)
+}
+
+# CONSTRAINTS
+# Warnings of read_sdc are counted from the log: a constraint that matches nothing shows there.
+read_sdc $::env(CHECK_SDC)
 if {$routed} {
   set_propagated_clock [all_clocks]
 }
-if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
-  read_spef $::env(CHECK_SPEF)
-} else {
+if {!$extracted} {
   estimate_parasitics -placement
 }
 
