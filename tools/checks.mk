@@ -9,11 +9,13 @@ CHECK_RC_tile = rc.tcl
 CHECK_RC_engine = wire_rc.tcl
 CHECK_STAGE_DB_place = 3_place
 CHECK_STAGE_DB_route = 6_final
+CHECK_SPEF_tile = $(call results,tile)/6_final.spef
+CHECK_SPEF_engine = $(ENGINE_SPEF)
 
 # Arguments: level, stage (place or route), corner.
 check_layout_run = CHECK_LEFS="$(call CHECK_LEFS,$(1))" CHECK_LIBS="$(call CHECK_LIBS_$(1),$(3))" \
 	CHECK_DB=$(call results,$(1))/$(CHECK_STAGE_DB_$(2)).odb CHECK_SDC=constraints/$(1)_func.sdc \
-	CHECK_STAGE=$(2) $(if $(filter route,$(2)),CHECK_SPEF=$(call results,$(1))/6_final.spef) \
+	CHECK_STAGE=$(2) $(if $(filter route,$(2)),CHECK_SPEF=$(CHECK_SPEF_$(1))) \
 	CHECK_RC=$(abspath flow/$(1)/$(CHECK_RC_$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -no_init -threads 4 -exit flow/check_layout.tcl > build/ci/layout-$(1)-$(2)-$(3).log 2>&1 \
 	|| { tail -20 build/ci/layout-$(1)-$(2)-$(3).log; exit 1; }
@@ -38,6 +40,7 @@ endef
 
 $(eval $(call check_layout_level,tile))
 $(eval $(call check_layout_level,engine))
+check-layout-engine-route: $(ENGINE_SPEF)
 
 build/tile/3_place.def: $(TILE_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory def-tile STAGE=3_place

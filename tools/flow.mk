@@ -112,7 +112,7 @@ results = build/$(1)/orfs/results/asap7/cre_$(1)/base
 
 # Files whose content every stage of a level depends on. The top also reads the tile's views. Reports,
 # pictures, views and the ECO read a stage without changing the stages before them.
-layout_reads = %/report.tcl %/place_report.tcl %/views.tcl %/def.tcl %/eco.tcl
+layout_reads = %/report.tcl %/place_report.tcl %/views.tcl %/def.tcl %/eco.tcl %/extract.tcl
 layout_inputs = $(filter-out $(layout_reads),$(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/*.sdc constraints/$(1)_*.sdc)))
 layout_inputs_engine = $(wildcard build/tile/views/cre_tile.lef build/tile/views/cre_tile_slow.lib) $(ENGINE_AIM_TCL)
 layout_settings = $(FLOW_THREADS) $(LAYOUT_DONT_USE) $(CTS_TOOL_ARGS_tile) $(CTS_TOOL_ARGS_engine)
@@ -243,6 +243,18 @@ final-engine: route-engine
 	$(call stage_end,final,engine)
 
 layout-engine: final-engine
+
+# The routed top's parasitics for the flow's own figures come from OpenROAD's extractor on the final DEF
+# (flow/engine/extract.tcl): laypnr's extraction spreads couplings along each wire, and read setup up to
+# 4 ps and hold up to 7 ps away from sign-off on release 1.2.
+OPENROAD ?= openroad
+ENGINE_SPEF := build/engine/final/cre_engine.spef
+$(ENGINE_SPEF): build/engine/final/cre_engine.def flow/engine/extract.tcl flow/engine/wire_rc.tcl flow/engine/layer_rc.tcl
+	EXTRACT_LEFS="$(TILE_LEFS) build/tile/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
+	EXTRACT_LIBERTY=$(ASAP7_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/engine/extract.tcl \
+		> build/engine/final/extract.log 2>&1 || { tail -20 build/engine/final/extract.log; exit 1; }
+build/engine/final/cre_engine.def: final-engine ;
 
 $(ENGINE_RESULTS)/2_floorplan.odb: floorplan-engine ;
 $(ENGINE_RESULTS)/3_place.odb: place-engine ;
