@@ -35,7 +35,7 @@ check-layout-$(1)-route: $(call results,$(1))/6_final.odb
 	$$(call check_layout_run,$(1),route,FF)
 	$$(PYTHON) scripts/check_layout.py --level $(1) --stage route \
 		--log build/ci/layout-$(1)-route-SS.log --fast-log build/ci/layout-$(1)-route-FF.log \
-		--drc build/$(1)/orfs/logs/asap7/cre_$(1)/base/5_2_route.log
+		--drc build/$(1)/orfs/logs/asap7/cre_$(1)/base/$(if $(filter engine,$(1)),5_4_eco,5_2_route).log
 endef
 
 $(eval $(call check_layout_level,tile))

@@ -112,7 +112,7 @@ results = build/$(1)/orfs/results/asap7/cre_$(1)/base
 
 # Files whose content every stage of a level depends on. The top also reads the tile's views. Reports,
 # pictures, views and the ECO read a stage without changing the stages before them.
-layout_reads = %/report.tcl %/place_report.tcl %/views.tcl %/def.tcl %/eco.tcl %/extract.tcl
+layout_reads = %/report.tcl %/place_report.tcl %/views.tcl %/def.tcl %/eco.tcl %/extract.tcl %/causes.tcl
 layout_inputs = $(filter-out $(layout_reads),$(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/*.sdc constraints/$(1)_*.sdc)))
 layout_inputs_engine = $(wildcard build/tile/views/cre_tile.lef build/tile/views/cre_tile_slow.lib) $(ENGINE_AIM_TCL)
 layout_settings = $(FLOW_THREADS) $(LAYOUT_DONT_USE) $(CTS_TOOL_ARGS_tile) $(CTS_TOOL_ARGS_engine)
@@ -165,7 +165,7 @@ engine_settings = $(layout_settings) $(HOLD_TOOL_ARGS_engine)
 engine_log = build/engine/orfs/logs/asap7/cre_engine/base/$(1).log
 engine_script = $(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=$(3) run RUN_SCRIPT=$(CURDIR)/flow/engine/$(1) \
 	RUN_LOG_NAME_STEM=$(2) > /dev/null || { tail -30 $(call engine_log,$(2)); exit 1; }
-ENGINE_TARGETS := floorplan-engine place-engine groute-engine cts-engine route-engine final-engine \
+ENGINE_TARGETS := floorplan-engine place-engine groute-engine cts-engine route-engine eco-engine final-engine \
 	def-engine image-engine
 $(ENGINE_TARGETS): FLOW_THREADS := $(ENGINE_THREADS)
 
@@ -178,11 +178,16 @@ floorplan-engine: synth-engine
 	$(call orfs,engine,$(ENGINE_NETLIST)) do-1_synth do-floorplan && \
 	$(call stage_end,floorplan,engine)
 
-# Timing is reported before repair (3_5_place_dp) and after it (3_place).
+# Timing is reported before repair (3_5_place_dp) and after it (3_place). With ENGINE_PLACE_REPAIR empty the
+# placement's setup repair under ideal clocks is left out, and the repair after the tree (cts.tcl) is the
+# first. That was tried on engine run 31, since under ideal clocks the tile outputs' paths read 121 ps worse
+# than on the tree: the repair after the tree then put 25,947 buffers where the placement's had put 24,287,
+# and the top placed 64,804 cells against 60,237.
+ENGINE_PLACE_REPAIR ?= 1
 place-engine: floorplan-engine
-	@$(call stage_begin,place,engine,$(ENGINE_RESULTS)/2_floorplan.odb $(engine_inputs),$(ENGINE_RESULTS)/3_place.odb,$(engine_settings)); \
-	$(call orfs,engine,$(ENGINE_NETLIST)) do-place do-3_6_place_repair_timing && \
-	cp $(ENGINE_RESULTS)/3_6_place_repair_timing.odb $(ENGINE_RESULTS)/3_place.odb && \
+	@$(call stage_begin,place,engine,$(ENGINE_RESULTS)/2_floorplan.odb $(engine_inputs),$(ENGINE_RESULTS)/3_place.odb,$(engine_settings) place-repair:$(or $(ENGINE_PLACE_REPAIR),none)); \
+	$(call orfs,engine,$(ENGINE_NETLIST)) do-place $(if $(ENGINE_PLACE_REPAIR),do-3_6_place_repair_timing) && \
+	cp $(ENGINE_RESULTS)/$(if $(ENGINE_PLACE_REPAIR),3_6_place_repair_timing,3_5_place_dp).odb $(ENGINE_RESULTS)/3_place.odb && \
 	for stage in 3_5_place_dp 3_place; do \
 		export ENGINE_STAGE=$$stage; $(call engine_script,place_report.tcl,$${stage}_report); \
 		grep -E "^(wns|tns)|Design area" $(call engine_log,$${stage}_report); \
@@ -213,10 +218,10 @@ groute-engine: cts-engine
 # not close is kept by flow/engine/route_keep.tcl, which says so in the stage's log.
 ENGINE_ROUTE_ITERATIONS ?= 20
 # A complete route is then mended by tools/eco_engine.tcl (repair_routed_timing) with a hold margin of
-# ENGINE_ECO_HOLD_MARGIN ps on the flow's extraction.
-ENGINE_ECO_HOLD_MARGIN ?= 8
+# ENGINE_ECO_HOLD_MARGIN ps on laypnr's extraction; the hold ECO below finishes hold on OpenROAD's.
+ENGINE_ECO_HOLD_MARGIN ?= 0
 route-engine: groute-engine
-	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/5_1_grt.odb $(engine_tree_inputs) flow/engine/route_keep.tcl tools/eco_engine.tcl,$(ENGINE_RESULTS)/5_route.odb,$(engine_settings) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_ECO_HOLD_MARGIN)); \
+	@$(call stage_begin,route,engine,$(ENGINE_RESULTS)/5_1_grt.odb $(engine_tree_inputs) flow/engine/route_keep.tcl tools/eco_engine.tcl,$(ENGINE_RESULTS)/5_route_routed.odb,$(engine_settings) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_ECO_HOLD_MARGIN)); \
 	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 \
 		DETAILED_ROUTE_ARGS="-droute_end_iter $(ENGINE_ROUTE_ITERATIONS) -verbose 1" \
 		POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/engine/route_keep.tcl \
@@ -225,13 +230,36 @@ route-engine: groute-engine
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 		> /dev/null || { tail -30 $(call engine_log,5_2_route); exit 1; }; \
 	grep -E "Total number of violations|DRVs|^route:" $(call engine_log,5_2_route) | tail -3 && \
+	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route_routed.odb && \
 	$(call stage_end,route,engine)
+
+# HOLD ECO
+# tools/eco_hold_engine.tcl pads the routed top's hold on OpenROAD's extraction of the route and writes
+# 5_route.odb again from 5_route_routed.odb.
+ENGINE_HOLD_ECO_MARGIN ?= 10.5
+ENGINE_ECO_DIR := build/engine/eco
+eco-engine: route-engine
+	@$(call stage_begin,eco,engine,$(ENGINE_RESULTS)/5_route_routed.odb $(engine_tree_inputs) tools/eco_hold_engine.tcl flow/engine/extract.tcl,$(ENGINE_RESULTS)/5_route.odb,$(engine_settings) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_HOLD_ECO_MARGIN)); \
+	mkdir -p $(ENGINE_ECO_DIR) && \
+	DEF_DB=$(ENGINE_RESULTS)/5_route_routed.odb DEF_OUT=$(ENGINE_ECO_DIR)/5_route.def \
+	$(call laypnr_run,flow/engine/def.tcl,$(ENGINE_ECO_DIR)/def.log) && \
+	EXTRACT_LEFS="$(TILE_LEFS) build/tile/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
+	EXTRACT_LIBERTY=$(ASAP7_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz EXTRACT_DEF=$(ENGINE_ECO_DIR)/5_route.def \
+	EXTRACT_SPEF=$(ENGINE_ECO_DIR)/5_route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD) -no_splash -no_init -threads 4 -exit flow/engine/extract.tcl > $(ENGINE_ECO_DIR)/extract.log 2>&1 \
+		|| { tail -20 $(ENGINE_ECO_DIR)/extract.log; exit 1; }; \
+	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 ENGINE_ECO_SPEF=$(CURDIR)/$(ENGINE_ECO_DIR)/5_route.spef \
+		ENGINE_HOLD_ECO_MARGIN=$(ENGINE_HOLD_ECO_MARGIN) ENGINE_ROUTE_ITERATIONS=$(ENGINE_ROUTE_ITERATIONS) \
+		run RUN_SCRIPT=$(CURDIR)/tools/eco_hold_engine.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+		|| { tail -30 $(call engine_log,5_4_eco); exit 1; }; \
+	grep -E "^eco:|worst slack|RSZ-0032" $(call engine_log,5_4_eco) && \
+	$(call stage_end,eco,engine)
 
 # The tiles' GDS goes into the merge. The SRAM abstract has no layout in the kit. The flow's own extraction
 # refuses a route with shorts (RCX-0577); ENGINE_FINAL_ESTIMATE=1 then lets the final report use the global
 # routes' estimate, so that an unfinished route still reaches its GDS. Sign-off extracts for itself.
 ENGINE_FINAL_ESTIMATE ?=
-final-engine: route-engine
+final-engine: eco-engine
 	@$(call stage_begin,final,engine,$(ENGINE_RESULTS)/5_route.odb $(engine_tree_inputs) build/tile/final/cre_tile.gds,$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(engine_settings) $(ENGINE_FINAL_ESTIMATE)); \
 	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 ADDITIONAL_GDS=$(CURDIR)/build/tile/final/cre_tile.gds \
 		$(if $(ENGINE_FINAL_ESTIMATE),RCX_RULES=) \
@@ -260,7 +288,8 @@ $(ENGINE_RESULTS)/2_floorplan.odb: floorplan-engine ;
 $(ENGINE_RESULTS)/3_place.odb: place-engine ;
 $(ENGINE_RESULTS)/5_1_grt.odb: groute-engine ;
 $(ENGINE_RESULTS)/4_cts.odb: cts-engine ;
-$(ENGINE_RESULTS)/5_route.odb: route-engine ;
+$(ENGINE_RESULTS)/5_route_routed.odb: route-engine ;
+$(ENGINE_RESULTS)/5_route.odb: eco-engine ;
 $(ENGINE_RESULTS)/6_final.odb: final-engine ;
 
 # STAGE=3_place gives build/engine/3_place.def, the placed top for sign-off's early run and the floorplan check.
