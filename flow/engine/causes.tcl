@@ -33,12 +33,12 @@ set tree_built [expr {[info exists ::env(CAUSES_TREE)] && $::env(CAUSES_TREE)}]
 if {$tree_built} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(CAUSES_SDC)
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
-}
 
 # PARASITICS
+# Read ahead of the constraints: the port budgets take the register nearest
+# the mean clock arrival on the wires there are when the SDC is read. Read
+# first, the SDC took a register 17 ps off that mean on the routed top of
+# engine run 27, and every input's hold read 15 ps better than at sign-off.
 set flow_dir [file dirname [info script]]
 switch $::env(CAUSES_PARASITICS) {
   spef {
@@ -62,6 +62,10 @@ switch $::env(CAUSES_PARASITICS) {
   default {
     error "causes: CAUSES_PARASITICS is $::env(CAUSES_PARASITICS)"
   }
+}
+read_sdc $::env(CAUSES_SDC)
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
 }
 report_worst_slack -$check
 
