@@ -8,7 +8,10 @@ source [file join [file dirname [info script]] floorplan.tcl]
 # SLVT: eight RVT trunk buffers and the H-tree took 497 ps to the tile
 # pins at the slow corner, against 360 ps in the budget.
 set clock_buffer BUFx12f_ASAP7_75t_SL
-set trunk_step 55.0    ;# um between trunk buffers
+# Every input's hold counts the 5% derates over the whole insertion, which
+# the port budget's reference shares with no register (46 ps at FF in engine
+# run 26), so the trunk takes no more buffers than its slew needs.
+set trunk_step 85.0    ;# um between trunk buffers
 
 # TRUNK PATH
 set clock_port [get_ports clk]

@@ -21,10 +21,12 @@ ifneq ($(ENGINE_FAST_CORNER),)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cre_tile_fast.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
-# 5 ps beside the SDC's 8 ps of hold uncertainty. Engine run 06 used 10 ps
-# and added 35,300 hold buffers, 23,500 of them between input ports and
-# their registers.
-export HOLD_SLACK_MARGIN = 5
+# The global route's hold repair stops 15 ps short, and the routed ECO
+# finishes on extracted wires. Those routes read the inputs' hold about
+# 17 ps worse than the extraction after routing (u_local_rx.data[486]:
+# -47.9 ps before repair, -31.1 ps on the routed wires of engine run 26),
+# and a margin of 5 ps there gave each input 51 ps of delay cells at FF.
+export HOLD_SLACK_MARGIN = -15
 endif
 
 # FLOORPLAN
@@ -57,6 +59,11 @@ export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
+# Repair keeps a tenth of each slew and load limit in hand for the routes.
+# Without it, one net of engine run 26 reached 335 ps of slew at SS against
+# 320 at sign-off.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export GPL_TIMING_DRIVEN = 1
 # Timing weights the nets, but the placer's own repair, run on the rough
 # placement of its first passes, buffered every link wire in chains (40,000
@@ -65,6 +72,7 @@ export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/place.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ENGINE_FLOW)/place_repair.tcl
 
 # CLOCK TREE
 # tree.tcl builds the spine's H-tree and hands the tree builder the

@@ -1,4 +1,5 @@
 import collections
+import os
 import re
 import sys
 
@@ -58,9 +59,14 @@ def router_table(log):
     return overflow
 
 
-def router_zones(report, zones, dbu):
+def router_zones(report, zones, dbu, router):
     # The router's report lists crowded gcells of both directions summed over
-    # layers, capped at 10,000 of each direction, the worst first.
+    # layers, capped at 10,000 of each direction, the worst first. It writes
+    # none where its own table shows no congestion.
+    if not os.path.exists(report):
+        if any(router.values()):
+            raise SystemExit(f"congestion: {report} is missing, and the router's table has congestion")
+        return collections.Counter(), False
     text = open(report).read()
     found = re.findall(r"violation type: (\w+) congestion\n.*?congestion:(\d+)\n\tbbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)",
                        text, re.S)
@@ -127,7 +133,7 @@ def main(log, guide, zone_file, report):
     totals = [sum(result[layer][k] for layer in LAYERS) for k in range(len(ZONES) + 1)]
     print("%-6s" % "Total" + "".join("%12d" % value for value in totals) + "%12d" % sum(router.values()))
     dbu = float(open(zone_file).readline().split()[1])
-    by_zone, capped = router_zones(report, zones, dbu)
+    by_zone, capped = router_zones(report, zones, dbu, router)
     print("%-6s" % "Router" + "".join("%12d" % by_zone[zone] for zone in ZONES) + "%12d" % sum(by_zone.values())
           + ("  (report capped, a lower bound)" if capped else ""))
     print("The router column gives its own totals from its last full route, before repair; the Router line sums")

@@ -47,6 +47,41 @@ foreach inst [dict values [engine::instances_of fakeram7_256x256]] {
     [$feed getName] [expr {$best_distance / double($engine::dbu)}]]
 }
 
+# UNGATED CAPTURE REGISTERS
+# The builder balances the capture branch's leaves at the gate copies' clock
+# pins, so the few capture registers without a gate (valid, credit and field
+# registers) come a gate and a buffer early: 38.5 ps before the mean of all
+# registers at SS, against the port budget's window of 37 ps (engine run
+# 26). Each leaf's ungated registers get one buffer of their own.
+set early_delays 0
+foreach net [$engine::block getNets] {
+  if {![string match clknet_leaf_*_clk_early_net [$net getName]]} {
+    continue
+  }
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]
+        && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [sta::db_to_sta_pin $iterm]
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x / double($engine::dbu)}]
+      set y [expr {$y + $inst_y / double($engine::dbu)}]
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+  set inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins -location $location \
+    -buffer_name clk_early_ungated -net_name clk_early_ungated_net]
+  set_dont_touch $inst
+  incr early_delays
+}
+puts "cts: $early_delays buffers ahead of the ungated capture registers"
+
 # UNGATED BRANCH DELAY
 # The ungated registers' branch starts at the trunk's end, like the gates'.
 # Delay buffers go ahead of it, one at a time, while its registers come

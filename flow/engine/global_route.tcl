@@ -8,8 +8,13 @@ source [file join [file dirname [info script]] clock_report.tcl]
 # The quarter held back on M2 to M5 left 1,365 tracks of overflow on M3
 # and M5 upright in the channels (engine run 05). The router gets 85% of
 # them here. The placer keeps the quarter, so cells stay spread for pin
-# access.
-dict for {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15} {
+# access. Over the tiles M6 keeps every track: with 5% held back, two gcell
+# edges there overflowed by one track each with free tracks beside them
+# (engine run 34), which the detailed route then used. On M2 to M5 the
+# router gets 88%: at 85%, the repaired nets left two edges in the south
+# strip, among the local and south transmit wires, one track over (engine
+# run 35), and a full route after repair left them too (run 36).
+dict for {layer adjustment} {M2 0.12 M3 0.12 M4 0.12 M5 0.12 M6 0.0} {
   dict set engine::layer_adjustment $layer $adjustment
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -18,6 +23,10 @@ set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 
 # ROUTE
+# The router writes its congestion report only where there is congestion,
+# so the report of an earlier run is removed first: on engine run 37 the
+# zone table read two crowded edges from the report of run 35.
+file delete -force $reports/5_1_grt_congestion.rpt
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -allow_congestion -verbose
 
 # TIMING ON THE ROUTES
@@ -95,7 +104,9 @@ unset_dont_touch $held
 
 engine::report_vt 5_1_grt_swapped
 detailed_placement
+file delete -force $reports/5_1_grt_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt
+
 write_guides $::env(RESULTS_DIR)/5_1_grt.guide
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc

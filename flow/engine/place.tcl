@@ -100,7 +100,16 @@ foreach bterm [$engine::block getBTerms] {
   } else {
     set loads [get_ports $name]
   }
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+  # The link and local data inputs get a delay cell as their buffer. Their
+  # hold counts from the port budget's reference, whose early arrival
+  # shares no part of the tree with the capture register's late one, so
+  # every input needs about 35 ps at FF behind its pin: engine run 28 gave
+  # each a buffer and 1.9 delay cells for it.
+  set cell BUFx2_ASAP7_75t_R
+  if {$input && [regexp {^(north|east|south|west)_rx_data|^local_rx_data} $name]} {
+    set cell HB4xp67_ASAP7_75t_R
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
     -buffer_name port_buffer_$tag -net_name port_buffer_${tag}_net]
   set_dont_touch $buffer
   incr buffered

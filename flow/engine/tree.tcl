@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] floorplan.tcl]
 # clock gates for the tree builder, and the SRAMs wait off the clock until
 # the tree stands (cts.tcl hangs them on its leaves).
 
+# The placement's setup repair held the scan enable tree (place_repair.tcl);
+# the gate copies below join it, and the repair after the tree takes it.
+unset_dont_touch [get_nets {scan_en scan_en_*}]
+
 set clock_buffer BUFx12f_ASAP7_75t_SL
 set master [[ord::get_db] findMaster $clock_buffer]
 set tiles [engine::instances_of cre_tile]
