@@ -93,9 +93,12 @@ export ENGINE_GATE_GROUP = 32
 # tracks in the strips, where each gate copy's net is a root.
 export ENGINE_CTS_ARGS = $(CTS_TOOL_ARGS) -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-# Capture registers at least 20 ps before the mean of all registers on the
-# placement's estimate, well inside the port budget's window of 37 ps.
-export ENGINE_CAPTURE_LEAD = 20
+# Capture registers at least 15 ps before the mean of all registers on the
+# placement's estimate, inside the port budget's window of 37 ps. At 20 ps
+# the branches waited behind a fourth buffer, and the capture registers of
+# the east strip came 42.4 ps before the mean at SS on the routes (engine
+# run 37); three put them 23.0 ps before it in release 1.2.
+export ENGINE_CAPTURE_LEAD = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW)/cts.tcl
 
