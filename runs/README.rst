@@ -499,6 +499,86 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - -
      - 0
      - -
+   * - engine-26
+     - top sign-off, slack and electrical
+     - +5.1
+     - -
+     - +4.2
+     - -
+     - -
+     - -
+   * - engine-30
+     - top sign-off, slack and electrical
+     - +12.9
+     - -
+     - +7.9
+     - -
+     - -
+     - -
+   * - engine-34
+     - top sign-off, slack and electrical
+     - +20.4
+     - -
+     - +9.5
+     - -
+     - -
+     - -
+   * - engine-37
+     - global route after the tree, repaired
+     - 0.0
+     - 0
+     - -14.3
+     - 0
+     - -
+     - -
+   * - engine-37
+     - top sign-off, slack and electrical
+     - +17.5
+     - -
+     - +10.1
+     - -
+     - -
+     - -
+   * - engine-39
+     - global route after the tree, repaired (hold left 15 ps short)
+     - 0.0
+     - 0
+     - -14.4
+     - 1 track
+     - -
+     - -
+   * - engine-39
+     - detailed route, ECOs (OpenROAD's extraction)
+     - +23.1
+     - 0
+     - +7.3
+     - -
+     - 0
+     - -
+   * - engine-39
+     - top sign-off, whole, not recorded (SS setup, FF hold)
+     - +23.5
+     - 0
+     - +9.9
+     - -
+     - 0
+     - -
+   * - release-1.3
+     - top sign-off, whole (SS setup, FF hold)
+     - +23.5
+     - 0
+     - +9.9
+     - -
+     - 0
+     - -
+   * - release-1.3
+     - tile sign-off, whole
+     - +17.6
+     - 0
+     - +6.1
+     - -
+     - 0
+     - -
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).

@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_cycles,2072
 engine,bench_flits_per_cycle,1
 engine,bench_latency_cycles,12
-engine,cell_area_um2,10401.3
+engine,cell_area_um2,9846.4
 engine,core_area_um2,146006
 engine,die_area_um2,146870
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.003355
+engine,hold_slack_ns,0.009935
 engine,period_ns,0.741
-engine,power_mw,231.3
-engine,setup_slack_ns,0.005595
+engine,power_mw,225.243
+engine,setup_slack_ns,0.023522
 engine,synth_cells,24356
 engine,throughput_gbps,1036.44
 engine,timed_endpoints,60734
-engine,wire_length_um,1.99932e+06
+engine,wire_length_um,1.87893e+06
 tile,bench_cycles,2072
 tile,bench_flits_per_cycle,1
 tile,bench_latency_cycles,12
