@@ -38,7 +38,7 @@ The corners are those of the ASAP7 cells: SS at 0.63 V and 100 C, TT at 0.70 V a
 The views can be read in three ways:
 
 - As a hard block: the technology LEF and ``cre_engine.lef`` for placement and routing, and ``cre_engine_CORNER.lib`` beside the cells' Liberty of the same corner for timing, one corner a session. The model counts from the engine's ``clk`` pin, with the tree inside the block in its clock tree path, so the chip's tree balances to that pin.
-- Flat: ``cre_engine.v`` and ``cre_tile.v`` with the cells' Liberty and the SRAM's typical view, linked at ``cre_engine``. The top's SPEF is read as it is and the tile's once for each tile instance (``read_spef -path``), under the engine's SDC of the mode and corner. Its port budgets count from a named register of the top, so the tiles' registers do not move them. The project's own SDC picks that register from every register that the clock reaches, so the tiles' clock pins must be cut while it is read (as ``flow/flat_timing.tcl`` does), or the tiles' registers pull the reference about 40 ps later (release 1.1 run). Read this way, 37 drivers have no parasitics, and none of them drives anything: the unused carry output of one full adder in the top, and in each tile one such output and two tie cells without a load (release 1.2 databases, engine run 25, on the sign-off outputs at SS and FF and on these views at SS). Any other driver without parasitics points to a SPEF that lacks part of its netlist, and ``make flat-timing`` fails on it by name.
+- Flat: ``cre_engine.v`` and ``cre_tile.v`` with the cells' Liberty and the SRAM's typical view, linked at ``cre_engine``. The top's SPEF is read as it is and the tile's once for each tile instance (``read_spef -path``), under the engine's SDC of the mode and corner. Its port budgets count from a named register of the top, so the tiles' registers do not move them. The project's own SDC picks that register from every register that the clock reaches, so the tiles' clock pins must be cut while it is read (as ``flow/flat_timing.tcl`` does), or the tiles' registers pull the reference about 40 ps later (release 1.1 run). Read this way, 37 drivers have no parasitics, and none of them drives anything: the unused carry output of one full adder in the top, and in each tile one such output and two tie cells without a load (release 1.2 databases, engine run 25, on the sign-off outputs at SS and FF and on these views at SS; 37 again on engine run 39's sign-off outputs). Any other driver without parasitics points to a SPEF that lacks part of its netlist, and ``make flat-timing`` fails on it by name.
 - As layout: ``cre_engine.gds`` holds the cells and the tiles, and takes the SRAMs' layout at the chip's stream-out (see SRAMs below). Once the SRAMs are in, ``cre_engine_pg.v`` and ``cre_tile_pg.v`` are the netlists for its LVS, which has not been run.
 
 Abstract LEF
@@ -63,7 +63,7 @@ Abstract LEF
      - The whole outline on M1 to M5 and on the Vt layers, so that the top routes over a tile on M6 and M7 only
      - The whole die on M1 to M9 and on the Vt layers
 
-The table describes the current floorplan, and the hand-off figures in this section come from the release 1.2 run (tile run 5 and engine run 25).
+The table describes the current floorplan, and the hand-off figures in this section come from the release 1.3 run (tile run 5 and engine run 39's layout).
 
 The obstructions cover the pins as well, in the form that OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` gives. The top was routed and its grid joined to the tiles on the tile's abstract in that same form. The pins of the tile and of the engine carry no antenna values.
 
@@ -90,7 +90,7 @@ SDC
 
 The port budgets count from the mean clock arrival at the block's registers. The project's own SDC files take the register nearest that mean from ``at_mean_arrival`` in the sign-off kit, which chip integration does not have. ``make handoff`` therefore reads each mode's SDC again in every corner session on the final database and writes it out whole as ``cre_LEVEL_MODE_CORNER.sdc``. Every input and output delay in it names the register that ``at_mean_arrival`` picked in that session (``-reference_pin`` on its clock pin), and the file needs nothing beyond plain SDC. The register depends on the corner and not on the mode:
 
-.. list-table:: Reference registers of the port budgets (release 1.2 databases, tile run 5 and engine run 25)
+.. list-table:: Reference registers of the port budgets (release 1.3 databases, tile run 5 and engine run 39)
    :header-rows: 1
 
    * - Corner
@@ -98,17 +98,17 @@ The port budgets count from the mean clock arrival at the block's registers. The
      - Engine
    * - SS
      - ``g_link[0].u_queue.g_entry[6].entry_q[20]$_DFF_P_``
-     - ``g_link[1].u_tx.tx_data[232]$_DFF_P_``
+     - ``g_link[3].u_rx.fields_q[9]$_DFF_P_``
    * - TT
      - ``u_lout_queue.g_entry[1].entry_q[1]$_DFF_P_``
-     - ``u_skid.spare_data[706]$_DFFE_PP_``
+     - ``g_link[1].u_tx.tx_data[459]$_DFF_P_``
    * - FF
      - ``pass_q[34]$_DFFE_PP_``
-     - ``g_link[2].u_tx.tx_data[605]$_DFF_P_``
+     - ``g_link[1].u_tx.tx_data[744]$_DFF_P_``
 
-``make handoff-check`` reads each file in a fresh session of the layout's timer without the kit, on ``cre_LEVEL.v`` and the SPEF of the corner, and compares every port's worst setup and hold slack, rising and falling, with those under the project's own SDC on the same netlist and SPEF. The limit is 1 ps. On the release 1.2 databases (engine run 25) the 2,750 timed arcs of the tile and the 31,186 of the engine showed no difference (0.000 ps) in either mode at any corner. A copy of ``cre_engine_func_SS.sdc`` without the input delays of ``rst_n`` fails with ``FAIL sdc cre_engine_func_SS.sdc: rst_n setup, rise: untimed``.
+``make handoff-check`` reads each file in a fresh session of the layout's timer without the kit, on ``cre_LEVEL.v`` and the SPEF of the corner, and compares every port's worst setup and hold slack, rising and falling, with those under the project's own SDC on the same netlist and SPEF. The limit is 1 ps. On the release 1.3 databases (engine run 39) the 2,750 timed arcs of the tile and the 31,186 of the engine showed no difference (0.000 ps) in either mode at any corner. A copy of ``cre_engine_func_SS.sdc`` without the input delays of ``rst_n`` fails with ``FAIL sdc cre_engine_func_SS.sdc: rst_n setup, rise: untimed``.
 
-Other timers read these files differently, and the figures below are from OpenSTA on the same databases. Its own reading of the project's SDC picks other registers near the mean (sign-off chose ``u_skid.local_tx_data[425]`` at SS), so the functional port arcs at SS differ by up to 1.38 ps for the engine and 0.48 ps for the tile. It also passes only the falling clock edge through a clock gate whose ``SE`` is held at 1, so in the shift mode every port arc of the tile at SS and TT, where the reference register sits behind a gate, is untimed.
+Other timers read these files differently, and the figures below are from OpenSTA on the release 1.2 databases (engine run 25). Its own reading of the project's SDC picks other registers near the mean (sign-off chose ``u_skid.local_tx_data[425]`` at SS), so the functional port arcs at SS differ by up to 1.38 ps for the engine and 0.48 ps for the tile. It also passes only the falling clock edge through a clock gate whose ``SE`` is held at 1, so in the shift mode every port arc of the tile at SS and TT, where the reference register sits behind a gate, is untimed.
 
 SRAMs
 ~~~~~
@@ -127,7 +127,7 @@ Check of the views
 - The GDS has one top cell, of the DEF's die. In the engine's GDS the ``cre_tile`` cell has the same shapes on every layer and the same instances as ``cre_tile.gds``.
 - The setup arc of ``rst_n`` and that of the input with the largest setup value in the SS Liberty are timed in OpenSTA on the netlist and the SS SPEF, as data arrival less the register's clock latency plus its setup time, with the clock propagated, the SDC's derates and no uncertainty. Each must be within 5 ps of the Liberty's entry at zero transitions, for a rising and a falling input.
 
-On the release 1.2 run's databases (tile run 5 and engine run 25) every part passed. The arcs read:
+On the release 1.3 run's databases (tile run 5 and engine run 39) every part passed. The arcs read:
 
 .. list-table::
    :header-rows: 1
@@ -149,24 +149,24 @@ On the release 1.2 run's databases (tile run 5 and engine run 25) every part pas
      - 0.06
    * - Engine
      - ``rst_n``, rise
-     - -244.58
-     - -244.57
+     - -235.54
+     - -235.53
      - 0.01
    * - Engine
      - ``rst_n``, fall
-     - -242.05
-     - -242.05
-     - 0.00
+     - -236.93
+     - -236.92
+     - 0.01
    * - Engine
      - ``local_tx_ready``, rise
-     - -106.85
-     - -106.97
-     - 0.12
+     - -84.25
+     - -84.57
+     - 0.32
    * - Engine
      - ``local_tx_ready``, fall
-     - -106.63
-     - -107.50
-     - 0.87
+     - -70.86
+     - -71.19
+     - 0.33
 
 ``make handoff-check-broken`` runs the check on two copies of the engine's views, one with ``rst_n`` moved from M4 to M5 in the LEF and one with its rising setup arc 20 ps longer in the SS Liberty. Both failed, each with its own line (release 1.0 run):
 
@@ -233,6 +233,8 @@ Input and output delays count from the mean clock arrival at the engine's port r
 
 Inputs are driven by BUFx4 (RVT) in both modes, and the minimum delays are 0. The clock uncertainty is 22 ps for setup and 8 ps for hold.
 
+Each link and local data input meets a delay cell (HB4xp67, RVT) as its first cell behind the pin, where the other inputs meet a BUFx2. An input's hold counts from the reference register's early arrival, which shares no part of the tree with the capture register's late one, so the 5% derates span the whole insertion and each input needs about 35 ps at FF behind its pin (release 1.3 run). A chip that gives the inputs a minimum delay above 0 takes that need down, and the delay cells then only cost setup inside the 351 ps below.
+
 Two engines joined by a link each keep 741 - 390 = 351 ps for their side of it. Together the two sides take 702 ps, which leaves 39 ps of the period for the wire between the two blocks' pins and for the skew between their port registers' clocks. Each block holds its own 22 ps of setup uncertainty inside its side. Links must therefore join near neighbours with balanced clocks. The local port leaves 300 ps to the fabric in each direction.
 
 Clock
@@ -243,7 +245,7 @@ Clock
 - An H-tree along the spine to the twelve tile clock pins, delayed so that the tile registers are clocked with the top's.
 - The clock gates. A gate with more than 48 registers is copied for runs of at most 32.
 - The ungated registers, delayed to the gated registers' mean arrival.
-- The capture registers, whose D an input port drives through buffers or one gate. The other branches wait for this one until the capture registers lead the mean of all registers by 20 ps on the placement's estimate, inside the port budgets' window of 5% of the period.
+- The capture registers, whose D an input port drives through buffers or one gate. The other branches wait for this one until the capture registers lead the mean of all registers by 15 ps on the placement's estimate, inside the port budgets' window of 5% of the period.
 
 The clock gate copies and the tree's buffers stand among the registers that they clock, in the strips and the hub.
 
@@ -257,21 +259,21 @@ Each SRAM has a clock buffer of its own, fed from the capture registers' branch 
      - Measured
    * - Tile clock pin to its registers
      - About 230 ps
-     - 171.4 ps at the mean, 21.2 ps of skew (release 1.2 run, tile sign-off)
+     - 171.4 ps at the mean, 21.2 ps of skew (release 1.3 run, tile sign-off)
    * - Pin to registers (insertion)
      - 590 ps, limit 640 ps
-     - 460.6 to 541.4 ps at SS, 311.8 to 363.5 ps at FF; the top's registers 483.6 ps at the mean (SS)
+     - 423.1 to 484.1 ps at SS, 292.7 to 336.1 ps at FF; the top's registers 452.7 ps at the mean (SS)
    * - Skew across the block
      - 120 ps
-     - 80.7 ps at SS and 51.7 ps at FF (release 1.2 run, flat clock)
+     - 61.0 ps at SS and 43.4 ps at FF (release 1.3 run, flat clock)
    * - Port registers about the mean
      - 37.1 ps
-     - up to 23.0 ps at SS, 19.4 ps at TT, 18.9 ps at FF
+     - up to 29.7 ps at SS, 25.5 ps at TT, 23.5 ps at FF
    * - SRAM clock pins
      -
-     - up to 466.4 ps at SS, fed from the capture branch's leaves for the hold of their write data
+     - up to 434.6 ps at SS, fed from the capture branch's leaves for the hold of their write data
 
-The figures come from the release 1.2 run's sign-off and its flat clock check (``make flat-clock``), with insertion taken midway between the early and late arrival. Because the two ends of a link have the same insertion, the chip's clock should reach the two blocks' ``clk`` pins with as little skew between them as the 39 ps above allows.
+The figures come from the release 1.3 run's sign-off and its flat clock check (``make flat-clock``), with insertion taken midway between the early and late arrival. Because the two ends of a link have the same insertion, the chip's clock should reach the two blocks' ``clk`` pins with as little skew between them as the 39 ps above allows.
 
 Reset
 -----
@@ -340,4 +342,4 @@ Supplies
    * - SRAM power in the top's share
      - 6 mW per SRAM at full read rate (estimate, typical view)
 
-The chip's grid must land on the M9 straps. Any drop above the block's pins is the chip's own and is outside the 2.5%. In the release 1.2 run the block drew 231.3 mW at the workload (the tiles 10.8 mW each), and the static drop read 1.64% in the top (VDD, worst at a tile's supply pins) and 0.17% in the tile, 1.81% in all, within the 2.5%.
+The chip's grid must land on the M9 straps. Any drop above the block's pins is the chip's own and is outside the 2.5%. In the release 1.3 run the block drew 225.2 mW at the workload (77.2 mW in the top's own cells, the tile 10.8 mW in its own sign-off), and the static drop read 1.64% in the top (VDD) and 0.17% in the tile, 1.81% in all, within the 2.5%.

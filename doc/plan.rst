@@ -502,7 +502,7 @@ Engine runs 02 and 03 found every shape of VDD and VSS connected, and on engine 
 Clock
 -----
 
-The clock enters on M4 at the north-west corner, the pin nearest the corner. A trunk of BUFx12f buffers, no more than 55 um apart, takes it down the west strip to the spine and along the spine to its middle. That is about 337 um, so the script places eight buffers (derived from the floorplan). The trunk buffers are placed and fixed in the floorplan.
+The clock enters on M4 at the north-west corner, the pin nearest the corner. A trunk of BUFx12f buffers, no more than 85 um apart, takes it down the west strip to the spine and along the spine to its middle. That is about 337 um, so the script places five buffers (derived from the floorplan). The trunk buffers are placed and fixed in the floorplan.
 
 At the spine's middle the trunk splits into four branches:
 
@@ -523,9 +523,9 @@ At the spine's middle the trunk splits into four branches:
      - Built last. Delay buffers go ahead of it until its registers arrive with the gated registers' mean.
    * - ``clk_early``
      - The capture registers, whose D an input port drives (directly or through repair buffers), and the gate copies that clock only them
-     - The other three branches wait behind added buffers, one each per step, until the capture registers lead the mean of all registers by 20 ps on the placement's estimate.
+     - The other three branches wait behind added buffers, one each per step, until the capture registers lead the mean of all registers by 15 ps on the placement's estimate. The capture registers without a gate get a buffer of their own on each leaf, so that they arrive with those behind gate copies.
 
-The capture registers lead because input hold counts from the mean arrival at the port registers, and 20 ps keep them inside the window of 5% of the period (37 ps) that the port budgets allow about that mean. On one tree with the other registers, the link receive registers came 45 ps after the mean at the fast corner, and each input needed about 60 ps of hold cells (engine run 14).
+The capture registers lead because input hold counts from the mean arrival at the port registers, and 15 ps keep them inside the window of 5% of the period (37 ps) that the port budgets allow about that mean at every corner: at 20 ps the east strip's capture registers came 42.4 ps before it at SS on the routes (engine run 37). On one tree with the other registers, the link receive registers came 45 ps after the mean at the fast corner, and each input needed about 60 ps of hold cells (engine run 14).
 
 Each SRAM has a clock buffer of its own beside its clock pin, fed from the ``clk_early`` net that runs nearest it, among the clock pins of the local receive register's gate copies. The SRAM is therefore clocked before the registers that write it. On the ungated registers' leaves the SRAMs came 41 ps after the registers' mean, and their write data missed hold at the fast corner by up to 74 ps before repair (engine run 14).
 
