@@ -36,13 +36,13 @@ Three causes stood behind them.
   -47.9 ps before repair, -31.1 ps once routed, run 26). From run 27 the global route's repair stops 15 ps
   short and the routed ECO finishes.
 - The chains were stitched by place across the clock branches, and a hop from a capture register into the
-  later register branch needs about 25 ps at FF. From run 26 chains 0 and 1 take the gated and ungated
+  later register branch needs up to 36 ps at FF. From run 26 chains 0 and 1 take the gated and ungated
   registers and chains 2 and 3 the capture registers, each once round the die: 680 hold cells on scan hops
-  against 3,100.
+  against 2,937.
 
 What is left is the inputs' own need. An input's hold counts from the port budget's reference register,
 whose early arrival shares no part of the tree with the capture register's late one, so the 5% derates
-span the whole insertion (46 ps at FF between the early and the late arrival of one register, run 26), and
+span the whole insertion (46 ps at FF between the early and the late arrival of one register, release 1.2), and
 8 ps of uncertainty come on top. The capture branch leads the mean by only what the port budget's window of
 37 ps allows at every corner. Each link and local input therefore needs about 35 ps at FF behind its pin,
 which its port buffer can carry: from run 29 that buffer is a delay cell (HB4) for the 3,840 data inputs.
@@ -53,7 +53,7 @@ corners loaded, the port budgets also took a register between the two corners' m
 read the inputs' hold 5.6 and 4.6 ps better than sign-off, and sign-off found +2.8 ps where the ECO had
 reached +12. From run 30 a hold ECO stage (``eco-engine``) reads OpenROAD's extraction of the route with
 the project's SDC, takes the inputs' budget from the fast corner's own reference register, and pads what
-misses 10.5 ps with setup kept 15 ps in hand. Run 32 showed why the last part is needed: without it a
+misses its margin (9 ps, from run 32 10.5 ps); from run 34 it keeps 15 ps of setup in hand. Run 32 showed why the last part is needed: without it a
 delay cell went in right behind the port buffer of ``local_tx_ready``, ahead of 700 registers, and setup
 fell to +3.8 ps.
 
@@ -90,7 +90,7 @@ Release 1.2 had 25,129 repair buffers. By net class (causes report, release 1.2 
   buffers at placement, where 6,366 met the same slew and load limits once repair aimed at sign-off by
   tables alone (run 26, ``tools/aim.tcl``).
 - The placement's setup repair, a stock step, set no cells aside: it used 1,426 INVxp33 and 963 delay
-  cells, and one INVxp33 on a scan enable leaf gave nine SE pins 390 ps of slew at SS (run 27). From run
+  cells, and one INVxp33 on a scan enable leaf gave nine SE pins 390 ps of slew at SS (runs 27 and 28). From run
   29 it keeps to the flow's cells, and from run 33 it leaves out the two smallest buffers and inverters as
   well, which put 18,087 buffers where 21,178 came on run 32's placement.
 - Run 31 left the placement's setup repair out, since under ideal clocks the tile outputs' paths read
@@ -124,8 +124,8 @@ SPEF, so the port budgets took a register picked without wires, 3.9 ps late once
 read the router's own extraction. It now reads OpenROAD's extraction of the final DEF, which matches
 sign-off's file net for net, before the SDC: on run 39 it reads setup +23.1 ps and hold +7.3 ps, where
 sign-off reads +23.5 and +9.9 ps. The hold figures are of different ends: the flow's worst is the output
-``scan_out[23]``, which the router's timer reads with a reconvergence credit on the output's reference
-register.
+``scan_out[23]``, and sign-off's is elsewhere. We did not compare that output's path in both timers, so
+the hold figure is not shown to agree within 3 ps.
 
 Power
 -----
@@ -268,8 +268,8 @@ Runs
 
 Hold cells are given as hold cells plus the inputs' delay-cell port buffers where these exist. Setup is at
 SS and hold at FF on sign-off's extraction, from ``signoff run --only slack,electrical``. Runs 32, 35, 36
-and 38 are intermediate: run 32 is run 30 with the hold ECO at 10.5 ps (setup +3.8 ps), run 35 and 36
-tried the global route's layers (overflow 2 tracks each), and run 38 only redid run 37's global route
+and 38 are intermediate: run 32 is run 30 with the hold ECO at 10.5 ps (setup +3.8 ps), run 35 gave the
+router all of M6 and run 36 a full route after repair (2 tracks over each), and run 38 only redid run 37's global route
 report.
 
 Sign-off of run 39
@@ -324,3 +324,11 @@ What is open
 - One gcell edge of global route overflow after repair in the south strip (run 39), also listed.
 - The hold ECO prices its new nets on the placement's estimate, so it reaches 10.5 ps there and about 9 to
   10 ps at sign-off.
+- The flow's routed hold figure (+7.3 ps, ``scan_out[23]``) is of another end than sign-off's (+9.9 ps), and
+  the two were not compared on one path.
+- The tile's routed check now reads its SPEF before its SDC too, and reads setup +3.2 ps and hold +5.9 ps
+  (release 1.3 run) where the tile's sign-off reads +17.6 and +6.1 ps. Its setup gap has another cause,
+  not found: with sign-off's own tile SPEF the check still reads +4.8 ps.
+- The hand-off's SPEF is the router's extraction, whose clock reads up to 14 ps early against sign-off's,
+  and OpenSTA reads the hand-off SDC with other reference registers (up to 1.38 ps on the engine's ports,
+  release 1.2 databases). Both are in the integration notes' SDC section for the second point only.
