@@ -81,7 +81,7 @@ Each file holds one cell, ``cre_tile`` or ``cre_engine``, with ``VDD`` and ``VSS
 SPEF and netlists
 ~~~~~~~~~~~~~~~~~
 
-The kit has one set of extraction rules, so the SS, TT and FF files are one extraction with the same rules. The tile's three files are written from one extraction and are equal. The engine's come from the three corner sessions. Every net has the same total capacitance in all three, and they differ only in the node or the last digits of a few hundred coupling capacitances (126 lines of the SS and TT files). The SPEF of the top leaves the tiles out: a tile is a macro in it, and flat timing reads ``cre_tile_CORNER.spef`` once for each tile instance (``read_spef -path``, as ``flow/flat_timing.tcl`` does).
+The kit has one set of extraction rules, so the SS, TT and FF files are one extraction with the same rules. The tile's three files are written from one extraction and are equal. The engine's come from the three corner sessions. Every net has the same total capacitance in all three, and they differ only in the node or the last digits of a few hundred coupling capacitances (126 lines of the SS and TT files). The SPEF files are the layout tool's own extraction, which hangs each wire's couplings along it, where sign-off's extraction hangs them at the far end of each straight piece; on engine run 29 that put the top's clock up to 14 ps early against sign-off's reading. The SPEF of the top leaves the tiles out: a tile is a macro in it, and flat timing reads ``cre_tile_CORNER.spef`` once for each tile instance (``read_spef -path``, as ``flow/flat_timing.tcl`` does).
 
 ``cre_tile.v`` and ``cre_engine.v`` leave out the cells without signal pins (taps, fill and decaps) and serve timing and simulation. ``cre_tile_pg.v`` and ``cre_engine_pg.v`` keep every cell and its supply connections, for LVS. In the engine's netlists the tiles are instances of ``cre_tile`` (``g_tile[0].u_tile`` to ``g_tile[11].u_tile``) and the SRAMs of ``fakeram7_256x256``.
 

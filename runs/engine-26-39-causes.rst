@@ -328,7 +328,7 @@ What is open
   the two were not compared on one path.
 - The tile's routed check now reads its SPEF before its SDC too, and reads setup +3.2 ps and hold +5.9 ps
   (release 1.3 run) where the tile's sign-off reads +17.6 and +6.1 ps. Its setup gap has another cause,
-  not found: with sign-off's own tile SPEF the check still reads +4.8 ps.
+  not found: with sign-off's own tile SPEF the check still read +4.8 ps (release 1.2's tile outputs).
 - The hand-off's SPEF is the router's extraction, whose clock reads up to 14 ps early against sign-off's,
   and OpenSTA reads the hand-off SDC with other reference registers (up to 1.38 ps on the engine's ports,
-  release 1.2 databases). Both are in the integration notes' SDC section for the second point only.
+  release 1.2 databases). The integration notes say both.
