@@ -113,7 +113,7 @@ results = build/$(1)/orfs/results/asap7/cre_$(1)/base
 # Files whose content every stage of a level depends on. The top also reads the tile's views. Reports,
 # pictures, views and the ECO read a stage without changing the stages before them.
 layout_reads = %/report.tcl %/place_report.tcl %/views.tcl %/def.tcl %/eco.tcl %/extract.tcl %/causes.tcl
-layout_inputs = $(filter-out $(layout_reads),$(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/*.sdc constraints/$(1)_*.sdc)))
+layout_inputs = $(filter-out $(layout_reads),$(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/*.sdc constraints/$(1)_*.sdc) flow/spares.tcl))
 layout_inputs_engine = $(wildcard build/tile/views/cre_tile.lef build/tile/views/cre_tile_slow.lib) $(ENGINE_AIM_TCL)
 layout_settings = $(FLOW_THREADS) $(LAYOUT_DONT_USE) $(CTS_TOOL_ARGS_tile) $(CTS_TOOL_ARGS_engine)
 
