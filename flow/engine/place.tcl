@@ -50,6 +50,10 @@ foreach bterm [$engine::block getBTerms] {
 }
 puts "place: $moved east and west port registers level with their pins"
 
+# SPARES
+# Spare groups go in before the chains, which take their flops.
+source [file join [file dirname [info script]] spares.tcl]
+
 # CHAINS
 # Stitched on the timing-driven placement: chains stitched on a first,
 # untimed placement held the west strip's registers up to 90 um from their
