@@ -11,6 +11,7 @@ PYTHON ?= python3
 -include tools/handoff.mk
 -include tests/bench.mk
 -include model/model.mk
+-include base.mk
 
 LEVELS := tile engine
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
