@@ -48,3 +48,21 @@ base-digest-broken:
 	@$(call base_expect,layout-version,$(PYTHON) scripts/base_digest.py check --def $(BASE_DEF_engine) \
 		--record $(BASE_BROKEN)/other_layout.digest --versions $(TOOL_VERSIONS),version layout:)
 	@echo "base-digest-broken: every bad input failed"
+
+# SPARE CELLS
+# The report reads the final DEF: spares by region and cell type, a list of every spare with its ties,
+# clock and scan nets, and a picture of the groups. KLayout's Python module draws the picture.
+SPARES_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+SPARES_DEF_tile ?= $(BASE_DEF_tile)
+SPARES_DEF_engine ?= $(BASE_DEF_engine)
+
+define spares_level
+.PHONY: spares-$(1)
+spares-$(1):
+	rm -rf build/$(1)/spares && mkdir -p build/$(1)/spares
+	$$(SPARES_PYTHON) scripts/spares.py --level $(1) --def $$(SPARES_DEF_$(1)) \
+		--lef $$(CELL_LEFS) $$(MACRO_LEFS_$(1)) --out build/$(1)/spares
+endef
+
+$(eval $(call spares_level,tile))
+$(eval $(call spares_level,engine))
