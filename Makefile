@@ -259,7 +259,7 @@ power-groups-engine:
 # Each own check on a bad input, where it must fail.
 .PHONY: own-check-failures
 own-check-failures: check-floorplan-broken scan-tile-broken scan-engine-broken reset-x-broken bench-reset-short \
-	fp-sum-reach-broken equiv-engine-broken handoff-check-broken
+	fp-sum-reach-broken equiv-engine-broken handoff-check-broken base-digest-broken check-spares-broken
 
 # The floorplan check must fail on a placed top with one SRAM turned a quarter turn, and on one with a
 # tile moved 1 um east, which leaves a 13 um channel.

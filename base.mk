@@ -66,3 +66,50 @@ endef
 
 $(eval $(call spares_level,tile))
 $(eval $(call spares_level,engine))
+
+# SPARE CLOCKS
+# The floorplan check traces every spare flop's clock back to clk on the placement, and check-spares-LEVEL
+# traces them again on the final DEF, after the clock tree and the ECOs.
+define spares_clock_level
+.PHONY: check-spares-$(1)
+check-spares-$(1):
+	$$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$(SPARES_DEF_$(1)) --config flow/$(1)/config.mk \
+		--lef $$(CELL_LEFS) $$(MACRO_LEFS_$(1)) --spares-only
+endef
+
+$(eval $(call spares_clock_level,tile))
+$(eval $(call spares_clock_level,engine))
+
+# The floorplan check must fail on a placed top whose first spare flop has its CLK moved onto a clock
+# gate's output, and on one whose spare flops are renamed, which leaves it none.
+SPARES_BROKEN := build/ci/spares_broken
+SPARES_BROKEN_DEF ?= build/engine/3_place.def
+spares_floorplan = $(PYTHON) scripts/check_floorplan.py --level engine --def $(1) --config flow/engine/config.mk \
+	--lef $(CELL_LEFS) $(MACRO_LEFS_engine)
+spares_expect = $(2) > $(SPARES_BROKEN)/$(1).txt 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -qF "FLOORPLAN FAIL $(3)" $(SPARES_BROKEN)/$(1).txt; then \
+		echo "  $(1): failed as it must"; grep -F "FLOORPLAN FAIL $(3)" $(SPARES_BROKEN)/$(1).txt | sed 's/^/    /'; \
+	else echo "  $(1): the check passed a bad input, see $(SPARES_BROKEN)/$(1).txt"; exit 1; fi
+
+.PHONY: check-spares-broken
+check-spares-broken:
+	@rm -rf $(SPARES_BROKEN) && mkdir -p $(SPARES_BROKEN)
+	@awk '$$1 == "COMPONENTS" { inside = 1 } $$1 == "END" && $$2 == "COMPONENTS" { exit } \
+		inside && $$1 == "-" && $$2 ~ /^spare_/ && $$3 ~ /^(SDF|DFF)/ && !flop { flop = $$2 } \
+		inside && $$1 == "-" && $$3 ~ /^ICG/ && !gate { gate = $$2 } \
+		END { print flop > "$(SPARES_BROKEN)/flop.txt"; print gate > "$(SPARES_BROKEN)/gate.txt" }' $(SPARES_BROKEN_DEF)
+	@test -n "$$(cat $(SPARES_BROKEN)/flop.txt)" || { echo "check-spares-broken: no spare flop in $(SPARES_BROKEN_DEF)"; exit 1; }
+	@test -n "$$(cat $(SPARES_BROKEN)/gate.txt)" || { echo "check-spares-broken: no clock gate in $(SPARES_BROKEN_DEF)"; exit 1; }
+	@flop=$$(cat $(SPARES_BROKEN)/flop.txt) gate=$$(cat $(SPARES_BROKEN)/gate.txt) awk \
+		'BEGIN { clock = "( " ENVIRON["flop"] " CLK )"; output = "( " ENVIRON["gate"] " GCLK )" } \
+		$$1 == "NETS" { nets = 1 } \
+		nets && (at = index($$0, clock)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(clock) + 1) } \
+		nets && (at = index($$0, output)) { at += length(output); $$0 = substr($$0, 1, at - 1) " " clock substr($$0, at) } \
+		{ print }' $(SPARES_BROKEN_DEF) > $(SPARES_BROKEN)/gated_clock.def
+	@! cmp -s $(SPARES_BROKEN_DEF) $(SPARES_BROKEN)/gated_clock.def
+	@sed -E 's/([ (])spare_([a-z]+_[0-9]+_ff[0-9]+)/\1renamed_\2/g' $(SPARES_BROKEN_DEF) > $(SPARES_BROKEN)/no_spare_flops.def
+	@! cmp -s $(SPARES_BROKEN_DEF) $(SPARES_BROKEN)/no_spare_flops.def
+	@echo "check-spares-broken: copies of $(SPARES_BROKEN_DEF) in $(SPARES_BROKEN)"
+	@$(call spares_expect,gated-clock,$(call spares_floorplan,$(SPARES_BROKEN)/gated_clock.def),spare flop $$(cat $(SPARES_BROKEN)/flop.txt): its clock passes clock gate $$(cat $(SPARES_BROKEN)/gate.txt))
+	@$(call spares_expect,no-spare-flops,$(call spares_floorplan,$(SPARES_BROKEN)/no_spare_flops.def),no spare flops)
+	@echo "check-spares-broken: every bad input failed"

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+import spares
+
 # TARGETS
 TILE_UTILISATION = (0.60, 0.82)      # cells and taps over the core, after placement
 TILE_CORE_UTILISATION = 0.68         # planned start, within TILE_START_TOLERANCE
@@ -309,28 +311,45 @@ def check_engine(design, settings, sizes, problems):
     # shift check, which follows every chain pin to pin.
     check_scan(design, ENGINE_TOP_SCAN_CHAINS, problems)
 
+
+# SPARE CLOCKS
+# Every spare flop must hang on an ungated leaf, so its clock is traced through the DEF's nets to clk.
+def check_spare_clocks(def_file, lefs, problems):
+    flops, found = spares.check_spare_clocks(spares.read_def(def_file), spares.read_cells(lefs))
+    for problem in found:
+        fail(problems, problem)
+    if flops and not found:
+        print(f"spares: {flops} spare flops clocked from clk through buffers and inverters only")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["tile", "engine"], required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares-only", action="store_true")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
     settings = read_settings(args.config)
     sizes = read_lef_sizes(args.lef)
     problems = []
-    if args.level == "tile":
+    if args.spares_only:
+        name = "spare clock check"
+    elif args.level == "tile":
+        name = "floorplan check"
         check_tile(design, settings, sizes, problems)
     else:
+        name = "floorplan check"
         check_engine(design, settings, sizes, problems)
+    check_spare_clocks(args.def_file, args.lef, problems)
     for problem in problems:
         print(f"FLOORPLAN FAIL {problem}")
     if problems:
-        print(f"floorplan check of {args.level}: {len(problems)} problems")
+        print(f"{name} of {args.level}: {len(problems)} problems")
         return 1
-    print(f"floorplan check of {args.level}: pass")
+    print(f"{name} of {args.level}: pass")
     return 0
 
 
