@@ -73,7 +73,8 @@ vt-mix-engine: build/engine/3_place.def
 
 # HAND-OFF VIEWS
 # What chip integration receives, written into build/handoff from the final databases as the layout
-# targets left them. These targets never start the layout flow: make layout-tile and layout-engine first.
+# targets left them and from each level's full sign-off run in build/signoff. These targets start neither
+# the layout flow nor sign-off: make layout-tile, layout-engine and signoff first.
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
@@ -91,12 +92,26 @@ HANDOFF_MODES := func shift
 handoff_modes = $(foreach mode,$(HANDOFF_MODES),$(mode) constraints/$(1)_$(mode).sdc \
 	$(HANDOFF)/$(1)/cre_$(1)_$(mode)_$(2).sdc)
 
+# SIGN-OFF'S PARASITICS
+# Every SPEF handed off is sign-off's own extraction of that level and corner. Its run must have judged the
+# DEF that is handed off, as its report lists it with the same sha256.
+signoff_spef = build/signoff/$(1)/parasitics/$(2).spef
+HANDOFF_SIGNOFF_tile = build/signoff/tile/report.json $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,tile,$(corner)))
+HANDOFF_SIGNOFF_engine = build/signoff/engine/report.json $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,engine,$(corner)))
+signoff_layout = $(PYTHON) -c 'import hashlib, json, sys; report, layout = sys.argv[1:]; \
+	own = hashlib.sha256(open(layout, "rb").read()).hexdigest(); \
+	sys.exit(0 if json.load(open(report)).get("inputs", {}).get(layout) == own else \
+	f"handoff: {report} is of another {layout}, so its SPEF would not fit. Sign the level off again.")' \
+	build/signoff/$(1)/report.json build/$(1)/final/cre_$(1).def
+
 HANDOFF_INPUTS_tile = $(TILE_RESULTS)/6_final.odb build/tile/final/cre_tile.def build/tile/final/cre_tile.gds \
-	build/tile/views/cre_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(call tile_view,$(corner)))
+	build/tile/views/cre_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(call tile_view,$(corner))) \
+	$(HANDOFF_SIGNOFF_tile)
 HANDOFF_INPUTS_engine = $(ENGINE_RESULTS)/6_final.odb build/engine/final/cre_engine.def \
-	build/engine/final/cre_engine.gds $(HANDOFF_INPUTS_tile)
-handoff_inputs = for input in $(HANDOFF_INPUTS_$(1)); do \
-	test -f $$input || { echo "handoff-$(1): $$input is missing"; exit 1; }; done
+	build/engine/final/cre_engine.gds $(HANDOFF_SIGNOFF_engine) $(HANDOFF_INPUTS_tile)
+handoff_inputs = for input in $(HANDOFF_INPUTS_$(1)); do test -f $$input && continue; case $$input in \
+	build/signoff/*) echo "handoff-$(1): $$input is missing, which a full sign-off run of the level leaves";; \
+	*) echo "handoff-$(1): $$input is missing";; esac; exit 1; done; $(call signoff_layout,$(1))
 
 .PHONY: handoff handoff-tile handoff-engine handoff-check handoff-check-broken
 handoff: handoff-tile handoff-engine
@@ -108,10 +123,12 @@ handoff: handoff-tile handoff-engine
 	awk -F '\t' '{ printf "%-32s %12s  %s\n", $$1, $$2, $$3 }' $(HANDOFF)/MANIFEST.tsv
 	$(MAKE) --no-print-directory handoff-check
 
-# The tile's LEF and Liberty are the views that the top was built on. Its netlists, SPEF and SDC come from
-# the final database, one session a corner, and the SS session also writes the netlists.
+# The tile's LEF and Liberty are the views that the top was built on, and with which sign-off timed the top.
+# Its Liberty was written on the layout's own extraction and is not written again on sign-off's, so that
+# the top's views and sign-off figures rest on the same tile model. The netlists and SDC come from the
+# final database, one session a corner on sign-off's SPEF, and the SS session also writes the netlists.
 tile_session = HANDOFF_LEFS="$(CELL_LEFS)" HANDOFF_LIBS="$(call handoff_cell_libs,$(1))" \
-	HANDOFF_DB=$(TILE_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_SPEF=$(HANDOFF)/tile/cre_tile_$(1).spef \
+	HANDOFF_DB=$(TILE_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF)/tile/cre_tile_$(1).spef \
 	HANDOFF_MODES="$(call handoff_modes,tile,$(1))" $(if $(filter SS,$(1)),HANDOFF_NETLIST=$(HANDOFF)/tile/cre_tile) \
 	$(call handoff_session,flow/tile/handoff.tcl,$(HANDOFF_WORK)/tile_$(1).log)
 
@@ -120,13 +137,15 @@ handoff-tile:
 	rm -rf $(HANDOFF)/tile && mkdir -p $(HANDOFF)/tile $(HANDOFF_WORK)
 	cp build/tile/final/cre_tile.gds build/tile/views/cre_tile.lef $(HANDOFF)/tile/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call tile_view,$(corner)) $(HANDOFF)/tile/cre_tile_$(corner).lib &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call signoff_spef,tile,$(corner)) $(HANDOFF)/tile/cre_tile_$(corner).spef &&) true
 	$(foreach corner,$(HANDOFF_CORNERS),$(call tile_session,$(corner)) &&) true
 
-# One session a corner, each with the tile's view at that corner, writes the Liberty, SPEF and SDC. The SS
-# session also writes the LEF and netlists. The GDS is the flow's merge of the top with the tile's GDS.
+# One session a corner, each with the tile's view at that corner, writes the Liberty and SDC on sign-off's
+# SPEF. The SS session also writes the LEF and netlists. The GDS is the flow's merge of the top with the
+# tile's GDS.
 engine_view = VIEW_LEFS="$(CELL_LEFS) $(MACRO_LEFS_engine)" VIEW_DB=$(ENGINE_RESULTS)/6_final.odb \
 	VIEW_LIBS="$(call handoff_cell_libs,$(1)) $(call tile_view,$(1)) $(HANDOFF_SRAM_LIB)" \
-	VIEW_SDC=$(HANDOFF_WORK)/engine_views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_SDC=$(HANDOFF_WORK)/engine_views.sdc \
 	VIEW_SPEF=$(HANDOFF)/engine/cre_engine_$(1).spef VIEW_LIB=$(HANDOFF)/engine/cre_engine_$(1).lib \
 	VIEW_MODES="$(call handoff_modes,engine,$(1))" \
 	$(if $(filter SS,$(1)),VIEW_LEF=$(HANDOFF)/engine/cre_engine.lef VIEW_NETLIST=$(HANDOFF)/engine/cre_engine) \
@@ -136,6 +155,7 @@ handoff-engine:
 	@$(call handoff_inputs,engine)
 	rm -rf $(HANDOFF)/engine && mkdir -p $(HANDOFF)/engine $(HANDOFF_WORK)
 	grep -v set_driving_cell constraints/engine_func.sdc > $(HANDOFF_WORK)/engine_views.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call signoff_spef,engine,$(corner)) $(HANDOFF)/engine/cre_engine_$(corner).spef &&) true
 	$(foreach corner,$(HANDOFF_CORNERS),$(call engine_view,$(corner)) &&) true
 	cp build/engine/final/cre_engine.gds $(HANDOFF)/engine/
 

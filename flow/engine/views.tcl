@@ -8,11 +8,10 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEW_DB)
 
 # PARASITICS
-# The timer reads back the SPEF that is handed off, so that the Liberty view rests on that very file.
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(VIEW_SPEF)
+# Sign-off's extraction of this corner, which is also the SPEF handed off. The layout's own extraction reads
+# the clock early against it, so the view is timed on sign-off's.
 read_spef $::env(VIEW_SPEF)
+report_parasitic_annotation
 
 # CONSTRAINTS
 # The view's constraints leave out set_driving_cell, which write_timing_model would count into every arc.

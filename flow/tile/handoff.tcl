@@ -26,11 +26,9 @@ if {[info exists ::env(HANDOFF_NETLIST)]} {
 }
 
 # PARASITICS
-# The kit has one set of extraction rules, so every corner's SPEF is this same extraction.
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(HANDOFF_SPEF)
+# Sign-off's own extraction of this corner, as handed off.
 read_spef $::env(HANDOFF_SPEF)
+report_parasitic_annotation
 
 # CONSTRAINTS FOR INTEGRATION
 # Each mode's SDC is read again and written out whole, so that its port budgets name the register that
