@@ -161,18 +161,19 @@ handoff-engine:
 
 # CHECK OF THE VIEWS
 # Pins of the netlist against the LEF, every Liberty view and the final DEF, the GDS against the DEF's die,
-# and the SS view's setup arcs at rst_n and at its worst input against the timer on the SPEF.
-# Arguments: level, LEF, SS Liberty, work folder.
+# and the SS view's setup arcs at rst_n and at its worst input against sign-off's timing of the same layout.
+# That timing is sign-off's own timer command re-run on its database, libraries, SPEF and effective SDC of
+# the functional mode at SS, and it must give sign-off's own slack at every end that it times.
+# Arguments: level, LEF, SS Liberty, sign-off's timing folder, work folder.
 HANDOFF_SUPPLY_tile := M5
 HANDOFF_SUPPLY_engine := M9
 HANDOFF_BLOCKS_engine = --block cre_tile=$(HANDOFF)/tile/cre_tile.gds
-HANDOFF_MACRO_LIBS_engine = $(HANDOFF)/tile/cre_tile_SS.lib $(HANDOFF_SRAM_LIB)
+signoff_timing = build/signoff/$(1)/timing/func/SS
 check_views = $(PYTHON) scripts/check_views.py --top cre_$(1) --def build/$(1)/final/cre_$(1).def \
 	--netlist $(HANDOFF)/$(1)/cre_$(1).v --pg-netlist $(HANDOFF)/$(1)/cre_$(1)_pg.v \
 	--lef $(2) --supply-layer $(HANDOFF_SUPPLY_$(1)) --gds $(HANDOFF)/$(1)/cre_$(1).gds $(HANDOFF_BLOCKS_$(1)) \
 	--liberty $(3) $(HANDOFF)/$(1)/cre_$(1)_TT.lib $(HANDOFF)/$(1)/cre_$(1)_FF.lib --timing-liberty $(3) \
-	--timing-libs $(call handoff_cell_libs,SS) $(HANDOFF_MACRO_LIBS_$(1)) --spef $(HANDOFF)/$(1)/cre_$(1)_SS.spef \
-	--sdc constraints/$(1)_func.sdc --arc rst_n --work $(4)
+	--signoff-report build/signoff/$(1)/report.json --signoff-timing $(4) --arc rst_n --work $(5)
 
 # Every mode and corner of the delivered SDC against the project's own, each read in a fresh session of the
 # hand-off timer on the delivered netlist and that corner's SPEF. The project's SDC resolves its port budgets
@@ -187,16 +188,16 @@ check_sdc = $(PYTHON) scripts/check_sdc.py --top cre_$(1) --netlist $(HANDOFF)/$
 	--spef $(HANDOFF)/$(1)/cre_$(1)_{corner}.spef --timer "$(HANDOFF_TIMER)" --corners $(2) $(3) --work $(4)
 
 handoff-check:
-	set -o pipefail; $(call check_views,tile,$(HANDOFF)/tile/cre_tile.lef,$(HANDOFF)/tile/cre_tile_SS.lib,$(HANDOFF_WORK)/check_tile) \
+	set -o pipefail; $(call check_views,tile,$(HANDOFF)/tile/cre_tile.lef,$(HANDOFF)/tile/cre_tile_SS.lib,$(call signoff_timing,tile),$(HANDOFF_WORK)/check_tile) \
 		| tee $(HANDOFF_WORK)/check_tile.txt
-	set -o pipefail; $(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(HANDOFF_WORK)/check_engine) \
+	set -o pipefail; $(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(call signoff_timing,engine),$(HANDOFF_WORK)/check_engine) \
 		| tee $(HANDOFF_WORK)/check_engine.txt
 	set -o pipefail; $(foreach level,$(LEVELS),$(call check_sdc,$(level),$(HANDOFF_CORNERS),\
 		$(call handoff_sdc_modes,$(level)),$(HANDOFF_WORK)/sdc_$(level)) | tee $(HANDOFF_WORK)/check_sdc_$(level).txt &&) true
 
 # The check must fail on a copy of the engine's LEF with rst_n moved from M4 to M5, on a copy of its SS
-# Liberty with the setup arc of rst_n 20 ps longer, and on a copy of its functional SS SDC without the input
-# delays of rst_n.
+# Liberty with the setup arc of rst_n 20 ps longer, on a copy of its functional SS SDC without the input
+# delays of rst_n, and on a copy of sign-off's timing folder whose sta.tsv is cut off.
 HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
 handoff_expect = $(2) > $(HANDOFF_BROKEN)/$(1).txt 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL $(3)' $(HANDOFF_BROKEN)/$(1).txt; then \
@@ -204,7 +205,7 @@ handoff_expect = $(2) > $(HANDOFF_BROKEN)/$(1).txt 2>&1; status=$$?; \
 	else echo "  $(1): the check passed a broken view, see $(HANDOFF_BROKEN)/$(1).txt"; exit 1; fi
 
 handoff-check-broken:
-	@rm -rf $(HANDOFF_BROKEN) && mkdir -p $(HANDOFF_BROKEN)
+	@rm -rf $(HANDOFF_BROKEN) && mkdir -p $(HANDOFF_BROKEN)/timing
 	@sed '/^  PIN rst_n$$/,/^  END rst_n$$/s/LAYER M4 ;/LAYER M5 ;/' $(HANDOFF)/engine/cre_engine.lef \
 		> $(HANDOFF_BROKEN)/cre_engine.lef
 	@! cmp -s $(HANDOFF)/engine/cre_engine.lef $(HANDOFF_BROKEN)/cre_engine.lef
@@ -216,11 +217,15 @@ handoff-check-broken:
 	@grep -v 'set_input_delay .*\[get_ports {rst_n}\]' $(HANDOFF)/engine/cre_engine_func_SS.sdc \
 		> $(HANDOFF_BROKEN)/cre_engine_func_SS.sdc
 	@! cmp -s $(HANDOFF)/engine/cre_engine_func_SS.sdc $(HANDOFF_BROKEN)/cre_engine_func_SS.sdc
+	@cp $(addprefix $(call signoff_timing,engine)/,sta.log.cmd sta.tcl effective.sdc) $(HANDOFF_BROKEN)/timing/
+	@head -n 1000 $(call signoff_timing,engine)/sta.tsv > $(HANDOFF_BROKEN)/timing/sta.tsv
+	@! cmp -s $(call signoff_timing,engine)/sta.tsv $(HANDOFF_BROKEN)/timing/sta.tsv
 	@echo "handoff-check-broken: copies of the engine's views in $(HANDOFF_BROKEN)"
-	@$(call handoff_expect,pin-layer,$(call check_views,engine,$(HANDOFF_BROKEN)/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(HANDOFF_BROKEN)/pin-layer),lef: rst_n)
-	@$(call handoff_expect,arc-delay,$(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF_BROKEN)/cre_engine_SS.lib,$(HANDOFF_BROKEN)/arc-delay),arc: rst_n)
+	@$(call handoff_expect,pin-layer,$(call check_views,engine,$(HANDOFF_BROKEN)/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(call signoff_timing,engine),$(HANDOFF_BROKEN)/pin-layer),lef: rst_n)
+	@$(call handoff_expect,arc-delay,$(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF_BROKEN)/cre_engine_SS.lib,$(call signoff_timing,engine),$(HANDOFF_BROKEN)/arc-delay),arc: rst_n)
 	@$(call handoff_expect,port-budget,$(call check_sdc,engine,SS,--mode func constraints/engine_func.sdc \
 		$(HANDOFF_BROKEN)/cre_engine_func_SS.sdc,$(HANDOFF_BROKEN)/port-budget),sdc cre_engine_func_SS.sdc: rst_n)
+	@$(call handoff_expect,signoff-timing,$(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(HANDOFF_BROKEN)/timing,$(HANDOFF_BROKEN)/signoff-timing),signoff: .*sta.tsv is cut off)
 
 # SIGN-OFF
 # Every level rebuilt from the checkout, signed off, and the project's own checks run. Each sign-off run

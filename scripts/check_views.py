@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
+import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 
 EDGE_TOLERANCE = 0.001                # um, a pin touches an edge within this
 ARC_TOLERANCE_PS = 5.0
+SIGNOFF_TOLERANCE_PS = 0.01           # the re-run against sign-off's own slack
 SHOWN = 10                            # problems printed for each part
 ORIENTATIONS = {
     "N": lambda x, y: (x, y),
@@ -22,6 +26,10 @@ ORIENTATIONS = {
 
 
 class ViewError(Exception):
+    pass
+
+
+class SignoffError(Exception):
     pass
 
 
@@ -282,24 +290,124 @@ def first_entry(cell, constraint):
     return constraint["first"]
 
 
-# TIMED PATHS
+# SIGN-OFF'S TIMING
+# The reference is sign-off's own timing of the layout: its timer command, database, libraries, SPEF and
+# effective constraints, as its functional run at SS left them, and only if its report names this DEF.
+def signoff_layout(args):
+    try:
+        with open(args.signoff_report) as report:
+            inputs = json.load(report)["inputs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise SignoffError(f"cannot read the inputs of {args.signoff_report}: {error}")
+    name = os.path.relpath(args.def_file)
+    with open(args.def_file, "rb") as layout:
+        digest = hashlib.sha256(layout.read()).hexdigest()
+    if name not in inputs:
+        raise SignoffError(f"{args.signoff_report} lists no {name}")
+    if inputs[name] != digest:
+        raise SignoffError(f"{args.signoff_report} judged another {name} (sha256 {inputs[name][:12]}, "
+                           f"here {digest[:12]})")
+
+
+def read_signoff(folder):
+    setup = {}
+    command = os.path.join(folder, "sta.log.cmd")
+    script = os.path.join(folder, "sta.tcl")
+    try:
+        with open(command) as text:
+            words = shlex.split(text.read().split("&&", 1)[-1])
+        with open(script) as text:
+            lines = text.read().splitlines()
+    except (OSError, ValueError) as error:
+        raise SignoffError(f"cannot read sign-off's timer command and script: {error}")
+    if len(words) < 2 or os.path.basename(words[-1]) != "sta.tcl":
+        raise SignoffError(f"{command} does not run {script}")
+    setup["timer"] = words[:-1]
+    for line in lines:
+        match = re.match(r"set ::so::(odb|spef|libs|vars) (.+)$", line)
+        if match:
+            value = match.group(2)
+            listed = re.fullmatch(r"\[list (.*)\]", value)
+            setup[match.group(1)] = shlex.split(listed.group(1)) if listed else shlex.split(value)[0]
+        # The effective SDC was written in these units and does not name them.
+        match = re.match(r"\s*set_cmd_units (.+)$", line)
+        if match:
+            setup["units"] = match.group(1)
+    missing = [key for key in ("odb", "spef", "libs", "vars", "units") if not setup.get(key)]
+    if missing:
+        raise SignoffError(f"{script} gives no {', '.join(missing)}")
+    setup["vars"] = dict(zip(setup["vars"][0::2], setup["vars"][1::2]))
+    if setup["vars"].get("SIGNOFF_MODE") != "func":
+        raise SignoffError(f"{script} times mode {setup['vars'].get('SIGNOFF_MODE')}, not func")
+    for path in [setup["odb"], setup["spef"]] + setup["libs"]:
+        if not os.path.isfile(path):
+            raise SignoffError(f"{path}, named in {script}, is missing")
+    return setup
+
+
+def read_slacks(folder):
+    facts = os.path.join(folder, "sta.tsv")
+    slacks = {}
+    ended = False
+    try:
+        with open(facts) as text:
+            for line in text:
+                words = line.rstrip("\n").split("\t")
+                ended = words == ["end"]
+                if words[:3] == ["slack", "max", "setup"] and len(words) >= 7:
+                    slacks[words[5]] = float(words[4]) * 1000
+    except (OSError, ValueError) as error:
+        raise SignoffError(f"cannot read {facts}: {error}")
+    if not ended or not slacks:
+        raise SignoffError(f"{facts} is cut off or holds no setup slack")
+    return slacks
+
+
 # The view keeps the SDC's derates and leaves out clock uncertainty and the port's own delay. Its tables start
 # at zero transition on the data and clock pins, which the timer also sees with no driving cell, so that
-# entry is compared with data arrival, less the register's clock latency, plus its setup time.
-STA_SCRIPT = """foreach lib {{{libs}}} {{
+# entry is compared with data arrival, less the register's clock latency, plus its setup time. The session
+# then puts drivers, uncertainty and budgets back as sign-off had them, and the slack at each arc's end must
+# be sign-off's own, or the re-run is not sign-off's timing.
+def split_constraints(folder, ports, work):
+    effective = os.path.join(folder, "effective.sdc")
+    files = {part: os.path.join(work, f"{part}.sdc") for part in ("arcs", "drivers", "restore")}
+    kept = {port: 0 for port in ports}
+    try:
+        with open(effective) as source, open(files["arcs"], "w") as arcs, open(files["drivers"], "w") as drivers, \
+                open(files["restore"], "w") as restore:
+            for line in source:
+                if line.startswith("set_driving_cell"):
+                    drivers.write(line)
+                    continue
+                arcs.write(line)
+                port = re.search(r"\[get_ports \{([^}]+)\}\]$", line.strip())
+                if line.startswith("set_clock_uncertainty"):
+                    restore.write(line)
+                elif line.startswith("set_input_delay") and port and port.group(1) in kept:
+                    restore.write(line)
+                    kept[port.group(1)] += 1
+    except OSError as error:
+        raise SignoffError(f"cannot read sign-off's constraints: {error}")
+    bare = [port for port, count in kept.items() if not count]
+    if bare:
+        raise SignoffError(f"{effective} has no input delay at {', '.join(bare)}")
+    return files
+
+
+TIMER_SCRIPT = """foreach lib {{{libs}}} {{
   read_liberty $lib
 }}
-read_verilog {netlist}
-link_design {top}
+read_db {odb}
 read_spef {spef}
-set ::clock_tree_built 1
-read_sdc {sdc}
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
+set_cmd_units {units}
+read_sdc {arcs}
+
+# ARCS
 set_clock_uncertainty 0 [all_clocks]
 foreach port {{{ports}}} {{
   set_input_delay 0 -clock {clock} [get_ports $port]
 }}
+set ends {{}}
 foreach port {{{ports}}} {{
   foreach edge {{rise fall}} {{
     set path ""
@@ -313,36 +421,59 @@ foreach port {{{ports}}} {{
       puts "ARC $port $edge none"
       continue
     }}
+    lappend ends [$path pin]
     set margin [expr {{([$path data_arrival_time] - [$path target_clk_delay] + [$path margin]) * 1e12}}]
     puts [format "ARC %s %s %.3f %s" $port $edge $margin [get_full_name [$path pin]]]
   }}
 }}
+
+# SIGN-OFF'S CONSTRAINTS
+foreach port {{{ports}}} {{
+  unset_input_delay -clock {clock} [get_ports $port]
+}}
+read_sdc {restore}
+read_sdc {drivers}
+foreach pin [lsort -unique $ends] {{
+  set path [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  puts [format "SLACK %.3f %s" [expr {{[$path slack] * 1e12}}] [get_full_name $pin]]
+}}
+puts DONE
 """
 
 
-def time_ports(args, ports, work):
+def time_ports(args, ports):
+    signoff_layout(args)
+    setup = read_signoff(args.signoff_timing)
+    slacks = read_slacks(args.signoff_timing)
+    work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    sdc = os.path.join(work, "views.sdc")
-    with open(args.sdc) as source, open(sdc, "w") as copy:
-        copy.writelines(line for line in source if "set_driving_cell" not in line)
+    files = split_constraints(args.signoff_timing, ports, work)
     script = os.path.join(work, "arcs.tcl")
     with open(script, "w") as tcl:
-        tcl.write(STA_SCRIPT.format(libs=" ".join(args.timing_libs), netlist=args.netlist, top=args.top,
-                                    spef=args.spef, sdc=sdc, clock=args.clock,
-                                    ports=" ".join("{" + port + "}" for port in ports)))
+        tcl.write(TIMER_SCRIPT.format(libs=" ".join(setup["libs"]), odb=setup["odb"], spef=setup["spef"],
+                                      units=setup["units"], arcs=files["arcs"], drivers=files["drivers"],
+                                      restore=files["restore"], clock=args.clock,
+                                      ports=" ".join("{" + port + "}" for port in ports)))
+    print(f"signoff: {' '.join(setup['timer'])} on {setup['odb']} and {setup['spef']}, "
+          f"corner {setup['vars'].get('SIGNOFF_CORNER')}")
     log = os.path.join(work, "arcs.log")
     with open(log, "w") as output:
-        status = subprocess.run([args.sta, "-no_init", "-no_splash", "-exit", script], stdout=output,
-                                stderr=subprocess.STDOUT).returncode
+        status = subprocess.run(setup["timer"] + [script], stdout=output, stderr=subprocess.STDOUT, cwd=work).returncode
     timed = {}
+    rerun = {}
+    done = False
     with open(log) as output:
         for line in output:
             words = line.split()
             if words[:1] == ["ARC"] and len(words) >= 4:
                 timed[(words[1], words[2])] = None if words[3] == "none" else (float(words[3]), words[4])
-    if status != 0 or len(timed) != 2 * len(ports):
-        raise ViewError(f"the timer ended with {status} and timed {len(timed)} of {2 * len(ports)} arcs, see {log}")
-    return timed
+            elif words[:1] == ["SLACK"] and len(words) == 3:
+                rerun[words[2]] = float(words[1])
+            elif words == ["DONE"]:
+                done = True
+    if status != 0 or not done or len(timed) != 2 * len(ports):
+        raise SignoffError(f"the timer ended with {status} and timed {len(timed)} of {2 * len(ports)} arcs, see {log}")
+    return timed, rerun, slacks
 
 
 # GDS
@@ -479,20 +610,32 @@ def check_arcs(args, cell, problems):
         if len(arcs[port]) != 1:
             fail(problems, "arc", f"{port} has {len(arcs[port])} setup arcs at {args.clock}")
             return
-    timed = time_ports(args, ports, args.work)
+    try:
+        timed, rerun, slacks = time_ports(args, ports)
+    except (OSError, SignoffError) as error:
+        fail(problems, "signoff", str(error))
+        return
     for port in ports:
         for edge in ("rise", "fall"):
             modelled = first_entry(cell, arcs[port][0][f"{edge}_constraint"])
             found = timed[(port, edge)]
             if found is None:
-                fail(problems, "arc", f"the timer finds no register path from {port} ({edge})")
+                fail(problems, "arc", f"sign-off's timer finds no register path from {port} ({edge})")
                 continue
             apart = abs(found[0] - modelled)
-            line = (f"{port} setup at {args.clock}, {edge}: Liberty {modelled:.2f} ps, timed {found[0]:.2f} ps "
+            line = (f"{port} setup at {args.clock}, {edge}: Liberty {modelled:.2f} ps, sign-off {found[0]:.2f} ps "
                     f"to {found[1]} ({apart:.2f} ps apart)")
             print(f"arc: {line}")
             if apart > args.tolerance:
                 fail(problems, "arc", f"{line}, over {args.tolerance:g} ps")
+    for pin, slack in sorted(rerun.items()):
+        own = slacks.get(pin)
+        if own is None:
+            fail(problems, "signoff", f"sta.tsv has no setup slack at {pin}")
+        elif abs(own - slack) > SIGNOFF_TOLERANCE_PS:
+            fail(problems, "signoff", f"the re-run gives {slack:.3f} ps of setup slack at {pin}, sign-off {own:.3f} ps")
+        else:
+            print(f"signoff: setup slack at {pin} {slack:.3f} ps, as in sign-off's sta.tsv")
 
 
 def layer_order(name):
@@ -523,15 +666,13 @@ def main():
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="every corner's view")
     parser.add_argument("--timing-liberty", required=True, help="the view whose arcs are timed")
-    parser.add_argument("--timing-libs", nargs="+", required=True, help="cells and macros at that corner")
-    parser.add_argument("--spef", required=True)
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--signoff-report", required=True, help="report.json of the level's sign-off run")
+    parser.add_argument("--signoff-timing", required=True, help="its timing folder, func at the Liberty's corner")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--arc", action="append", default=[], help="input port whose setup arc is timed")
     parser.add_argument("--tolerance", type=float, default=ARC_TOLERANCE_PS, help="ps")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--block", action="append", default=[], help="CELL=GDS, a block merged into --gds")
-    parser.add_argument("--sta", default="sta")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     if args.timing_liberty not in args.liberty:
