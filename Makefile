@@ -74,7 +74,8 @@ vt-mix-engine: build/engine/3_place.def
 
 # HAND-OFF VIEWS
 # What chip integration receives, written into build/handoff from the final databases as the layout
-# targets left them. These targets never start the layout flow: make layout-tile and layout-engine first.
+# targets left them and from each level's full sign-off run in build/signoff. These targets start neither
+# the layout flow nor sign-off: make layout-tile, layout-engine and signoff first.
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
@@ -92,12 +93,26 @@ HANDOFF_MODES := func shift
 handoff_modes = $(foreach mode,$(HANDOFF_MODES),$(mode) constraints/$(1)_$(mode).sdc \
 	$(HANDOFF)/$(1)/cre_$(1)_$(mode)_$(2).sdc)
 
+# SIGN-OFF'S PARASITICS
+# Every SPEF handed off is sign-off's own extraction of that level and corner. Its run must have judged the
+# DEF that is handed off, as its report lists it with the same sha256.
+signoff_spef = build/signoff/$(1)/parasitics/$(2).spef
+HANDOFF_SIGNOFF_tile = build/signoff/tile/report.json $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,tile,$(corner)))
+HANDOFF_SIGNOFF_engine = build/signoff/engine/report.json $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,engine,$(corner)))
+signoff_layout = $(PYTHON) -c 'import hashlib, json, sys; report, layout = sys.argv[1:]; \
+	own = hashlib.sha256(open(layout, "rb").read()).hexdigest(); \
+	sys.exit(0 if json.load(open(report)).get("inputs", {}).get(layout) == own else \
+	f"handoff: {report} is of another {layout}, so its SPEF would not fit. Sign the level off again.")' \
+	build/signoff/$(1)/report.json build/$(1)/final/cre_$(1).def
+
 HANDOFF_INPUTS_tile = $(TILE_RESULTS)/6_final.odb build/tile/final/cre_tile.def build/tile/final/cre_tile.gds \
-	build/tile/views/cre_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(call tile_view,$(corner)))
+	build/tile/views/cre_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(call tile_view,$(corner))) \
+	$(HANDOFF_SIGNOFF_tile)
 HANDOFF_INPUTS_engine = $(ENGINE_RESULTS)/6_final.odb build/engine/final/cre_engine.def \
-	build/engine/final/cre_engine.gds $(HANDOFF_INPUTS_tile)
-handoff_inputs = for input in $(HANDOFF_INPUTS_$(1)); do \
-	test -f $$input || { echo "handoff-$(1): $$input is missing"; exit 1; }; done
+	build/engine/final/cre_engine.gds $(HANDOFF_SIGNOFF_engine) $(HANDOFF_INPUTS_tile)
+handoff_inputs = for input in $(HANDOFF_INPUTS_$(1)); do test -f $$input && continue; case $$input in \
+	build/signoff/*) echo "handoff-$(1): $$input is missing, which a full sign-off run of the level leaves";; \
+	*) echo "handoff-$(1): $$input is missing";; esac; exit 1; done; $(call signoff_layout,$(1))
 
 .PHONY: handoff handoff-tile handoff-engine handoff-check handoff-check-broken
 handoff: handoff-tile handoff-engine
@@ -109,10 +124,12 @@ handoff: handoff-tile handoff-engine
 	awk -F '\t' '{ printf "%-32s %12s  %s\n", $$1, $$2, $$3 }' $(HANDOFF)/MANIFEST.tsv
 	$(MAKE) --no-print-directory handoff-check
 
-# The tile's LEF and Liberty are the views that the top was built on. Its netlists, SPEF and SDC come from
-# the final database, one session a corner, and the SS session also writes the netlists.
+# The tile's LEF and Liberty are the views that the top was built on, and with which sign-off timed the top.
+# Its Liberty was written on the layout's own extraction and is not written again on sign-off's, so that
+# the top's views and sign-off figures rest on the same tile model. The netlists and SDC come from the
+# final database, one session a corner on sign-off's SPEF, and the SS session also writes the netlists.
 tile_session = HANDOFF_LEFS="$(CELL_LEFS)" HANDOFF_LIBS="$(call handoff_cell_libs,$(1))" \
-	HANDOFF_DB=$(TILE_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_SPEF=$(HANDOFF)/tile/cre_tile_$(1).spef \
+	HANDOFF_DB=$(TILE_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF)/tile/cre_tile_$(1).spef \
 	HANDOFF_MODES="$(call handoff_modes,tile,$(1))" $(if $(filter SS,$(1)),HANDOFF_NETLIST=$(HANDOFF)/tile/cre_tile) \
 	$(call handoff_session,flow/tile/handoff.tcl,$(HANDOFF_WORK)/tile_$(1).log)
 
@@ -121,13 +138,15 @@ handoff-tile:
 	rm -rf $(HANDOFF)/tile && mkdir -p $(HANDOFF)/tile $(HANDOFF_WORK)
 	cp build/tile/final/cre_tile.gds build/tile/views/cre_tile.lef $(HANDOFF)/tile/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call tile_view,$(corner)) $(HANDOFF)/tile/cre_tile_$(corner).lib &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call signoff_spef,tile,$(corner)) $(HANDOFF)/tile/cre_tile_$(corner).spef &&) true
 	$(foreach corner,$(HANDOFF_CORNERS),$(call tile_session,$(corner)) &&) true
 
-# One session a corner, each with the tile's view at that corner, writes the Liberty, SPEF and SDC. The SS
-# session also writes the LEF and netlists. The GDS is the flow's merge of the top with the tile's GDS.
+# One session a corner, each with the tile's view at that corner, writes the Liberty and SDC on sign-off's
+# SPEF. The SS session also writes the LEF and netlists. The GDS is the flow's merge of the top with the
+# tile's GDS.
 engine_view = VIEW_LEFS="$(CELL_LEFS) $(MACRO_LEFS_engine)" VIEW_DB=$(ENGINE_RESULTS)/6_final.odb \
 	VIEW_LIBS="$(call handoff_cell_libs,$(1)) $(call tile_view,$(1)) $(HANDOFF_SRAM_LIB)" \
-	VIEW_SDC=$(HANDOFF_WORK)/engine_views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_SDC=$(HANDOFF_WORK)/engine_views.sdc \
 	VIEW_SPEF=$(HANDOFF)/engine/cre_engine_$(1).spef VIEW_LIB=$(HANDOFF)/engine/cre_engine_$(1).lib \
 	VIEW_MODES="$(call handoff_modes,engine,$(1))" \
 	$(if $(filter SS,$(1)),VIEW_LEF=$(HANDOFF)/engine/cre_engine.lef VIEW_NETLIST=$(HANDOFF)/engine/cre_engine) \
@@ -137,23 +156,25 @@ handoff-engine:
 	@$(call handoff_inputs,engine)
 	rm -rf $(HANDOFF)/engine && mkdir -p $(HANDOFF)/engine $(HANDOFF_WORK)
 	grep -v set_driving_cell constraints/engine_func.sdc > $(HANDOFF_WORK)/engine_views.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call signoff_spef,engine,$(corner)) $(HANDOFF)/engine/cre_engine_$(corner).spef &&) true
 	$(foreach corner,$(HANDOFF_CORNERS),$(call engine_view,$(corner)) &&) true
 	cp build/engine/final/cre_engine.gds $(HANDOFF)/engine/
 
 # CHECK OF THE VIEWS
 # Pins of the netlist against the LEF, every Liberty view and the final DEF, the GDS against the DEF's die,
-# and the SS view's setup arcs at rst_n and at its worst input against the timer on the SPEF.
-# Arguments: level, LEF, SS Liberty, work folder.
+# and the SS view's setup arcs at rst_n and at its worst input against sign-off's timing of the same layout.
+# That timing is sign-off's own timer command re-run on its database, libraries, SPEF and effective SDC of
+# the functional mode at SS, and it must give sign-off's own slack at every end that it times.
+# Arguments: level, LEF, SS Liberty, sign-off's timing folder, work folder.
 HANDOFF_SUPPLY_tile := M5
 HANDOFF_SUPPLY_engine := M9
 HANDOFF_BLOCKS_engine = --block cre_tile=$(HANDOFF)/tile/cre_tile.gds
-HANDOFF_MACRO_LIBS_engine = $(HANDOFF)/tile/cre_tile_SS.lib $(HANDOFF_SRAM_LIB)
+signoff_timing = build/signoff/$(1)/timing/func/SS
 check_views = $(PYTHON) scripts/check_views.py --top cre_$(1) --def build/$(1)/final/cre_$(1).def \
 	--netlist $(HANDOFF)/$(1)/cre_$(1).v --pg-netlist $(HANDOFF)/$(1)/cre_$(1)_pg.v \
 	--lef $(2) --supply-layer $(HANDOFF_SUPPLY_$(1)) --gds $(HANDOFF)/$(1)/cre_$(1).gds $(HANDOFF_BLOCKS_$(1)) \
 	--liberty $(3) $(HANDOFF)/$(1)/cre_$(1)_TT.lib $(HANDOFF)/$(1)/cre_$(1)_FF.lib --timing-liberty $(3) \
-	--timing-libs $(call handoff_cell_libs,SS) $(HANDOFF_MACRO_LIBS_$(1)) --spef $(HANDOFF)/$(1)/cre_$(1)_SS.spef \
-	--sdc constraints/$(1)_func.sdc --arc rst_n --work $(4)
+	--signoff-report build/signoff/$(1)/report.json --signoff-timing $(4) --arc rst_n --work $(5)
 
 # Every mode and corner of the delivered SDC against the project's own, each read in a fresh session of the
 # hand-off timer on the delivered netlist and that corner's SPEF. The project's SDC resolves its port budgets
@@ -168,16 +189,16 @@ check_sdc = $(PYTHON) scripts/check_sdc.py --top cre_$(1) --netlist $(HANDOFF)/$
 	--spef $(HANDOFF)/$(1)/cre_$(1)_{corner}.spef --timer "$(HANDOFF_TIMER)" --corners $(2) $(3) --work $(4)
 
 handoff-check:
-	set -o pipefail; $(call check_views,tile,$(HANDOFF)/tile/cre_tile.lef,$(HANDOFF)/tile/cre_tile_SS.lib,$(HANDOFF_WORK)/check_tile) \
+	set -o pipefail; $(call check_views,tile,$(HANDOFF)/tile/cre_tile.lef,$(HANDOFF)/tile/cre_tile_SS.lib,$(call signoff_timing,tile),$(HANDOFF_WORK)/check_tile) \
 		| tee $(HANDOFF_WORK)/check_tile.txt
-	set -o pipefail; $(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(HANDOFF_WORK)/check_engine) \
+	set -o pipefail; $(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(call signoff_timing,engine),$(HANDOFF_WORK)/check_engine) \
 		| tee $(HANDOFF_WORK)/check_engine.txt
 	set -o pipefail; $(foreach level,$(LEVELS),$(call check_sdc,$(level),$(HANDOFF_CORNERS),\
 		$(call handoff_sdc_modes,$(level)),$(HANDOFF_WORK)/sdc_$(level)) | tee $(HANDOFF_WORK)/check_sdc_$(level).txt &&) true
 
 # The check must fail on a copy of the engine's LEF with rst_n moved from M4 to M5, on a copy of its SS
-# Liberty with the setup arc of rst_n 20 ps longer, and on a copy of its functional SS SDC without the input
-# delays of rst_n.
+# Liberty with the setup arc of rst_n 20 ps longer, on a copy of its functional SS SDC without the input
+# delays of rst_n, and on a copy of sign-off's timing folder whose sta.tsv is cut off.
 HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
 handoff_expect = $(2) > $(HANDOFF_BROKEN)/$(1).txt 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL $(3)' $(HANDOFF_BROKEN)/$(1).txt; then \
@@ -185,7 +206,7 @@ handoff_expect = $(2) > $(HANDOFF_BROKEN)/$(1).txt 2>&1; status=$$?; \
 	else echo "  $(1): the check passed a broken view, see $(HANDOFF_BROKEN)/$(1).txt"; exit 1; fi
 
 handoff-check-broken:
-	@rm -rf $(HANDOFF_BROKEN) && mkdir -p $(HANDOFF_BROKEN)
+	@rm -rf $(HANDOFF_BROKEN) && mkdir -p $(HANDOFF_BROKEN)/timing
 	@sed '/^  PIN rst_n$$/,/^  END rst_n$$/s/LAYER M4 ;/LAYER M5 ;/' $(HANDOFF)/engine/cre_engine.lef \
 		> $(HANDOFF_BROKEN)/cre_engine.lef
 	@! cmp -s $(HANDOFF)/engine/cre_engine.lef $(HANDOFF_BROKEN)/cre_engine.lef
@@ -197,11 +218,15 @@ handoff-check-broken:
 	@grep -v 'set_input_delay .*\[get_ports {rst_n}\]' $(HANDOFF)/engine/cre_engine_func_SS.sdc \
 		> $(HANDOFF_BROKEN)/cre_engine_func_SS.sdc
 	@! cmp -s $(HANDOFF)/engine/cre_engine_func_SS.sdc $(HANDOFF_BROKEN)/cre_engine_func_SS.sdc
+	@cp $(addprefix $(call signoff_timing,engine)/,sta.log.cmd sta.tcl effective.sdc) $(HANDOFF_BROKEN)/timing/
+	@head -n 1000 $(call signoff_timing,engine)/sta.tsv > $(HANDOFF_BROKEN)/timing/sta.tsv
+	@! cmp -s $(call signoff_timing,engine)/sta.tsv $(HANDOFF_BROKEN)/timing/sta.tsv
 	@echo "handoff-check-broken: copies of the engine's views in $(HANDOFF_BROKEN)"
-	@$(call handoff_expect,pin-layer,$(call check_views,engine,$(HANDOFF_BROKEN)/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(HANDOFF_BROKEN)/pin-layer),lef: rst_n)
-	@$(call handoff_expect,arc-delay,$(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF_BROKEN)/cre_engine_SS.lib,$(HANDOFF_BROKEN)/arc-delay),arc: rst_n)
+	@$(call handoff_expect,pin-layer,$(call check_views,engine,$(HANDOFF_BROKEN)/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(call signoff_timing,engine),$(HANDOFF_BROKEN)/pin-layer),lef: rst_n)
+	@$(call handoff_expect,arc-delay,$(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF_BROKEN)/cre_engine_SS.lib,$(call signoff_timing,engine),$(HANDOFF_BROKEN)/arc-delay),arc: rst_n)
 	@$(call handoff_expect,port-budget,$(call check_sdc,engine,SS,--mode func constraints/engine_func.sdc \
 		$(HANDOFF_BROKEN)/cre_engine_func_SS.sdc,$(HANDOFF_BROKEN)/port-budget),sdc cre_engine_func_SS.sdc: rst_n)
+	@$(call handoff_expect,signoff-timing,$(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(HANDOFF_BROKEN)/timing,$(HANDOFF_BROKEN)/signoff-timing),signoff: .*sta.tsv is cut off)
 
 # SIGN-OFF
 # Every level rebuilt from the checkout, signed off, and the project's own checks run. Each sign-off run
