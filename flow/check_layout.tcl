@@ -41,12 +41,14 @@ puts "figure setup_wns_ps [format %.1f [sta::worst_slack -max]]"
 puts "figure setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts "figure hold_wns_ps [format %.1f [sta::worst_slack -min]]"
 
+# Every line counts. The timer gives its findings as warnings ("There are 322 unconstrained endpoints"),
+# and -verbose lists the pins under them.
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
 set setup_problems 0
 foreach line [split $setup_report "\n"] {
-  if {[string trim $line] ne "" && ![string match "Warning:*" $line]} {
+  if {[string trim $line] ne ""} {
     incr setup_problems
   }
 }
