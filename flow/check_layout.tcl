@@ -1,4 +1,4 @@
-# Figures of a placed or routed database that CI holds to the open items.
+# Figures of a placed stage or of the routed DEF that CI holds to the open items.
 # Each result is one line "figure NAME VALUE"; scripts/check_layout.py judges them.
 
 foreach lef $::env(CHECK_LEFS) {
@@ -7,7 +7,14 @@ foreach lef $::env(CHECK_LEFS) {
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
-read_db $::env(CHECK_DB)
+
+# LAYOUT
+# A routed check reads the final DEF that sign-off reads; a placed one reads the saved stage.
+if {[info exists ::env(CHECK_DEF)]} {
+  read_def $::env(CHECK_DEF)
+} else {
+  read_db $::env(CHECK_DB)
+}
 
 set routed [expr {$::env(CHECK_STAGE) eq "route"}]
 if {$routed} {
@@ -21,9 +28,20 @@ if {$routed} {
 if {[info exists ::env(CHECK_RC)]} {
   source $::env(CHECK_RC)
 }
-set extracted [expr {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]}]
-if {$extracted} {
-  read_spef $::env(CHECK_SPEF)
+
+# The routed tile is extracted here as sign-off extracts it, the vias priced by the platform's values in
+# CHECK_RC. The tile's own final SPEF, from the router's extraction, holds 12% more wire capacitance
+# (24.0 against 21.4 pF) and put the worst register path 5.3 ps late (release 1.3).
+if {[info exists ::env(CHECK_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(CHECK_EXTRACT)
+  set spef $::env(CHECK_EXTRACT)
+} elseif {[info exists ::env(CHECK_SPEF)]} {
+  set spef $::env(CHECK_SPEF)
+}
+if {[info exists spef]} {
+  read_spef $spef
 }
 
 # CONSTRAINTS
@@ -32,7 +50,17 @@ read_sdc $::env(CHECK_SDC)
 if {$routed} {
   set_propagated_clock [all_clocks]
 }
-if {!$extracted} {
+
+# Sign-off's analysis
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+
+# The SPEF is read once more, as sign-off does, so that no net keeps a model reduced before a load of
+# the constraints was set.
+if {[info exists spef]} {
+  read_spef $spef
+} else {
   estimate_parasitics -placement
 }
 
@@ -55,6 +83,11 @@ foreach line [split $setup_report "\n"] {
 puts "figure unconstrained_lines $setup_problems"
 if {$setup_problems > 0} {
   puts $setup_report
+}
+
+# The layout's own figures are the same at every corner, and the slow corner's session gives them.
+if {[info exists ::env(CHECK_TIMING_ONLY)]} {
+  exit
 }
 
 # PLACEMENT
