@@ -1,5 +1,5 @@
-# CI's own layout checks: laypnr reports the figures of a stage, and scripts/check_layout.py judges them
-# against signoff/pending. Included after tools/flow.mk.
+# CI's own layout checks: laypnr reports the figures of a placed stage, OpenROAD those of the routed DEF,
+# and scripts/check_layout.py judges them against signoff/pending. Included after tools/flow.mk.
 
 CHECK_LEFS = $(TILE_LEFS) $(MACRO_LEFS_$(1))
 CHECK_LIBS_tile = $(foreach vt,R L SL,$(call asap7_libs,$(vt),$(1)))
@@ -7,40 +7,70 @@ CHECK_LIBS_engine = $(CHECK_LIBS_tile) build/tile/views/cre_tile_$(if $(filter S
 	$(ASAP7_LIBS)/fakeram7_256x256.lib
 CHECK_RC_tile = rc.tcl
 CHECK_RC_engine = wire_rc.tcl
-CHECK_STAGE_DB_place = 3_place
-CHECK_STAGE_DB_route = 6_final
-CHECK_SPEF_tile = $(call results,tile)/6_final.spef
-CHECK_SPEF_engine = $(ENGINE_SPEF)
+CHECK_SDC_tile ?= constraints/tile_func.sdc
+CHECK_SDC_engine ?= constraints/engine_func.sdc
+CHECK_OUT ?= build/ci
 
-# Arguments: level, stage (place or route), corner.
+# The routed checks read the final DEF in OpenROAD, whose timer sign-off runs. laypnr's timer takes the
+# clock arrival at an output budget's -reference_pin on the capture side (early for setup, late for hold,
+# with the common path's credit), where sign-off's takes it on the data path's side. On sign-off's own
+# SPEF of release 1.3, laypnr read the tile's east_tx_data[31] at +4.8 ps of setup against +27.5, and the
+# top's scan_out[8] at +7.3 ps of hold against +35.6. The tile is extracted in the check as sign-off
+# extracts it, and the top reads the SPEF of flow/engine/extract.tcl, which equals sign-off's.
+CHECK_DEF_tile = build/tile/final/cre_tile.def
+CHECK_DEF_engine = build/engine/final/cre_engine.def
+CHECK_PARASITICS_tile = CHECK_EXTRACT=$(CHECK_OUT)/layout-tile-route-$(1).spef
+CHECK_PARASITICS_engine = CHECK_SPEF=$(ENGINE_SPEF)
+CHECK_TOOL_place = $(LAYPNR) -no_init
+CHECK_TOOL_route = $(OPENROAD) -no_splash -no_init
+
+# Arguments: level, stage (place or route), corner. The fast corner's session gives the timing alone.
+check_log = $(CHECK_OUT)/layout-$(1)-$(2)-$(3).log
 check_layout_run = CHECK_LEFS="$(call CHECK_LEFS,$(1))" CHECK_LIBS="$(call CHECK_LIBS_$(1),$(3))" \
-	CHECK_DB=$(call results,$(1))/$(CHECK_STAGE_DB_$(2)).odb CHECK_SDC=constraints/$(1)_func.sdc \
-	CHECK_STAGE=$(2) $(if $(filter route,$(2)),CHECK_SPEF=$(CHECK_SPEF_$(1))) \
+	$(if $(filter route,$(2)),CHECK_DEF=$(CHECK_DEF_$(1)) $(call CHECK_PARASITICS_$(1),$(3)),CHECK_DB=$(call results,$(1))/3_place.odb) \
+	CHECK_SDC=$(CHECK_SDC_$(1)) CHECK_STAGE=$(2) $(if $(filter FF,$(3)),CHECK_TIMING_ONLY=1) \
 	CHECK_RC=$(abspath flow/$(1)/$(CHECK_RC_$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(LAYPNR) -no_init -threads 4 -exit flow/check_layout.tcl > build/ci/layout-$(1)-$(2)-$(3).log 2>&1 \
-	|| { tail -20 build/ci/layout-$(1)-$(2)-$(3).log; exit 1; }
+	$(CHECK_TOOL_$(2)) -threads 4 -exit flow/check_layout.tcl > $(call check_log,$(1),$(2),$(3)) 2>&1 \
+	|| { tail -20 $(call check_log,$(1),$(2),$(3)); exit 1; }
 
 define check_layout_level
 .PHONY: check-layout-$(1)-place check-layout-$(1)-route
 check-layout-$(1)-place: $(call results,$(1))/3_place.odb
-	mkdir -p build/ci
+	mkdir -p $(CHECK_OUT)
 	$$(call check_layout_run,$(1),place,SS)
 	$$(call check_layout_run,$(1),place,FF)
 	$$(PYTHON) scripts/check_layout.py --level $(1) --stage place \
-		--log build/ci/layout-$(1)-place-SS.log --fast-log build/ci/layout-$(1)-place-FF.log
+		--log $$(call check_log,$(1),place,SS) --fast-log $$(call check_log,$(1),place,FF)
 
-check-layout-$(1)-route: $(call results,$(1))/6_final.odb
-	mkdir -p build/ci
+check-layout-$(1)-route: $(CHECK_DEF_$(1))
+	mkdir -p $(CHECK_OUT)
 	$$(call check_layout_run,$(1),route,SS)
 	$$(call check_layout_run,$(1),route,FF)
 	$$(PYTHON) scripts/check_layout.py --level $(1) --stage route \
-		--log build/ci/layout-$(1)-route-SS.log --fast-log build/ci/layout-$(1)-route-FF.log \
+		--log $$(call check_log,$(1),route,SS) --fast-log $$(call check_log,$(1),route,FF) \
 		--drc build/$(1)/orfs/logs/asap7/cre_$(1)/base/$(if $(filter engine,$(1)),5_4_eco,5_2_route).log
 endef
 
 $(eval $(call check_layout_level,tile))
 $(eval $(call check_layout_level,engine))
 check-layout-engine-route: $(ENGINE_SPEF)
+build/tile/final/cre_tile.def: views-tile ;
+
+# The routed tile's check must fail on constraints whose outputs are due 30 ps sooner, which sign-off
+# reads as a miss of 2.5 ps, and which give the scan outputs no budget.
+CHECK_BROKEN := build/ci/broken
+.PHONY: check-layout-tile-route-broken
+check-layout-tile-route-broken: $(CHECK_DEF_tile)
+	mkdir -p $(CHECK_BROKEN)
+	sed -e 's/-max 500 \[all_outputs\]/-max 530 [get_ports *_tx_data*]/' \
+		-e 's/-min 0 \[all_outputs\]/-min 0 [get_ports *_tx_data*]/' constraints/tile_func.sdc > $(CHECK_BROKEN)/tile_func.sdc
+	test $$(grep -c '\[get_ports \*_tx_data\*\]$$' $(CHECK_BROKEN)/tile_func.sdc) -eq 2
+	if $(MAKE) --no-print-directory -o $(CHECK_DEF_tile) check-layout-tile-route CHECK_OUT=$(CHECK_BROKEN) \
+		CHECK_SDC_tile=$(CHECK_BROKEN)/tile_func.sdc > $(CHECK_BROKEN)/check.log 2>&1; then \
+		echo "check-layout-tile-route-broken: the check passed a bad input"; exit 1; fi
+	grep -E "^LAYOUT FAIL (setup_wns_ps|unconstrained_lines)" $(CHECK_BROKEN)/check.log
+	test $$(grep -cE "^LAYOUT FAIL (setup_wns_ps|unconstrained_lines)" $(CHECK_BROKEN)/check.log) -eq 2
+	@echo "check-layout-tile-route-broken: the bad input failed on setup and on its unconstrained outputs"
 
 build/tile/3_place.def: $(TILE_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory def-tile STAGE=3_place
