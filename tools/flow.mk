@@ -112,7 +112,8 @@ results = build/$(1)/orfs/results/asap7/cre_$(1)/base
 
 # Files whose content every stage of a level depends on. The top also reads the tile's views. Reports,
 # pictures, views and the ECO read a stage without changing the stages before them.
-layout_reads = %/report.tcl %/place_report.tcl %/views.tcl %/def.tcl %/eco.tcl %/extract.tcl %/causes.tcl
+layout_reads = %/report.tcl %/place_report.tcl %/views.tcl %/def.tcl %/eco.tcl %/extract.tcl %/causes.tcl \
+	%/change.tcl %/change_route.tcl %/def_read.tcl
 layout_inputs = $(filter-out $(layout_reads),$(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/*.sdc constraints/$(1)_*.sdc) flow/spares.tcl))
 layout_inputs_engine = $(wildcard build/tile/views/cre_tile.lef build/tile/views/cre_tile_slow.lib) $(ENGINE_AIM_TCL)
 layout_settings = $(FLOW_THREADS) $(LAYOUT_DONT_USE) $(CTS_TOOL_ARGS_tile) $(CTS_TOOL_ARGS_engine)
@@ -259,6 +260,11 @@ eco-engine: route-engine
 # refuses a route with shorts (RCX-0577); ENGINE_FINAL_ESTIMATE=1 then lets the final report use the global
 # routes' estimate, so that an unfinished route still reaches its GDS. Sign-off extracts for itself.
 ENGINE_FINAL_ESTIMATE ?=
+# From release 1.4 the top is the frozen base with a metal-only change (base/engine.digest, base.mk). The
+# stages above then build a full layout of the checkout's RTL for the flow's own checks, and final-engine
+# is the change on the restored base (change-engine below).
+ENGINE_CHANGE := $(wildcard base/engine.digest)
+ifeq ($(ENGINE_CHANGE),)
 final-engine: eco-engine
 	@$(call stage_begin,final,engine,$(ENGINE_RESULTS)/5_route.odb $(engine_tree_inputs) build/tile/final/cre_tile.gds,$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(engine_settings) $(ENGINE_FINAL_ESTIMATE)); \
 	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 ADDITIONAL_GDS=$(CURDIR)/build/tile/final/cre_tile.gds \
@@ -269,6 +275,10 @@ final-engine: eco-engine
 	$(call laypnr_run,flow/engine/def.tcl,build/engine/final/def.log) && \
 	cp $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.gds && \
 	$(call stage_end,final,engine)
+
+else
+final-engine: change-engine
+endif
 
 layout-engine: final-engine
 
@@ -399,3 +409,44 @@ equiv-tile: final-tile
 	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	tail -5 eqcheck.out; echo "eqcheck exit $$status"; exit $$status
+
+# METAL-ONLY CHANGE
+# flow/engine/change.tcl rewires the base's spares in laypnr and drops the touched nets' wires. OpenROAD
+# routes those nets alone (flow/engine/change_route.tcl), with every other net held as special wires:
+# laypnr's router left 25,303 violations on such a layout, where OpenROAD's left none (log excerpt in
+# tools/logs/change_route_laypnr.txt). The routed nets are spliced into the patched DEF, which becomes the
+# final stage of the flow variant "change", whose report and GDS merge are the stock flow's.
+CHANGE_DIR := build/engine/change
+CHANGE_RESULTS := build/engine/orfs/results/asap7/cre_engine/change
+CHANGE_LAYERS ?= M2-M5
+CHANGE_LEFS = $(TILE_LEFS) build/tile/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+CHANGE_INPUTS = $(BASE_ENGINE_DEF) base/engine.digest flow/engine/change.tcl flow/engine/change_route.tcl \
+	scripts/splice_def.py flow/engine/flow.sdc build/tile/views/cre_tile.lef build/tile/final/cre_tile.gds
+
+.PHONY: change-engine
+change-engine: FLOW_THREADS := $(ENGINE_THREADS)
+change-engine: base-restore-engine views-tile
+	@$(call stage_begin,change,engine,$(CHANGE_INPUTS),$(ENGINE_RESULTS)/6_final.odb build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(engine_settings) $(CHANGE_LAYERS)); \
+	rm -rf $(CHANGE_DIR) $(CHANGE_RESULTS) && mkdir -p $(CHANGE_DIR) $(CHANGE_RESULTS) build/engine/final && \
+	CHANGE_LEFS="$(CHANGE_LEFS)" CHANGE_BASE_DEF=$(BASE_ENGINE_DEF) CHANGE_OUT=$(CHANGE_DIR) \
+	$(call laypnr_run,flow/engine/change.tcl,$(CHANGE_DIR)/change.log) && \
+	grep "^change:" $(CHANGE_DIR)/change.log && \
+	CHANGE_LEFS="$(CHANGE_LEFS)" CHANGE_DEF=$(CHANGE_DIR)/patched.def CHANGE_TOUCHED=$(CHANGE_DIR)/touched.txt \
+	CHANGE_LAYERS=$(CHANGE_LAYERS) CHANGE_OUT=$(CHANGE_DIR) \
+	$(OPENROAD) -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/engine/change_route.tcl \
+		> $(CHANGE_DIR)/route.log 2>&1 || { tail -30 $(CHANGE_DIR)/route.log; exit 1; }; \
+	grep -E "^change:|Number of violations|Total wire length =" $(CHANGE_DIR)/route.log | tail -4 && \
+	$(PYTHON) scripts/splice_def.py --patched $(CHANGE_DIR)/patched.def --routed $(CHANGE_DIR)/routed.def \
+		--touched $(CHANGE_DIR)/touched.txt --out $(CHANGE_DIR)/changed.def && \
+	DEF_LEFS="$(CHANGE_LEFS)" DEF_IN=$(CHANGE_DIR)/changed.def DEF_DB=$(CHANGE_RESULTS)/6_1_fill.odb \
+	$(call laypnr_run,flow/engine/def_read.tcl,$(CHANGE_DIR)/read.log) && \
+	cp flow/engine/flow.sdc $(CHANGE_RESULTS)/6_1_fill.sdc && \
+	$(call orfs,engine,$(ENGINE_NETLIST)) FLOW_VARIANT=change ENGINE_FAST_CORNER=1 \
+		ADDITIONAL_GDS=$(CURDIR)/build/tile/final/cre_tile.gds GDS_ALLOW_EMPTY=fakeram7_256x256 \
+		do-6_report do-gds > $(CHANGE_DIR)/final.log 2>&1 || { tail -30 $(CHANGE_DIR)/final.log; exit 1; }; \
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.gds; do \
+		cp $(CHANGE_RESULTS)/$$file $(ENGINE_RESULTS)/$$file || exit 1; done; \
+	DEF_DB=$(ENGINE_RESULTS)/6_final.odb DEF_OUT=build/engine/final/cre_engine.def \
+	$(call laypnr_run,flow/engine/def.tcl,build/engine/final/def.log) && \
+	cp $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.gds && \
+	$(call stage_end,change,engine)
