@@ -113,3 +113,37 @@ check-spares-broken:
 	@$(call spares_expect,gated-clock,$(call spares_floorplan,$(SPARES_BROKEN)/gated_clock.def),spare flop $$(cat $(SPARES_BROKEN)/flop.txt): its clock passes clock gate $$(cat $(SPARES_BROKEN)/gate.txt))
 	@$(call spares_expect,no-spare-flops,$(call spares_floorplan,$(SPARES_BROKEN)/no_spare_flops.def),no spare flops)
 	@echo "check-spares-broken: every bad input failed"
+
+# FROZEN BASE
+# From release 1.4 the top is built as a metal-only change on the frozen base. base/engine.def.xz is the
+# base's final top DEF, written by base-freeze at the base commit named in base/engine.digest; it is
+# restored here and compared with the digest before any change is applied. The tile does not change: it is
+# rebuilt from the checkout, and its DEF, GDS and views must equal the base's (base/tile.digest and
+# base/tile.files).
+BASE_ENGINE_DEF := build/base/engine/cre_engine.def
+BASE_TILE_FILES := build/tile/final/cre_tile.gds build/tile/views/cre_tile.lef \
+	$(foreach corner,slow typ fast,build/tile/views/cre_tile_$(corner).lib)
+
+.PHONY: base-restore-engine base-check-tile base-freeze
+base-restore-engine:
+	@test -f base/engine.def.xz || { echo "base-restore-engine: base/engine.def.xz is missing"; exit 1; }
+	mkdir -p $(dir $(BASE_ENGINE_DEF))
+	xz -dc base/engine.def.xz > $(BASE_ENGINE_DEF).new && mv $(BASE_ENGINE_DEF).new $(BASE_ENGINE_DEF)
+	$(PYTHON) scripts/base_digest.py check --def $(BASE_ENGINE_DEF) --record base/engine.digest \
+		--versions $(TOOL_VERSIONS)
+
+base-check-tile: views-tile
+	$(PYTHON) scripts/base_digest.py check --def build/tile/final/cre_tile.def --record base/tile.digest \
+		--versions $(TOOL_VERSIONS)
+	sha256sum --check --strict base/tile.files
+
+# Run once at the base commit, after both levels were signed off there.
+base-freeze:
+	mkdir -p base
+	$(PYTHON) scripts/base_digest.py record --def build/tile/final/cre_tile.def --record base/tile.digest \
+		--versions $(TOOL_VERSIONS)
+	$(PYTHON) scripts/base_digest.py record --def build/engine/final/cre_engine.def --record base/engine.digest \
+		--versions $(TOOL_VERSIONS)
+	sha256sum $(BASE_TILE_FILES) > base/tile.files
+	for level in tile engine; do echo "commit $$(git rev-parse HEAD)" >> base/$$level.digest; done
+	xz -T 4 -9 -c build/engine/final/cre_engine.def > base/engine.def.xz

@@ -6,11 +6,11 @@ import re
 import sys
 
 REGIONS = {
-    "engine": ("hub", "north", "east", "south", "west", "chunk", "spine"),
+    "engine": ("hub", "north", "east", "south", "west", "chunk", "spine", "channel"),
     "tile": ("grid",),
 }
-KINDS = ("ff", "nand2", "nor2", "inv", "buf", "aoi22", "oai22", "tiehi", "tielo")
-SPARE_NAME = re.compile(r"^spare_([a-z]+)_(\d+)_(?:(ff)\d+|(nand2|nor2|inv|buf|aoi22|oai22)_\d+|(tiehi|tielo))$")
+KINDS = ("ff", "nand2", "nor2", "inv", "buf", "aoi22", "oai22", "ao22", "tiehi", "tielo")
+SPARE_NAME = re.compile(r"^spare_([a-z]+)_(\d+)_(?:(ff)\d+|(nand2|nor2|inv|buf|aoi22|oai22|ao22)_\d+|(tiehi|tielo))$")
 CLOCK_PASS = ("BUF", "INV", "CKINV", "HB")
 CLOCK_GATE = "ICG"
 FLOP = ("SDF", "DFF")
