@@ -418,7 +418,8 @@ equiv-tile: final-tile
 # final stage of the flow variant "change", whose report and GDS merge are the stock flow's.
 CHANGE_DIR := build/engine/change
 CHANGE_RESULTS := build/engine/orfs/results/asap7/cre_engine/change
-CHANGE_LAYERS ?= M2-M5
+CHANGE_LAYERS ?= M2-M4
+CHANGE_TOP_LAYER ?= M4
 CHANGE_LEFS = $(TILE_LEFS) build/tile/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 CHANGE_INPUTS = $(BASE_ENGINE_DEF) base/engine.digest flow/engine/change.tcl flow/engine/change_route.tcl \
 	scripts/splice_def.py flow/engine/flow.sdc build/tile/views/cre_tile.lef build/tile/final/cre_tile.gds
@@ -426,9 +427,9 @@ CHANGE_INPUTS = $(BASE_ENGINE_DEF) base/engine.digest flow/engine/change.tcl flo
 .PHONY: change-engine
 change-engine: FLOW_THREADS := $(ENGINE_THREADS)
 change-engine: base-restore-engine views-tile
-	@$(call stage_begin,change,engine,$(CHANGE_INPUTS),$(ENGINE_RESULTS)/6_final.odb build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(engine_settings) $(CHANGE_LAYERS)); \
+	@$(call stage_begin,change,engine,$(CHANGE_INPUTS),$(ENGINE_RESULTS)/6_final.odb build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(engine_settings) $(CHANGE_LAYERS) $(CHANGE_TOP_LAYER)); \
 	rm -rf $(CHANGE_DIR) $(CHANGE_RESULTS) && mkdir -p $(CHANGE_DIR) $(CHANGE_RESULTS) build/engine/final && \
-	CHANGE_LEFS="$(CHANGE_LEFS)" CHANGE_BASE_DEF=$(BASE_ENGINE_DEF) CHANGE_OUT=$(CHANGE_DIR) \
+	CHANGE_LEFS="$(CHANGE_LEFS)" CHANGE_BASE_DEF=$(BASE_ENGINE_DEF) CHANGE_OUT=$(CHANGE_DIR) CHANGE_TOP_LAYER=$(CHANGE_TOP_LAYER) \
 	$(call laypnr_run,flow/engine/change.tcl,$(CHANGE_DIR)/change.log) && \
 	grep "^change:" $(CHANGE_DIR)/change.log && \
 	CHANGE_LEFS="$(CHANGE_LEFS)" CHANGE_DEF=$(CHANGE_DIR)/patched.def CHANGE_TOUCHED=$(CHANGE_DIR)/touched.txt \
@@ -444,8 +445,9 @@ change-engine: base-restore-engine views-tile
 	$(call orfs,engine,$(ENGINE_NETLIST)) FLOW_VARIANT=change ENGINE_FAST_CORNER=1 \
 		ADDITIONAL_GDS=$(CURDIR)/build/tile/final/cre_tile.gds GDS_ALLOW_EMPTY=fakeram7_256x256 \
 		do-6_report do-gds > $(CHANGE_DIR)/final.log 2>&1 || { tail -30 $(CHANGE_DIR)/final.log; exit 1; }; \
-	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.gds; do \
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.gds; do \
 		cp $(CHANGE_RESULTS)/$$file $(ENGINE_RESULTS)/$$file || exit 1; done; \
+	cp $(CHANGE_RESULTS)/6_1_fill.sdc $(ENGINE_RESULTS)/6_final.sdc && \
 	DEF_DB=$(ENGINE_RESULTS)/6_final.odb DEF_OUT=build/engine/final/cre_engine.def \
 	$(call laypnr_run,flow/engine/def.tcl,build/engine/final/def.log) && \
 	cp $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.gds && \
