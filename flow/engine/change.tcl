@@ -38,7 +38,7 @@ proc net_center {net} {
 
 # FINDING A SIGNAL
 # Repair put buffers and inverters on every long net, so a signal is taken
-# from whichever net of its buffer tree lies nearest the spare that reads it,
+# from whichever net of its buffer tree has a pin nearest the spare that reads it,
 # in the polarity that the spare needs. Polarity 0 is the start net's own.
 proc tree_nets {start} {
   set seen [dict create [$start getName] [list $start 0]]
@@ -105,8 +105,11 @@ proc nearest_net {start polarity x y} {
     if {$net_polarity != $polarity || [top_level $net] > $::top_level} {
       continue
     }
-    lassign [net_center $net] net_x net_y
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    set distance 1e9
+    foreach iterm [$net getITerms] {
+      lassign [center [$iterm getInst]] pin_x pin_y
+      set distance [expr {min($distance, abs($pin_x - $x) + abs($pin_y - $y))}]
+    }
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -154,15 +157,20 @@ proc output {cell pin} {
 }
 
 # SPARES USED
-# Each port's fault register and its gates take one hub group on the port's
-# side of the hub's middle, and the stop takes the group beside apply_q and
-# the role and reset registers (spare_hub_4, 5 um from apply_q on the base).
-set port_groups {spare_hub_6 spare_hub_2 spare_hub_5 spare_hub_1}
+# Each port's fault register and its gates take the hub group farthest out
+# on the port's side, and the stop takes the group beside apply_q and the
+# role and reset registers (spare_hub_4, 5 um from apply_q on the base).
+set port_groups {spare_hub_7 spare_hub_3 spare_hub_5 spare_hub_0}
 set stop_group spare_hub_4
 
 # Relays for a valid signal taken at its receive register, through one
 # spare buffer a group, none more than about 115 um apart.
 set relay_distance 60.0
+
+# The role registers stand beside the stop group, so the roles of the far
+# groups leave through its buffers: taken unbuffered, the west and east
+# role nets reached 334 and 323 ps of slew at SS.
+set role_relays {west spare_hub_4_buf_0 east spare_hub_4_buf_1}
 set relays {
   west {spare_west_2 spare_spine_2 spare_spine_4}
   east {spare_east_2 spare_spine_3 spare_spine_5}
@@ -172,7 +180,9 @@ set relays {
 set apply_q [inst {u_hub.apply_q$_SDFF_PP0_}]
 
 # RESET
-# The hub's copy of the reset; QN is reset asserted.
+# The hub's copy of the reset; QN is reset asserted. Each spare takes the
+# reset net of its own neighbourhood: one net for all put 60 um branches on
+# the register's own output and took the hub's counters 210 ps past setup.
 set reset_register [inst {u_reset.g_copy\[0\].copy_q$_DFF_P_}]
 lassign [center [inst ${stop_group}_ff0]] stop_x stop_y
 set reset_asserted [nearest_net [[$reset_register findITerm QN] getNet] 0 $stop_x $stop_y]
@@ -217,14 +227,29 @@ foreach port $ports index {0 1 2 3} group $port_groups {
     }
   }
   set role_register [inst "u_config.port_on\\\[$index\\\]\$_SDFFE_PP0P_"]
-  set role_on [nearest_net [[$role_register findITerm QN] getNet] 1 $x $y]
+  if {[dict exists $role_relays $port]} {
+    set relay [dict get $role_relays $port]
+    lassign [center [inst $relay]] relay_x relay_y
+    set role_source [nearest_net [[$role_register findITerm QN] getNet] 1 $relay_x $relay_y]
+    set role_on [new_net link_role_on_$port]
+    wire $relay A $role_source
+    wire $relay Y $role_on
+  } else {
+    set role_on [nearest_net [[$role_register findITerm QN] getNet] 1 $x $y]
+  }
   if {$role_on eq ""} {
     set role_on [new_net link_role_on_$port]
     wire ${group}_inv_0 A [[$role_register findITerm QN] getNet]
     wire ${group}_inv_0 Y $role_on
   }
+  # The fault register's QN also takes the chain, so its own buffer carries
+  # the fault to the stop group: unbuffered, the QN nets of the far groups
+  # reached 350 ps of slew at SS.
   set fault_low [output ${group}_ff0 QN]
-  lappend faults_low $fault_low
+  set fault_relayed [new_net link_fault_low_$port]
+  wire ${group}_buf_0 A $fault_low
+  wire ${group}_buf_0 Y $fault_relayed
+  lappend faults_low $fault_relayed
 
   set dropped [new_net link_dropped_$port]
   wire ${group}_nor2_0 A $valid_low
@@ -237,7 +262,8 @@ foreach port $ports index {0 1 2 3} group $port_groups {
   set fault_next [new_net link_fault_next_$port]
   wire ${group}_aoi22_0 A1 $fault_low
   wire ${group}_aoi22_0 A2 $overrun_low
-  wire ${group}_aoi22_0 B1 $reset_asserted
+  set port_reset [nearest_net [[$reset_register findITerm QN] getNet] 0 $x $y]
+  wire ${group}_aoi22_0 B1 $port_reset
   wire ${group}_aoi22_0 B2 [output ${group}_tiehi H]
   wire ${group}_aoi22_0 Y $fault_next
   wire ${group}_ff0 D $fault_next
