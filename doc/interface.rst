@@ -162,7 +162,28 @@ Credit links
 
 Each link direction is credit based. A sender may have at most 16 flits outstanding toward a partner, the depth of the partner's receive queue. Each ``<link>_rx_credit`` pulse returns one entry, and the engine returns at most one per cycle per port. A transmit credit counter starts at 16 after reset, falls by one for each flit that the engine commits to that port, and rises by one for each ``<link>_tx_credit`` pulse. It never exceeds 16, and a pulse that would take it above 16 is ignored.
 
-Every valid flit that arrives on a link port enters that port's receive queue in arrival order, whatever the port's role. A flit that arrives while the queue holds 16 entries breaks the protocol, and it is dropped with no credit. The engine returns the credit for an entry when the entry leaves the queue, whether it was used, forwarded or dropped. The credit pulse is at the pin in the cycle after the entry leaves. When a configuration drops several entries of one port, they leave one per cycle, each with its credit.
+Every valid flit that arrives on a link port enters that port's receive queue in arrival order, whatever the port's role. The engine returns the credit for an entry when the entry leaves the queue, whether it was used, forwarded or dropped. The credit pulse is at the pin in the cycle after the entry leaves. When a configuration drops several entries of one port, they leave one per cycle, each with its credit.
+
+Link faults
+~~~~~~~~~~~
+
+A flit that arrives while its queue holds 16 entries (an overrun) breaks the protocol, and it is dropped with no credit. It can only come from a fault, such as a spurious credit pulse at the partner, a defective neighbor or a partner that was reset alone. Every later flit on that port would pair with the wrong local chunk entry or reach the children one place early, so the engine stops instead.
+
+An overrun on a port whose role is parent, child or bypass sets that port's bit of the ``link_fault`` register and stops the engine. An overrun on an off port sets nothing and stops nothing, because an off port drops its data anyway, and a neighbor that has been routed around must not stop the engine again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``link_fault``
+     - ``[0]`` north, ``[1]`` east, ``[2]`` south, ``[3]`` west
+     - Set by an overrun on that port while its role is not off, cleared only by reset
+
+If the overrun flit is at its input pin in cycle ``t``, its bit is set from cycle ``t + 2``. Flows can fire up to cycle ``t + 2``. From cycle ``t + 3`` no flow fires and no chunk buffer read starts, and from cycle ``t + 4`` ``local_rx_ready`` is low, so no load starts either. The stop therefore acts in cycle ``t + 4`` in every case. Flows that fired before it complete normally, with their outputs and credits. Nothing else leaves a queue until reset: data and config flits are neither forwarded nor dropped, and their credits are not returned. A config flit for this block that reaches a head while the engine is stopped is applied once the flows in flight have completed, and its credit is returned, but the engine stays stopped.
+
+The stop does not catch every fault of a one-sided reset, because old flits in our queue can misalign the partner's new stream without an overrun. The wafer's collective then stalls and the host sees a time-out. The integration notes give the host's procedure.
 
 Roles, modes and flows
 ----------------------
@@ -234,7 +255,7 @@ Pass flows never change data, so a subnormal or a signaling NaN goes through a b
 Configuration
 -------------
 
-A config flit whose target ID equals ``block_id`` is consumed on any port, whatever the port's role. When it reaches the head of its queue, no flow fires until it has been applied. The engine waits until every pipe and chunk buffer read is empty, applies it, returns its credit and resumes. A config flit is processed in order with the data flits on its port. While a config flit for this block waits at a head, flits at the other heads are neither forwarded nor dropped, the chunk buffer is neither read nor loaded, and ``local_rx_ready`` is low.
+A config flit whose target ID equals ``block_id`` is consumed on any port, whatever the port's role. When it reaches the head of its queue, no flow fires until it has been applied. The engine waits until every pipe and chunk buffer read is empty, applies it, returns its credit and resumes. A config flit is processed in order with the data flits on its port. While a config flit for this block waits at a head, flits at the other heads are neither forwarded nor dropped, the chunk buffer is neither read nor loaded, and ``local_rx_ready`` is low. A config flit for this block that reaches a head while the engine is stopped by a link fault is applied, but the engine stays stopped (see Link faults).
 
 A configuration is valid when:
 
@@ -280,7 +301,7 @@ Reset
 
 ``rst_n`` is synchronous and active low. It is registered twice before use, so a low at the pin in cycle ``r`` puts the engine in reset from edge ``r + 3``. If ``rst_n`` is high again from cycle ``r + L``, the engine leaves reset at edge ``r + L + 3``, on one edge for every part of it.
 
-During reset every queue and pipe is emptied, every port returns to off, the mode to tree and the chunk length to 256, the transmit credit counters reload to 16 and the chunk buffer is emptied. No output is valid, no credit is returned and ``local_rx_ready`` is low. Flits and credit pulses at the pins in cycles ``r + L + 1`` and earlier are ignored, and those in cycle ``r + L + 2`` and later are taken.
+During reset every queue and pipe is emptied, ``link_fault`` is cleared, every port returns to off, the mode to tree and the chunk length to 256, the transmit credit counters reload to 16 and the chunk buffer is emptied. No output is valid, no credit is returned and ``local_rx_ready`` is low. Flits and credit pulses at the pins in cycles ``r + L + 1`` and earlier are ignored, and those in cycle ``r + L + 2`` and later are taken.
 
 ``rst_n`` must be held low for at least 16 cycles. Every control register of the engine has a synchronous reset, and the reset pipeline reaches all of them on the same edge, so the first reset edge clears the engine's own queues, pipes and counters. The length is set by the link. A partner keeps sending until its own reset acts, so its last flit or credit pulse is at its pins two cycles after its ``rst_n`` falls, and at ours one cycle later after the link flight. With both ends held low for ``L`` cycles, that flit lands inside our window only if the partner's reset starts at most ``L - 2`` cycles after ours, and the same holds the other way round. Sixteen cycles therefore lets the two ends of a link start their resets up to 14 cycles apart. A flit that lands after the window is taken as traffic, and a config flit for this block would be applied. A late credit pulse is ignored, because the counter is already at 16.
 
@@ -290,3 +311,5 @@ Scan
 ----
 
 In ``shift`` mode ``scan_en`` is 1 and ``clk`` runs at 10 ns. Every register is on a scan chain, and every clock gate is open while ``scan_en`` is 1. Chains 0 to 3 are in the top, and chains ``4 + 2k`` and ``5 + 2k`` are in tile ``k``.
+
+``link_fault`` is read by a scan dump, with the clock stopped and before reset, since reset clears it. Its four registers are on the top's chains, and the integration notes give their places in the chains.

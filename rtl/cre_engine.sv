@@ -213,6 +213,7 @@ module cre_engine
     .parent       (parent),
     .child        (child),
     .bypass       (bypass),
+    .port_on      (port_on),
     .reduce_en    (reduce_en),
     .reduce_out   (reduce_out),
     .broadcast_en (broadcast_en),

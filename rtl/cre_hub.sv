@@ -23,6 +23,7 @@ module cre_hub
   input  logic [3:0]       parent,
   input  logic [3:0]       child,
   input  logic [3:0]       bypass,
+  input  logic [3:0]       port_on,
   input  logic             reduce_en,
   input  logic [4:0]       reduce_out,
   input  logic             broadcast_en,
@@ -70,6 +71,8 @@ module cre_hub
   logic [3:0]               flush;
 
   logic                     hold_seen;
+  logic [3:0]               link_fault;         // sticky overrun per port, N E S W
+  logic                     stop;
   logic [3:0]               apply_select;
   logic [3:0]               apply_pop;
   logic                     apply_ready;
@@ -135,11 +138,27 @@ module cre_hub
     );
   end
 
+  // LINK FAULT
+  // A flit that finds its queue full on a port with a role has been dropped
+  // without a credit, so the port's stream is misaligned from then on. Its
+  // bit stays set until reset. An off port drops its data anyway.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_fault <= '0;
+    end else begin
+      link_fault <= link_fault | (rx_valid & ~rx_push & port_on);
+    end
+  end
+
+  assign stop = |link_fault;
+
   // HOLD
   // A config for us at any head stops every fire. Hold also covers the
   // cycle after an apply, in which the tiles take the new configuration.
   // It is taken from the head flags themselves rather than registered from
   // their next state, which kept the pop and the head mux off its path.
+  // A link fault enters through apply_q's data input, so that the fire
+  // path keeps its single cycle.
   logic apply_q;
 
   always_ff @(posedge clk) begin
@@ -147,7 +166,7 @@ module cre_hub
       apply_q <= 1'b0;
       hold_seen <= 1'b0;
     end else begin
-      apply_q <= apply;
+      apply_q <= apply || stop;
       hold_seen <= hold;
     end
   end
