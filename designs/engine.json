@@ -55,15 +55,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=tree +seed=1",
+      "+test=tree +seed=1 +faults",
       "+test=tree +seed=2",
-      "+test=ring +seed=3",
-      "+test=config +seed=4",
+      "+test=ring +seed=3 +faults",
+      "+test=config +seed=4 +faults",
       "+test=reset +seed=5",
       "+test=fp +seed=6",
       "+test=chunk +seed=7",
       "+test=latency",
-      "+test=stall +seed=8",
+      "+test=stall +seed=8 +faults",
       "+test=random +seed=9",
       "+test=random +seed=10"
     ]

@@ -13,10 +13,10 @@ BENCH_PERIOD ?= 0.741
 BENCH_MODELS := rtl/model/fakeram7_256x256.sv tests/models/ICGx1_ASAP7_75t_R.sv
 SIM_BUILD ?= true
 
-bench_json = python3 -c 'import json, sys; d = json.load(open("$(BENCH_DESIGN)")); $(1)'
-BENCH_SOURCES := $(shell $(call bench_json,print(" ".join(d["files"] + sys.argv[1:] + d["bench"]["files"]))) $(BENCH_MODELS))
-BENCH_TOP := $(shell $(call bench_json,print(d["bench"]["top"])))
-BENCH_NAMES := $(shell $(call bench_json,print(" ".join(a.replace("+test=", "").replace(" +seed=", "-") for a in d["bench"]["plusargs"]))))
+bench_runs = python3 tests/bench_runs.py $(1) --design $(BENCH_DESIGN)
+BENCH_SOURCES := $(shell $(call bench_runs,sources) --models $(BENCH_MODELS))
+BENCH_TOP := $(shell $(call bench_runs,top))
+BENCH_NAMES := $(shell $(call bench_runs,names))
 
 # verdict of one run: log, run name
 bench_verdict = status=$$?; \
@@ -25,14 +25,14 @@ bench_verdict = status=$$?; \
 	  echo "bench-$(2): FAIL (exit $$status), see $(1)"; grep -m 3 'BENCH FAIL\|ERROR\|Error' $(1); exit 1; \
 	else echo "bench-$(2): PASS"; fi
 
-bench_args = $(shell $(call bench_json,print(*[a for a in d["bench"]["plusargs"] if a.replace("+test=", "").replace(" +seed=", "-") == "$(1)"])))
+bench_args = $(shell $(call bench_runs,args) --name $(1))
 bench_seed = $(or $(patsubst +seed=%,%,$(filter +seed=%,$(1))),1)
 
 .PHONY: bench bench-build
 bench: $(addprefix bench-,$(BENCH_NAMES)) bench-reset-min
 	@echo "bench: $(words $(BENCH_NAMES) $(RESET_STARTS)) runs passed"
 
-$(BENCH_DIR)/files.f: $(BENCH_DESIGN) $(BENCH_SOURCES)
+$(BENCH_DIR)/files.f: $(BENCH_DESIGN) $(BENCH_SOURCES) tests/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(BENCH_SOURCES) > $@
 
@@ -41,6 +41,7 @@ bench-build: $(BENCH_DIR)/files.f
 
 bench-%: bench-build
 	@args="$(call bench_args,$*)"; \
+	test -n "$$args" || { echo "bench-$*: no such run"; exit 1; }; \
 	$(SIM_RUN) $(BENCH_DIR)/files.f $(BENCH_TOP) $(call bench_seed,$(call bench_args,$*)) $$args +period_ns=$(BENCH_PERIOD) \
 	  > $(BENCH_DIR)/$*.log 2>&1; \
 	$(call bench_verdict,$(BENCH_DIR)/$*.log,$*)

@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Bench runs and sources of the design description."""
+
+import argparse
+import json
+import sys
+
+
+def run_name(plusargs):
+    words = []
+    for word in plusargs.split():
+        key, _, value = word.lstrip("+").partition("=")
+        words.append(value if key in ("test", "seed") else key if not value else f"{key}-{value}")
+    return "-".join(words)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("what", choices=["sources", "top", "names", "args"])
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--name", help="run whose plusargs are printed")
+    args = parser.parse_args()
+
+    design = json.load(open(args.design))
+    bench = design["bench"]
+    runs = bench["plusargs"]
+
+    if args.what == "sources":
+        print(" ".join(design["files"] + args.models + bench["files"]))
+    elif args.what == "top":
+        print(bench["top"])
+    elif args.what == "names":
+        names = [run_name(run) for run in runs]
+        if len(set(names)) != len(names):
+            sys.exit("bench_runs: two runs have the same name")
+        print(" ".join(names))
+    else:
+        matches = [run for run in runs if run_name(run) == args.name]
+        if len(matches) != 1:
+            sys.exit(f"bench_runs: no run named {args.name}")
+        print(matches[0])
+
+
+if __name__ == "__main__":
+    main()
