@@ -4,8 +4,8 @@
 #   $(SIM_BUILD) FILELIST TOP          once before the runs (optional)
 #   $(SIM_RUN) FILELIST TOP SEED ARGS  one run from the project root, transcript on stdout,
 #                                      non-zero exit on a simulator error
-# A run passes when the simulator exits 0, its last line is BENCH PASS and no
-# line says BENCH FAIL.
+# A run passes when the simulator exits 0, its last line is BENCH PASS, no line says
+# BENCH FAIL and the probe has compared link_fault.
 
 BENCH_DIR ?= build/bench
 BENCH_DESIGN ?= designs/engine.json
@@ -13,16 +13,23 @@ BENCH_PERIOD ?= 0.741
 BENCH_MODELS := rtl/model/fakeram7_256x256.sv tests/models/ICGx1_ASAP7_75t_R.sv
 SIM_BUILD ?= true
 
-bench_runs = python3 tests/bench_runs.py $(1) --design $(BENCH_DESIGN)
-BENCH_SOURCES := $(shell $(call bench_runs,sources) --models $(BENCH_MODELS))
+# Own runs and the probe, which reads link_fault inside the engine. Neither is in the design
+# description, so the sign-off bench never compiles the probe.
+BENCH_OWN_RUNS := +test=faults +seed=21; +test=faults +seed=22
+BENCH_PROBES := tests/cre_tb_probe.sv
+
+bench_runs = python3 tests/bench_runs.py $(1) --design $(BENCH_DESIGN) --own "$(BENCH_OWN_RUNS)"
+BENCH_SOURCES := $(shell $(call bench_runs,sources) --models $(BENCH_MODELS) --probes $(BENCH_PROBES))
 BENCH_TOP := $(shell $(call bench_runs,top))
 BENCH_NAMES := $(shell $(call bench_runs,names))
 
 # verdict of one run: log, run name
 bench_verdict = status=$$?; \
 	last=$$(grep -v '^- \|^$$' $(1) | tail -n 1); \
-	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1); then \
-	  echo "bench-$(2): FAIL (exit $$status), see $(1)"; grep -m 3 'BENCH FAIL\|ERROR\|Error' $(1); exit 1; \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1) \
+	  || ! grep -q '^probe: link_fault compared' $(1); then \
+	  echo "bench-$(2): FAIL (exit $$status), see $(1)"; grep -m 3 'BENCH FAIL\|ERROR\|Error' $(1); \
+	  grep -q '^probe: link_fault compared' $(1) || echo "  the probe compared nothing"; exit 1; \
 	else echo "bench-$(2): PASS"; fi
 
 bench_args = $(shell $(call bench_runs,args) --name $(1))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bench runs and sources of the design description."""
+"""Bench runs and sources of the design description, with the own runs and probes beside them."""
 
 import argparse
 import json
@@ -18,16 +18,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("what", choices=["sources", "top", "names", "args"])
     parser.add_argument("--design", required=True)
+    parser.add_argument("--own", default="", help="plusargs of the own runs, with a semicolon after each but the last")
     parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--probes", nargs="*", default=[])
     parser.add_argument("--name", help="run whose plusargs are printed")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
     bench = design["bench"]
-    runs = bench["plusargs"]
+    runs = bench["plusargs"] + [run.strip() for run in args.own.split(";") if run.strip()]
 
     if args.what == "sources":
-        print(" ".join(design["files"] + args.models + bench["files"]))
+        print(" ".join(design["files"] + args.models + bench["files"] + args.probes))
     elif args.what == "top":
         print(bench["top"])
     elif args.what == "names":
