@@ -14,12 +14,15 @@ BENCH_MODELS := rtl/model/fakeram7_256x256.sv tests/models/ICGx1_ASAP7_75t_R.sv
 SIM_BUILD ?= true
 
 # Own runs and the probe, which reads link_fault inside the engine. Neither is in the design
-# description, so the sign-off bench never compiles the probe.
+# description, so the sign-off bench never compiles the probe. BENCH_RTL_SWAP names a folder
+# whose files replace RTL files of the same name, for mutants.
 BENCH_OWN_RUNS := +test=faults +seed=21; +test=faults +seed=22
 BENCH_PROBES := tests/cre_tb_probe.sv
+BENCH_RTL_SWAP ?=
 
 bench_runs = python3 tests/bench_runs.py $(1) --design $(BENCH_DESIGN) --own "$(BENCH_OWN_RUNS)"
-BENCH_SOURCES := $(shell $(call bench_runs,sources) --models $(BENCH_MODELS) --probes $(BENCH_PROBES))
+BENCH_SOURCES := $(shell $(call bench_runs,sources) --swap "$(BENCH_RTL_SWAP)" --models $(BENCH_MODELS) \
+	--probes $(BENCH_PROBES))
 BENCH_TOP := $(shell $(call bench_runs,top))
 BENCH_NAMES := $(shell $(call bench_runs,names))
 
@@ -99,3 +102,9 @@ fp-sum-reach-broken:
 	if [ $$status -ne 0 ] && grep -q 'is reachable, expected unreachable' $(FP_REACH_DIR)/broken/verdict.txt; then \
 	  echo "fp-sum-reach-broken: the false claim failed"; \
 	else echo "fp-sum-reach-broken: the false claim was not refuted"; exit 1; fi
+
+# LINK FAULT MUTANTS
+# Each mutant of the link-overrun stop in a copy of the hub must fail a bench run.
+.PHONY: bench-fault-mutants
+bench-fault-mutants:
+	@python3 scripts/fault_mutants.py --out build/fault_mutants

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import sys
 
 
@@ -21,6 +22,7 @@ def main():
     parser.add_argument("--own", default="", help="plusargs of the own runs, with a semicolon after each but the last")
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--probes", nargs="*", default=[])
+    parser.add_argument("--swap", default="", help="folder whose files replace RTL files of the same name")
     parser.add_argument("--name", help="run whose plusargs are printed")
     args = parser.parse_args()
 
@@ -29,7 +31,11 @@ def main():
     runs = bench["plusargs"] + [run.strip() for run in args.own.split(";") if run.strip()]
 
     if args.what == "sources":
-        print(" ".join(design["files"] + args.models + bench["files"] + args.probes))
+        rtl = []
+        for path in design["files"]:
+            swapped = os.path.join(args.swap, os.path.basename(path)) if args.swap else ""
+            rtl.append(swapped if swapped and os.path.exists(swapped) else path)
+        print(" ".join(rtl + args.models + bench["files"] + args.probes))
     elif args.what == "top":
         print(bench["top"])
     elif args.what == "names":
