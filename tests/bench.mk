@@ -4,8 +4,8 @@
 #   $(SIM_BUILD) FILELIST TOP          once before the runs (optional)
 #   $(SIM_RUN) FILELIST TOP SEED ARGS  one run from the project root, transcript on stdout,
 #                                      non-zero exit on a simulator error
-# A run passes when the simulator exits 0, its last line is BENCH PASS and no
-# line says BENCH FAIL.
+# A run passes when the simulator exits 0, its last line is BENCH PASS, no line says
+# BENCH FAIL and the probe has compared link_fault.
 
 BENCH_DIR ?= build/bench
 BENCH_DESIGN ?= designs/engine.json
@@ -13,26 +13,36 @@ BENCH_PERIOD ?= 0.741
 BENCH_MODELS := rtl/model/fakeram7_256x256.sv tests/models/ICGx1_ASAP7_75t_R.sv
 SIM_BUILD ?= true
 
-bench_json = python3 -c 'import json, sys; d = json.load(open("$(BENCH_DESIGN)")); $(1)'
-BENCH_SOURCES := $(shell $(call bench_json,print(" ".join(d["files"] + sys.argv[1:] + d["bench"]["files"]))) $(BENCH_MODELS))
-BENCH_TOP := $(shell $(call bench_json,print(d["bench"]["top"])))
-BENCH_NAMES := $(shell $(call bench_json,print(" ".join(a.replace("+test=", "").replace(" +seed=", "-") for a in d["bench"]["plusargs"]))))
+# Own runs and the probe, which reads link_fault inside the engine. Neither is in the design
+# description, so the sign-off bench never compiles the probe. BENCH_RTL_SWAP names a folder
+# whose files replace RTL files of the same name, for mutants.
+BENCH_OWN_RUNS := +test=faults +seed=21; +test=faults +seed=22
+BENCH_PROBES := tests/cre_tb_probe.sv
+BENCH_RTL_SWAP ?=
+
+bench_runs = python3 tests/bench_runs.py $(1) --design $(BENCH_DESIGN) --own "$(BENCH_OWN_RUNS)"
+BENCH_SOURCES := $(shell $(call bench_runs,sources) --swap "$(BENCH_RTL_SWAP)" --models $(BENCH_MODELS) \
+	--probes $(BENCH_PROBES))
+BENCH_TOP := $(shell $(call bench_runs,top))
+BENCH_NAMES := $(shell $(call bench_runs,names))
 
 # verdict of one run: log, run name
 bench_verdict = status=$$?; \
 	last=$$(grep -v '^- \|^$$' $(1) | tail -n 1); \
-	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1); then \
-	  echo "bench-$(2): FAIL (exit $$status), see $(1)"; grep -m 3 'BENCH FAIL\|ERROR\|Error' $(1); exit 1; \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1) \
+	  || ! grep -q '^probe: link_fault compared' $(1); then \
+	  echo "bench-$(2): FAIL (exit $$status), see $(1)"; grep -m 3 'BENCH FAIL\|ERROR\|Error' $(1); \
+	  grep -q '^probe: link_fault compared' $(1) || echo "  the probe compared nothing"; exit 1; \
 	else echo "bench-$(2): PASS"; fi
 
-bench_args = $(shell $(call bench_json,print(*[a for a in d["bench"]["plusargs"] if a.replace("+test=", "").replace(" +seed=", "-") == "$(1)"])))
+bench_args = $(shell $(call bench_runs,args) --name $(1))
 bench_seed = $(or $(patsubst +seed=%,%,$(filter +seed=%,$(1))),1)
 
 .PHONY: bench bench-build
 bench: $(addprefix bench-,$(BENCH_NAMES)) bench-reset-min
 	@echo "bench: $(words $(BENCH_NAMES) $(RESET_STARTS)) runs passed"
 
-$(BENCH_DIR)/files.f: $(BENCH_DESIGN) $(BENCH_SOURCES)
+$(BENCH_DIR)/files.f: $(BENCH_DESIGN) $(BENCH_SOURCES) tests/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(BENCH_SOURCES) > $@
 
@@ -41,6 +51,7 @@ bench-build: $(BENCH_DIR)/files.f
 
 bench-%: bench-build
 	@args="$(call bench_args,$*)"; \
+	test -n "$$args" || { echo "bench-$*: no such run"; exit 1; }; \
 	$(SIM_RUN) $(BENCH_DIR)/files.f $(BENCH_TOP) $(call bench_seed,$(call bench_args,$*)) $$args +period_ns=$(BENCH_PERIOD) \
 	  > $(BENCH_DIR)/$*.log 2>&1; \
 	$(call bench_verdict,$(BENCH_DIR)/$*.log,$*)
@@ -91,3 +102,9 @@ fp-sum-reach-broken:
 	if [ $$status -ne 0 ] && grep -q 'is reachable, expected unreachable' $(FP_REACH_DIR)/broken/verdict.txt; then \
 	  echo "fp-sum-reach-broken: the false claim failed"; \
 	else echo "fp-sum-reach-broken: the false claim was not refuted"; exit 1; fi
+
+# LINK FAULT MUTANTS
+# Each mutant of the link-overrun stop in a copy of the hub must fail a bench run.
+.PHONY: bench-fault-mutants
+bench-fault-mutants:
+	@python3 scripts/fault_mutants.py --out build/fault_mutants
