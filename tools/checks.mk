@@ -90,6 +90,14 @@ EQUIV_ENGINE_RTL = $(filter-out rtl/cre_tile%.sv rtl/cre_lane.sv rtl/cre_fp_%.sv
 # with no gate.
 EQUIV_GATE_COPIES := clk_gate_copy_
 
+# The top's spare flops have their D tied low and no reset, and from an arbitrary power-up eqcheck paired some
+# of them by behaviour with registers of the RTL (INCONCLUSIVE, exit 2, on the release 1.4 base). The job
+# therefore starts from the interface's 16 cycles of reset, after which every spare flop holds 0.
+# A metal-only change keeps its spare flops' names, and eqcheck pairs no register with them (INCONCLUSIVE,
+# exit 2, on the release 1.4 change). The change stage lists the synthesized register that each used spare
+# stands for, and eqcheck's copy of the netlist takes those names.
+EQUIV_ENGINE_REGISTERS ?= $(wildcard build/engine/change/registers.tsv)
+
 # Arguments: folder, netlist. Every step before eqcheck ends the recipe on a fault, and the call leaves
 # eqcheck's exit status.
 equiv_engine_run = rm -rf $(1) && mkdir -p $(1)/in/lib || exit 1; \
@@ -105,6 +113,8 @@ equiv_engine_run = rm -rf $(1) && mkdir -p $(1)/in/lib || exit 1; \
 		--table $(1)/gate_copies.txt --out $(1)/merged.v $(2) || exit 1; \
 	sed -e '/^module cre_engine/,/);/{/^ *scan_out,$$/d}' -e 's/^ *output \[27:0\] scan_out;/ wire [27:0] scan_out;/' \
 		$(1)/merged.v > $(1)/in/final.v && rm $(1)/merged.v || exit 1; \
+	$(if $(EQUIV_ENGINE_REGISTERS),$(PYTHON) scripts/rename_instances.py --table $(EQUIV_ENGINE_REGISTERS) \
+		$(1)/in/final.v $(1)/in/final.v || exit 1;) \
 	! grep -q "output.*scan_out" $(1)/in/final.v || { echo "$(1)/in/final.v still has scan_out as an output"; exit 1; }; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -117,6 +127,8 @@ equiv_engine_run = rm -rf $(1) && mkdir -p $(1)/in/lib || exit 1; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 16"; \
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: 'equiv.json'"; \
