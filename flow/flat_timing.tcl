@@ -104,6 +104,13 @@ foreach {kind name} $listed {
         get_full_name $object
     }]
     set net [get_nets -of_objects $driver]
+    # Spare gates leave their outputs open, on no net at all.
+    if {$net eq ""} {
+        set cell [get_property [get_cells -of_objects $driver] ref_name]
+        puts $summary [join [list $kind [get_full_name $driver] none $cell open 0 [llength $loads] \
+            [join [lrange $loads 0 7] " "]] \t]
+        continue
+    }
     if {[get_property $driver is_port]} {
         set cell port
         set role port
