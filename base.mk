@@ -83,7 +83,7 @@ $(eval $(call spares_clock_level,engine))
 # The floorplan check must fail on a placed top whose first spare flop has its CLK moved onto a clock
 # gate's output, and on one whose spare flops are renamed, which leaves it none.
 SPARES_BROKEN := build/ci/spares_broken
-SPARES_BROKEN_DEF ?= build/engine/3_place.def
+SPARES_BROKEN_DEF ?= $(LAYOUT_DEF_engine)
 spares_floorplan = $(PYTHON) scripts/check_floorplan.py --level engine --def $(1) --config flow/engine/config.mk \
 	--lef $(CELL_LEFS) $(MACRO_LEFS_engine)
 spares_expect = $(2) > $(SPARES_BROKEN)/$(1).txt 2>&1; status=$$?; \
@@ -121,8 +121,8 @@ check-spares-broken:
 # rebuilt from the checkout, and its DEF, GDS and views must equal the base's (base/tile.digest and
 # base/tile.files).
 BASE_ENGINE_DEF := build/base/engine/cre_engine.def
-BASE_TILE_FILES := build/tile/final/cre_tile.gds build/tile/views/cre_tile.lef \
-	$(foreach corner,slow typ fast,build/tile/views/cre_tile_$(corner).lib)
+# The GDS is compared by scripts/gds_digest.py, which leaves out the dates that every stream-out writes.
+BASE_TILE_FILES := build/tile/views/cre_tile.lef $(foreach corner,slow typ fast,build/tile/views/cre_tile_$(corner).lib)
 
 .PHONY: base-restore-engine base-check-tile base-freeze
 base-restore-engine:
@@ -136,6 +136,10 @@ base-check-tile: views-tile
 	$(PYTHON) scripts/base_digest.py check --def build/tile/final/cre_tile.def --record base/tile.digest \
 		--versions $(TOOL_VERSIONS)
 	sha256sum --check --strict base/tile.files
+	$(PYTHON) scripts/gds_digest.py build/tile/final/cre_tile.gds > build/tile/final/cre_tile.gds.digest
+	test "$$(cut -d ' ' -f 1 build/tile/final/cre_tile.gds.digest)" = "$$(cut -d ' ' -f 1 base/tile.gds)" || \
+		{ echo "base-check-tile: build/tile/final/cre_tile.gds differs from the base's (base/tile.gds)"; exit 1; }
+	@echo "base-check-tile: the tile's DEF, GDS and views equal the base's"
 
 # Run once at the base commit, after both levels were signed off there.
 base-freeze:
@@ -145,5 +149,6 @@ base-freeze:
 	$(PYTHON) scripts/base_digest.py record --def build/engine/final/cre_engine.def --record base/engine.digest \
 		--versions $(TOOL_VERSIONS)
 	sha256sum $(BASE_TILE_FILES) > base/tile.files
+	$(PYTHON) scripts/gds_digest.py build/tile/final/cre_tile.gds > base/tile.gds
 	for level in tile engine; do echo "commit $$(git rev-parse HEAD)" >> base/$$level.digest; done
 	xz -T 4 -9 -c build/engine/final/cre_engine.def > base/engine.def.xz

@@ -2,31 +2,31 @@ name,figure,value
 engine,bench_cycles,2072
 engine,bench_flits_per_cycle,1
 engine,bench_latency_cycles,12
-engine,cell_area_um2,9846.4
+engine,cell_area_um2,9761.88
 engine,core_area_um2,146006
 engine,die_area_um2,146870
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.009935
+engine,hold_slack_ns,0.009924
 engine,period_ns,0.741
-engine,power_mw,225.243
-engine,setup_slack_ns,0.023522
-engine,synth_cells,24356
+engine,power_mw,223.785
+engine,setup_slack_ns,0.013936
+engine,synth_cells,24390
 engine,throughput_gbps,1036.44
-engine,timed_endpoints,60734
-engine,wire_length_um,1.87893e+06
+engine,timed_endpoints,60934
+engine,wire_length_um,1.88073e+06
 tile,bench_cycles,2072
 tile,bench_flits_per_cycle,1
 tile,bench_latency_cycles,12
-tile,cell_area_um2,4568.41
+tile,cell_area_um2,4584.08
 tile,core_area_um2,5966.37
 tile,die_area_um2,6315.36
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.006132
+tile,hold_slack_ns,0.006413
 tile,period_ns,0.741
-tile,power_mw,10.8404
-tile,setup_slack_ns,0.017618
+tile,power_mw,10.6433
+tile,setup_slack_ns,0.014975
 tile,synth_cells,20474
-tile,timed_endpoints,30416
-tile,wire_length_um,140665
+tile,timed_endpoints,30512
+tile,wire_length_um,141260
