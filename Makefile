@@ -4,6 +4,11 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
+# From release 1.4 the top is a change on the frozen base, and the scan check shifts its final database.
+ifneq ($(wildcard base/engine.digest),)
+SCAN_ENGINE_DB := build/engine/orfs/results/asap7/cre_engine/base/6_final.odb
+endif
+
 -include tools/flow.mk
 -include tools/checks.mk
 -include tools/sim.mk
@@ -56,9 +61,14 @@ early-engine: build/engine/3_place.def
 	signoff run signoff/engine.toml --early build/engine/3_place.def --out build/ci/early-engine
 
 # FLOORPLAN AND SCAN TARGETS
+# From release 1.4 the top is a change on the frozen base (base/engine.digest), and its own checks read
+# the changed layout: the floorplan and Vt checks its final DEF, the scan check its final database.
+ENGINE_FROM_BASE := $(wildcard base/engine.digest)
+LAYOUT_DEF_tile := build/tile/3_place.def
+LAYOUT_DEF_engine := $(if $(ENGINE_FROM_BASE),build/engine/final/cre_engine.def,build/engine/3_place.def)
 define floorplan_level
 .PHONY: check-floorplan-$(1)
-check-floorplan-$(1): build/$(1)/3_place.def
+check-floorplan-$(1): $$(LAYOUT_DEF_$(1))
 	$$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config flow/$(1)/config.mk \
 		--lef $$(CELL_LEFS) $$(MACRO_LEFS_$(1))
 endef
@@ -69,8 +79,8 @@ $(foreach level,$(LEVELS),$(eval $(call floorplan_level,$(level))))
 vt-mix-tile: final-tile
 	$(PYTHON) scripts/vt_mix.py build/tile/final/cre_tile.def
 
-vt-mix-engine: build/engine/3_place.def
-	$(PYTHON) scripts/vt_mix.py build/engine/3_place.def
+vt-mix-engine: $(LAYOUT_DEF_engine)
+	$(PYTHON) scripts/vt_mix.py $<
 
 # HAND-OFF VIEWS
 # What chip integration receives, written into build/handoff from the final databases as the layout
@@ -245,7 +255,7 @@ signoff-engine: signoff-tile layout-engine
 
 own-checks: bench reset-x scan-tile scan-engine vt-mix-tile vt-mix-engine check-floorplan-tile \
 	check-floorplan-engine check-layout-tile-route check-layout-engine-route equiv-tile equiv-engine \
-	flat-timing flat-clock ir-sum
+	flat-timing flat-clock ir-sum $(if $(ENGINE_FROM_BASE),base-check-tile)
 
 # CELL COUNT
 .PHONY: cells-engine
@@ -284,17 +294,18 @@ power-groups-engine:
 # Each own check on a bad input, where it must fail.
 .PHONY: own-check-failures
 own-check-failures: check-floorplan-broken scan-tile-broken scan-engine-broken reset-x-broken bench-reset-short \
-	fp-sum-reach-broken equiv-engine-broken handoff-check-broken base-digest-broken check-spares-broken
+	fp-sum-reach-broken equiv-engine-broken handoff-check-broken base-digest-broken check-spares-broken \
+	check-layout-tile-route-broken
 
 # The floorplan check must fail on a placed top with one SRAM turned a quarter turn, and on one with a
 # tile moved 1 um east, which leaves a 13 um channel.
 .PHONY: check-floorplan-broken
-check-floorplan-broken:
+check-floorplan-broken: $(LAYOUT_DEF_engine)
 	mkdir -p build/ci
-	sed -E '0,/(fakeram7_256x256 \+ (FIXED|PLACED|FIRM) \( [0-9]+ [0-9]+ \)) [A-Z]+/s//\1 E/' build/engine/3_place.def > build/ci/broken_engine.def
+	sed -E '0,/(fakeram7_256x256 \+ (FIXED|PLACED|FIRM) \( [0-9]+ [0-9]+ \)) [A-Z]+/s//\1 E/' $(LAYOUT_DEF_engine) > build/ci/broken_engine.def
 	! $(PYTHON) scripts/check_floorplan.py --level engine --def build/ci/broken_engine.def --config flow/engine/config.mk \
 		--lef $(CELL_LEFS) $(MACRO_LEFS_engine)
-	awk '$$2 == "g_tile\\[2\\].u_tile" && $$3 == "cre_tile" { $$7 += 1000 } { print }' build/engine/3_place.def \
+	awk '$$2 == "g_tile\\[2\\].u_tile" && $$3 == "cre_tile" { $$7 += 1000 } { print }' $(LAYOUT_DEF_engine) \
 		> build/ci/wide_channel_engine.def
 	! $(PYTHON) scripts/check_floorplan.py --level engine --def build/ci/wide_channel_engine.def --config flow/engine/config.mk \
 		--lef $(CELL_LEFS) $(MACRO_LEFS_engine)

@@ -105,11 +105,9 @@ checks() {
 
   if await place-engine; then
     check early-engine early-engine
-    check floorplan-engine check-floorplan-engine
     check layout-check-engine check-layout-engine-place
-    check scan-engine scan-engine
   else
-    for name in early-engine floorplan-engine layout-check-engine scan-engine; do
+    for name in early-engine layout-check-engine; do
       not_run "$name" "place-engine failed"
     done
   fi
@@ -121,12 +119,15 @@ checks() {
   fi
 
   # The routed checks end CI, so the equivalence runs beside the layout check.
+  # From release 1.4 the top's floorplan and scan checks read its final layout, the change on the frozen base.
   if await final-engine; then
     check equiv-engine equiv-engine &
     check route-check-engine check-layout-engine-route
+    check floorplan-engine check-floorplan-engine
+    check scan-engine scan-engine
     wait $!
   else
-    for name in route-check-engine equiv-engine; do
+    for name in route-check-engine equiv-engine floorplan-engine scan-engine; do
       not_run "$name" "final-engine failed"
     done
   fi

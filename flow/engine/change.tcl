@@ -121,6 +121,7 @@ proc nearest_net {start polarity x y} {
 # EDITS
 set touched [dict create]
 set uses {}
+set registers {}
 
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -267,6 +268,7 @@ foreach port $ports index {0 1 2 3} group $port_groups {
   wire ${group}_aoi22_0 B2 [output ${group}_tiehi H]
   wire ${group}_aoi22_0 Y $fault_next
   wire ${group}_ff0 D $fault_next
+  lappend registers [list ${group}_ff0 "u_hub.link_fault\[$index\]\$_SDFF_PP0_"]
   puts [format "change: %-5s valid %s, push %s, role %s, fault %s" $port [$valid_low getName] [$push getName] \
     [$role_on getName] ${group}_ff0]
 }
@@ -321,6 +323,14 @@ set file [open $out/spares_used.tsv w]
 puts $file "# written by flow/engine/change.tcl\ninstance\tcell\tpin\tnet"
 foreach use $uses {
   puts $file [join $use \t]
+}
+close $file
+# The register of the synthesized RTL that each used spare flop stands for,
+# for the equivalence check's pairing.
+set file [open $out/registers.tsv w]
+puts $file "# written by flow/engine/change.tcl\nspare\tregister"
+foreach register $registers {
+  puts $file [join $register \t]
 }
 close $file
 puts "change: [llength $uses] spare pins rewired, [llength $names] nets touched"
