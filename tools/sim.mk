@@ -22,7 +22,8 @@ sim_expect_fail = status=$$?; \
 
 # SCAN SHIFT
 # Cell models come from the slow Liberty files; the clock gate, which those leave out, is the bench's
-# stand-in. The top is taken from its placed database, the tiles from their routed netlist.
+# stand-in. The top is taken from its placed database (from release 1.4 its final one, without the fill
+# cells), the tiles from their routed netlist.
 SCAN_DIR := build/scan
 SCAN_TILE_NETLIST ?= build/tile/orfs/results/asap7/cre_tile/base/6_final.v
 SCAN_ENGINE_DB ?= build/engine/orfs/results/asap7/cre_engine/base/3_place.odb
@@ -31,7 +32,8 @@ SCAN_CELLS := $(SCAN_DIR)/cells.v
 SCAN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-SCAN_MODELS := $(SCAN_CELLS) tests/models/ICGx1_ASAP7_75t_R.sv rtl/model/fakeram7_256x256.sv
+SCAN_MODELS := $(SCAN_CELLS) tests/models/ICGx1_ASAP7_75t_R.sv tests/models/ICGx8DC_ASAP7_75t_SL.sv \
+	rtl/model/fakeram7_256x256.sv
 
 $(SCAN_CELLS): $(SCAN_LIBS)
 	@mkdir -p $(SCAN_DIR)
@@ -44,9 +46,8 @@ scan-netlist-engine:
 	@test -f $(SCAN_ENGINE_DB) || { echo "scan-netlist-engine: no $(SCAN_ENGINE_DB), run make place-engine"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
 	@if [ ! -f $(SCAN_ENGINE_NETLIST) ] || [ $(SCAN_ENGINE_DB) -nt $(SCAN_ENGINE_NETLIST) ]; then \
-	  printf 'read_db $$::env(SCAN_DB)\nwrite_verilog $$::env(SCAN_NETLIST)\n' > $(SCAN_DIR)/write_engine.tcl; \
 	  SCAN_DB=$(SCAN_ENGINE_DB) SCAN_NETLIST=$(SCAN_ENGINE_NETLIST) \
-	  $(SIM_LAYPNR) -no_init -threads $(SIM_CHECK_THREADS) -exit $(SCAN_DIR)/write_engine.tcl \
+	  $(SIM_LAYPNR) -no_init -threads $(SIM_CHECK_THREADS) -exit flow/scan_netlist.tcl \
 	    > $(SCAN_DIR)/write_engine.log 2>&1 || { tail -20 $(SCAN_DIR)/write_engine.log; exit 1; }; \
 	  echo "scan-netlist-engine: $(SCAN_ENGINE_NETLIST) from $(SCAN_ENGINE_DB)"; \
 	fi
