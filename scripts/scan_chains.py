@@ -157,6 +157,7 @@ class Tracer:
         self.outputs = {}
         self.chains = {}
         self.order = {}
+        self.inversion_at = {}
         for module in modules.values():
             loads = {}
             for cell, name, pins in module.instances:
@@ -229,6 +230,7 @@ class Tracer:
                 visited.append(name)
                 own += 1
                 inverted = not inverted
+                self.inversion_at[name] = inverted
                 net = pins["QN"][0]
             else:
                 cell, name, pin, index, pins = target
@@ -272,6 +274,8 @@ def main():
     parser.add_argument("--cut", type=int, metavar="CHAIN",
                         help="tie low the scan input of the middle flop of this chain of the top")
     parser.add_argument("--cut-out", metavar="FILE", help="netlist copy written by --cut")
+    parser.add_argument("--find", action="append", default=[], metavar="FLOP",
+                        help="give a flop of the top's own chains: its chain, place and polarity at scan_out")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -323,6 +327,21 @@ def main():
         print(f"{name}: {count} scan flops, {on_chains} on chains")
         if on_chains != count:
             errors.append(f"{name}: {count - on_chains} scan flops on no complete chain")
+
+    # PLACES
+    # A flop's value reaches scan_out after as many shift clocks as flops follow it, inverted by its own QN
+    # and by whatever inverts between that QN and the port.
+    for name in args.find:
+        places = [(bit, order.index(name), len(order)) for (module_name, bit), order in tracer.order.items()
+                  if module_name == args.top and name in order]
+        if len(places) != 1:
+            errors.append(f"flop {name} is on {len(places)} of the top's chains")
+            continue
+        bit, index, length = places[0]
+        total = tracer.chains[(args.top, bit)][2]
+        inverted = 1 ^ total ^ tracer.inversion_at[name]
+        print(f"place {name} chain {bit_index(bit)} position {index + 1} of {length}, at scan_out[{bit_index(bit)}] "
+              f"after {length - index - 1} shift clocks, {'inverted' if inverted else 'not inverted'}")
 
     if args.cut is not None:
         flops_in_order = tracer.order.get((args.top, f"scan_in[{args.cut}]"), [])
