@@ -48,7 +48,7 @@ check-layout-$(1)-route: $(CHECK_DEF_$(1))
 	$$(call check_layout_run,$(1),route,FF)
 	$$(PYTHON) scripts/check_layout.py --level $(1) --stage route \
 		--log $$(call check_log,$(1),route,SS) --fast-log $$(call check_log,$(1),route,FF) \
-		--drc build/$(1)/orfs/logs/asap7/cre_$(1)/base/$(if $(filter engine,$(1)),5_4_eco,5_2_route).log
+		--drc $(if $(and $(filter engine,$(1)),$(ENGINE_CHANGE)),build/engine/change/route.log,build/$(1)/orfs/logs/asap7/cre_$(1)/base/$(if $(filter engine,$(1)),5_4_eco,5_2_route).log)
 endef
 
 $(eval $(call check_layout_level,tile))
