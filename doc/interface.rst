@@ -181,7 +181,7 @@ An overrun on a port whose role is parent, child or bypass sets that port's bit 
      - ``[0]`` north, ``[1]`` east, ``[2]`` south, ``[3]`` west
      - Set by an overrun on that port while its role is not off, cleared only by reset
 
-If the overrun flit is at its input pin in cycle ``t``, its bit is set from cycle ``t + 2``. Flows can fire up to cycle ``t + 2``. From cycle ``t + 3`` no flow fires and no chunk buffer read starts, and from cycle ``t + 4`` ``local_rx_ready`` is low, so no load starts either. The stop therefore acts in cycle ``t + 4`` in every case. Flows that fired before it complete normally, with their outputs and credits. Nothing else leaves a queue until reset: data and config flits are neither forwarded nor dropped, and their credits are not returned. A config flit for this block that reaches a head while the engine is stopped is applied once the flows in flight have completed, and its credit is returned, but the engine stays stopped.
+A flit at its input pin in cycle ``t`` finds room if an entry of its queue left in cycle ``t`` or earlier. If the overrun flit is at its input pin in cycle ``t``, its bit is set from cycle ``t + 2``. Flows can fire, and flits at a head can be dropped, up to cycle ``t + 2``. From cycle ``t + 3`` no flow fires, no flit at a head is dropped and no chunk buffer read starts, and from cycle ``t + 4`` ``local_rx_ready`` is low, so no load starts either. The stop therefore acts in cycle ``t + 4`` in every case. Flows that fired before it complete normally, with their outputs and credits. Nothing else leaves a queue until reset: data and config flits are neither forwarded nor dropped, and their credits are not returned. A config flit for this block that reaches a head while the engine is stopped is applied once the flows in flight have completed, and its credit is returned, but the engine stays stopped.
 
 The stop does not catch every fault of a one-sided reset, because old flits in our queue can misalign the partner's new stream without an overrun. The wafer's collective then stalls and the host sees a time-out. The integration notes give the host's procedure.
 
