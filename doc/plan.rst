@@ -544,6 +544,16 @@ Every register goes on a scan chain. Synthesis keeps plain flops, and the tile's
 
 The top's four chains are not built yet. The RTL ties their outputs low for the layout to stitch, and the top's layout has no swap or stitching step so far.
 
+Spare cells
+-----------
+
+From release 1.4 both levels keep spare groups in their base layers for changes in metal alone. A group is two SDFHx1 (0.729 um2), three NAND2x1 and three NOR2x1 (0.525 um2), two INVx1 and two BUFx2 (0.233 um2), an AOI22x1, an OAI22x1 and an AO22x1 (0.423 um2) and two tie cells (0.087 um2), 2.0 um2 in all. About 1% of the cell area gives 49 groups at the top (9,762 um2) and 23 in the tile (4,584 um2), and we place 50 and 24:
+
+- Top: eight in the hub's cross (four along the spine, four in the middle channel above and below it), seven along each of the north and south strips at the channels' x, five along each of the east and west strips 61 um apart, two in the chunk controller's band, six along the spine and one in the middle of each channel in each tile row. Every part of the logic is then within about 50 um of a group; the farthest are in the SRAM band, about 55 um from the south strip's and the band's groups.
+- Tile: a grid of four columns by six rows, 15 by 16.6 um apart.
+
+The spare flops take their clock from the trunk's end at the top, which the tree builder's ungated branch takes, and from ``clk`` in the tile, and the chains take them by place. Gates and ties are dont_touch, the flops stay free because a dont_touch flop stops the tree builder. How a change uses them is in the integration notes (Metal-only changes).
+
 Runs and risks
 --------------
 
