@@ -65,3 +65,6 @@ foreach {region x y group_name} $spare_places {
   incr cells [spare_group spare_${region}_$index $x $y $clock $scan_enable $group]
 }
 puts "spares: $cells cells in [expr {[llength $spare_places] / 4}] groups: $counts"
+
+# The supply connections were made at the floorplan, before the spares stood.
+global_connect

@@ -31,3 +31,6 @@ for {set row 0} {$row < 6} {incr row} {
   }
 }
 puts "spares: $cells cells in $index groups"
+
+# The supply connections were made at the floorplan, before the spares stood.
+global_connect
