@@ -428,7 +428,7 @@ CHANGE_INPUTS = $(BASE_ENGINE_DEF) base/engine.digest flow/engine/change.tcl flo
 change-engine: FLOW_THREADS := $(ENGINE_THREADS)
 change-engine: base-restore-engine base-check-tile synth-engine
 	@$(call stage_begin,change,engine,$(CHANGE_INPUTS),$(ENGINE_RESULTS)/6_final.odb build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(engine_settings) $(CHANGE_LAYERS) $(CHANGE_TOP_LAYER)); \
-	rm -rf $(CHANGE_DIR) $(CHANGE_RESULTS) && mkdir -p $(CHANGE_DIR) $(CHANGE_RESULTS) build/engine/final && \
+	rm -rf $(CHANGE_DIR) $(CHANGE_RESULTS) && mkdir -p $(CHANGE_DIR) $(CHANGE_RESULTS) $(ENGINE_RESULTS) build/engine/final && \
 	CHANGE_LEFS="$(CHANGE_LEFS)" CHANGE_BASE_DEF=$(BASE_ENGINE_DEF) CHANGE_OUT=$(CHANGE_DIR) CHANGE_TOP_LAYER=$(CHANGE_TOP_LAYER) \
 	$(call laypnr_run,flow/engine/change.tcl,$(CHANGE_DIR)/change.log) && \
 	grep "^change:" $(CHANGE_DIR)/change.log && \
