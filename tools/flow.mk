@@ -425,7 +425,9 @@ CHANGE_INPUTS = $(BASE_ENGINE_DEF) base/engine.digest flow/engine/change.tcl flo
 	scripts/splice_def.py flow/engine/flow.sdc build/tile/views/cre_tile.lef build/tile/final/cre_tile.gds
 
 .PHONY: change-engine
-change-engine: FLOW_THREADS := $(ENGINE_THREADS)
+# private: the tile's stages, its prerequisites, keep their own thread count, or a later make call
+# redoes them on the top's (the stamps count the threads).
+change-engine: private FLOW_THREADS := $(ENGINE_THREADS)
 change-engine: base-restore-engine base-check-tile synth-engine
 	@$(call stage_begin,change,engine,$(CHANGE_INPUTS),$(ENGINE_RESULTS)/6_final.odb build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(engine_settings) $(CHANGE_LAYERS) $(CHANGE_TOP_LAYER)); \
 	rm -rf $(CHANGE_DIR) $(CHANGE_RESULTS) && mkdir -p $(CHANGE_DIR) $(CHANGE_RESULTS) $(ENGINE_RESULTS) build/engine/final && \
