@@ -579,6 +579,38 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - -
      - 0
      - -
+   * - release-1.4 base (ebc374c)
+     - top sign-off, whole (SS setup, FF hold)
+     - +13.9
+     - 0
+     - +9.9
+     - -
+     - 0
+     - -
+   * - release-1.4 base (ebc374c)
+     - tile sign-off, whole
+     - +15.0
+     - 0
+     - +6.4
+     - -
+     - 0
+     - -
+   * - release-1.4 change, trials a to f
+     - top sign-off, slack, electrical, frozen (``runs/release-1.4.rst``)
+     - -209.7 to +13.9
+     - -
+     - +9.0 to +9.9
+     - -
+     - -
+     - -
+   * - release-1.4 (82b5c0d)
+     - top sign-off, whole: FAIL on routing and DRC (14 corner spacings)
+     - +13.9
+     - 0
+     - +9.0
+     - -
+     - 6
+     - -
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).

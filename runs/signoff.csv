@@ -7,14 +7,14 @@ engine,core_area_um2,146006
 engine,die_area_um2,146870
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.009924
+engine,hold_slack_ns,0.008961
 engine,period_ns,0.741
-engine,power_mw,223.785
-engine,setup_slack_ns,0.013936
-engine,synth_cells,24390
+engine,power_mw,223.789
+engine,setup_slack_ns,0.013927
+engine,synth_cells,24349
 engine,throughput_gbps,1036.44
-engine,timed_endpoints,60934
-engine,wire_length_um,1.88073e+06
+engine,timed_endpoints,60942
+engine,wire_length_um,1.88247e+06
 tile,bench_cycles,2072
 tile,bench_flits_per_cycle,1
 tile,bench_latency_cycles,12
