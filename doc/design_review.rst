@@ -1,7 +1,7 @@
 Collective reduction engine: design review
 ==========================================
 
-The review went through the protocol, the hub's fire pipe, the tile and the floorplan. Every case found is listed below with its severity, the fix we adopted (or why there is none), the test or run that covers it, and the run that last showed it. Cases R1 to R9 are serious and R10 to R15 are minor. A second pass over the changed design added cases A to D, and the design now handles all four.
+The review went through the protocol, the hub's fire pipe, the tile and the floorplan. Every case found is listed below with its severity, the fix we adopted (or why there is none), the test or run that covers it, and the run that last showed it. Cases R1 to R9 are serious and R10 to R15 are minor. A second pass over the changed design added cases A to D, and the design now handles all four. A review of the spare cells and the link-overrun stop for release 1.4 added cases S1 to S4, all serious, and all four are handled.
 
 Turning the SRAMs upright (case B) is an architecture change. It was given the same review as the cases here, and it replaces the quarter turn of R13.
 
@@ -131,6 +131,30 @@ The last column names the make target and the commit or layout run at which it w
      - A length change also empties the local entries read ahead.
      - Fire pipe model, which fails with the clear removed. Testbench: change the length with entries read ahead.
      - ``make model`` at 4047a3d: fire_pipe passes and the kept read-ahead fails as it must. ``make bench-config-4``: pass.
+   * - S1
+     - A spare flop clocked by the nearest leaf lands behind a clock gate (beside the hub most leaves are the queue shadows' per-entry gated clocks), so a fault register built on it misses the overrun and is not cleared in reset. On the tiles' clock it would come about 175 ps early.
+     - Serious
+     - Spare flops hang on ungated leaves of the register tree: at the top on the trunk's end, which the tree builder's ungated branch takes, and in the tile on ``clk`` itself.
+     - The floorplan check traces every spare flop's clock back to ``clk`` through buffers and inverters only; ``make check-spares-broken`` moves one spare onto a clock gate's output and must fail.
+     - Release 1.4 run (``make signoff`` at 82b5c0d): the floorplan checks pass with 100 spare flops at the top and 48 in the tile. ``make check-spares-broken`` on the working build at fc7c8c8: fails as it must.
+   * - S2
+     - An off port facing a defective neighbour stops a healthy engine again: while a config waits the off port drops nothing, its queue fills and the next flit trips the stop on every retry.
+     - Serious
+     - Only ports whose role is parent, child or bypass set ``link_fault``.
+     - Testbench: the ``+faults`` phase of ``config-4`` overruns an off port on every port in turn while configs for this block hold the engine, and nothing may stop. ``make bench-fault-mutants`` kills the mutant without the role gating.
+     - Release 1.4 run: ``config-4`` with ``+faults`` passes in the bench and at gate level (sign-off's gatesim, 24 of 24 on the changed netlist). ``make bench-fault-mutants`` at c829d4a: 20 of 20 killed.
+   * - S3
+     - One sticky bit, cleared by reset, cannot guide the recovery: after a stall the host resets and finds nothing, and one bit names no port.
+     - Serious
+     - ``link_fault[3:0]``, one bit per port, and a host procedure of clock stop, scan dump and then reset (integration notes, Link faults).
+     - Testbench: the ``+faults`` phases of ``tree-1``, ``ring-3`` and ``stall-8`` overrun each port in turn as parent, child, ring and bypass port and check the stop's cycle; the own runs ``faults-21`` and ``faults-22`` also check the bit of that port alone. The integration notes give each bit's place in the scan chains.
+     - Release 1.4 run: ``tree-1``, ``ring-3`` and ``stall-8`` with ``+faults`` and the own runs ``faults-21`` and ``faults-22`` pass; ``make scan-engine`` passes on the changed netlist, whose chains hold the four bits.
+   * - S4
+     - Nothing ties a rebuilt base to the frozen one: a newer tool or another thread count rebuilds a different base, and the frozen check compares the change only with that start.
+     - Serious
+     - The base's final top DEF is committed (``base/engine.def.xz``) with a digest of its base layers and the versions of the tools that built it (``base/engine.digest``); the change stage restores it and stops unless the digest and versions agree. The tile is rebuilt and must equal the base's DEF, GDS and views.
+     - ``make base-digest-broken`` moves one cell of the top by one site and must fail; ``make base-check-tile``.
+     - Release 1.4 run: the restored base matched its digest and the rebuilt tile the base's DEF, GDS and views before the change. ``make base-digest-broken``: fails as it must on the moved cell and on another layout tool version.
 
 Surviving mutants
 -----------------

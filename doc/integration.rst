@@ -70,7 +70,7 @@ The obstructions cover the pins as well, in the form that OpenROAD's ``write_abs
 Liberty
 ~~~~~~~
 
-Each file holds one cell, ``cre_tile`` or ``cre_engine``, with ``VDD`` and ``VSS`` as pg_pins. Each corner is written in a session of its own, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the next level. The session times the final database on its own extraction, which is the SPEF of the same corner, under the functional SDC without ``set_driving_cell``, since the timing model would count the driving cell into every arc.
+Each file holds one cell, ``cre_tile`` or ``cre_engine``, with ``VDD`` and ``VSS`` as pg_pins. Each corner is written in a session of its own, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the next level. The engine's session times the final database on sign-off's SPEF of the same corner (the file handed over), under the functional SDC without ``set_driving_cell``, since the timing model would count the driving cell into every arc. The tile's Liberty files stay the views on which the top was built and signed off, written on the layout tool's own extraction; on the release 1.3 layout they read up to 4.5 ps apart from views written on sign-off's SPEF.
 
 - Inputs have setup and hold arcs at ``clk``, outputs clock-to-output arcs, and ``clk`` has the insertion delay of the tree inside the block (min and max clock tree path), a minimum pulse width and a minimum period.
 - Constraint tables are indexed by the transitions at ``clk`` and at the data pin, delay tables by the transition at ``clk`` and the load.
@@ -81,7 +81,7 @@ Each file holds one cell, ``cre_tile`` or ``cre_engine``, with ``VDD`` and ``VSS
 SPEF and netlists
 ~~~~~~~~~~~~~~~~~
 
-The kit has one set of extraction rules, so the SS, TT and FF files are one extraction with the same rules. The tile's three files are written from one extraction and are equal. The engine's come from the three corner sessions. Every net has the same total capacitance in all three, and they differ only in the node or the last digits of a few hundred coupling capacitances (126 lines of the SS and TT files). The SPEF files are the layout tool's own extraction, which hangs each wire's couplings along it, where sign-off's extraction hangs them at the far end of each straight piece; on engine run 29 that put the top's clock up to 14 ps early against sign-off's reading. The SPEF of the top leaves the tiles out: a tile is a macro in it, and flat timing reads ``cre_tile_CORNER.spef`` once for each tile instance (``read_spef -path``, as ``flow/flat_timing.tcl`` does).
+The SPEF files are sign-off's own extraction, copied from the full sign-off run of each level, and ``make handoff`` stops if that run's report names another DEF than the one handed over. The kit has one set of extraction rules, so a level's SS, TT and FF files are the same extraction. Until release 1.3 they were the layout tool's own extraction, whose clock read up to 14 ps early against sign-off's (engine run 29); on the release 1.3 layout the switch moved the engine's clock insertion 7 to 11 ps later at SS and single port arcs by up to 24 ps. The SPEF of the top leaves the tiles out: a tile is a macro in it, and flat timing reads ``cre_tile_CORNER.spef`` once for each tile instance (``read_spef -path``, as ``flow/flat_timing.tcl`` does).
 
 ``cre_tile.v`` and ``cre_engine.v`` leave out the cells without signal pins (taps, fill and decaps) and serve timing and simulation. ``cre_tile_pg.v`` and ``cre_engine_pg.v`` keep every cell and its supply connections, for LVS. In the engine's netlists the tiles are instances of ``cre_tile`` (``g_tile[0].u_tile`` to ``g_tile[11].u_tile``) and the SRAMs of ``fakeram7_256x256``.
 
@@ -125,9 +125,9 @@ Check of the views
 - Every port of the netlist with supply ports is a pin of the LEF with the netlist's direction, and lies on the same layer, at the same edge and in the same rectangle as in the DEF. Supply pins are on M5 in the tile and M9 in the engine, with the DEF's use.
 - Every signal port is a pin of the same direction in the SS, TT and FF Liberty files, which have nothing else.
 - The GDS has one top cell, of the DEF's die. In the engine's GDS the ``cre_tile`` cell has the same shapes on every layer and the same instances as ``cre_tile.gds``.
-- The setup arc of ``rst_n`` and that of the input with the largest setup value in the SS Liberty are timed in OpenSTA on the netlist and the SS SPEF, as data arrival less the register's clock latency plus its setup time, with the clock propagated, the SDC's derates and no uncertainty. Each must be within 5 ps of the Liberty's entry at zero transitions, for a rising and a falling input.
+- The setup arc of ``rst_n`` and that of the input with the largest setup value in the SS Liberty are timed as sign-off times the same layout: its own timer command is run again on its database, libraries, SPEF and effective SDC, and must give sign-off's own slack at every end that it times, within 0.01 ps. Each arc, the data arrival less the register's clock latency plus its setup time with the clock propagated, the SDC's derates and no uncertainty, must be within 5 ps of the Liberty's entry at zero transitions, for a rising and a falling input. A sign-off report that is missing, cut off or of another DEF fails the check.
 
-On the release 1.3 run's databases (tile run 5 and engine run 39) every part passed. The arcs read:
+On the release 1.4 run's databases every part passed. The arcs read:
 
 .. list-table::
    :header-rows: 1
@@ -135,38 +135,50 @@ On the release 1.3 run's databases (tile run 5 and engine run 39) every part pas
    * - Level
      - Input, edge
      - Liberty (ps)
-     - Timed (ps)
+     - Sign-off (ps)
      - Apart (ps)
    * - Tile
      - ``rst_n``, rise
-     - 90.77
-     - 90.85
-     - 0.08
+     - 81.57
+     - 80.42
+     - 1.15
    * - Tile
      - ``rst_n``, fall
-     - 89.50
-     - 89.56
-     - 0.06
+     - 82.64
+     - 81.83
+     - 0.81
+   * - Tile
+     - ``lout_pop``, rise
+     - 94.46
+     - 93.48
+     - 0.98
+   * - Tile
+     - ``lout_pop``, fall
+     - 89.47
+     - 87.42
+     - 2.05
    * - Engine
      - ``rst_n``, rise
-     - -235.54
-     - -235.53
-     - 0.01
+     - -254.95
+     - -254.91
+     - 0.04
    * - Engine
      - ``rst_n``, fall
-     - -236.93
-     - -236.92
-     - 0.01
+     - -252.89
+     - -252.85
+     - 0.04
    * - Engine
      - ``local_tx_ready``, rise
-     - -84.25
-     - -84.57
-     - 0.32
+     - -111.48
+     - -115.92
+     - 4.44
    * - Engine
      - ``local_tx_ready``, fall
-     - -70.86
-     - -71.19
-     - 0.33
+     - -110.45
+     - -110.97
+     - 0.52
+
+The tile's arcs lie further apart than the engine's because its Liberty files are written on the layout tool's extraction, not on sign-off's.
 
 ``make handoff-check-broken`` runs the check on two copies of the engine's views, one with ``rst_n`` moved from M4 to M5 in the LEF and one with its rising setup arc 20 ps longer in the SS Liberty. Both failed, each with its own line (release 1.0 run):
 
@@ -259,21 +271,21 @@ Each SRAM has a clock buffer of its own, fed from the capture registers' branch 
      - Measured
    * - Tile clock pin to its registers
      - About 230 ps
-     - 171.4 ps at the mean, 21.2 ps of skew (release 1.3 run, tile sign-off)
+     - 176.1 ps at the mean, 21.6 ps of skew (release 1.4 run, tile sign-off and flat clock)
    * - Pin to registers (insertion)
      - 590 ps, limit 640 ps
-     - 423.1 to 484.1 ps at SS, 292.7 to 336.1 ps at FF; the top's registers 452.7 ps at the mean (SS)
+     - 417.9 to 509.8 ps at SS, 290.2 to 345.0 ps at FF; the top's registers 453.6 ps at the mean (SS)
    * - Skew across the block
      - 120 ps
-     - 61.0 ps at SS and 43.4 ps at FF (release 1.3 run, flat clock)
+     - 91.9 ps at SS and 54.8 ps at FF (release 1.4 run, flat clock)
    * - Port registers about the mean
      - 37.1 ps
-     - up to 29.7 ps at SS, 25.5 ps at TT, 23.5 ps at FF
+     - up to 35.6 ps at SS, 27.6 ps at TT, 24.8 ps at FF
    * - SRAM clock pins
      -
-     - up to 434.6 ps at SS, fed from the capture branch's leaves for the hold of their write data
+     - up to 430.5 ps at SS, fed from the capture branch's leaves for the hold of their write data
 
-The figures come from the release 1.3 run's sign-off and its flat clock check (``make flat-clock``), with insertion taken midway between the early and late arrival. Because the two ends of a link have the same insertion, the chip's clock should reach the two blocks' ``clk`` pins with as little skew between them as the 39 ps above allows.
+The figures come from the release 1.4 run's sign-off and its flat clock check (``make flat-clock``), with insertion taken midway between the early and late arrival. Because the two ends of a link have the same insertion, the chip's clock should reach the two blocks' ``clk`` pins with as little skew between them as the 39 ps above allows.
 
 Reset
 -----
@@ -317,7 +329,150 @@ Scan
      - 1
      - Every clock gate open, 40% of the period (4,000 ps) outside on every port
 
-There are 28 chains, on ``scan_in[27:0]`` and ``scan_out[27:0]``. Chains 0 to 3 are in the top, and chains ``4 + 2k`` and ``5 + 2k`` in tile ``k``. A tile chain holds about 3,650 flops, judged from tile run 1's 7,301 registers, so a full load takes about 37 us at 10 ns. The tile chains are stitched in the tile's layout. The top's four chains, and the top flop near the north-west corner on which each tile chain is planned to end, are still to come.
+There are 28 chains, on ``scan_in[27:0]`` and ``scan_out[27:0]``. Chains 0 to 3 are in the top, and chains ``4 + 2k`` and ``5 + 2k`` in tile ``k``. In release 1.4 the top's chains hold 3,350, 3,344, 1,920 and 1,920 flops (chains 0 and 1 the registers of the gated and ungated branches with the spare flops, chains 2 and 3 the capture registers), and each tile chain 3,720 or 3,721 flops of its tile and two of the top, the register on its scan input and the top flop beside the scan pins on which it ends, so a full load takes about 37 us at 10 ns (``make scan-engine``, which shifts every chain of the final netlists).
+
+Link faults
+-----------
+
+An overrun on a link port whose role is parent, child or bypass sets that port's bit of ``link_fault`` and stops the engine four cycles after the overrun flit is at the pin (interface specification, Credit links). No port was added: the bits are read by a scan dump. The wafer's collective then stalls and the host sees a time-out. The host must then:
+
+1. Stop ``clk`` on every engine, without asserting ``rst_n``, since reset clears ``link_fault``.
+2. Dump the top's scan chains 0 and 1 of every engine in the shift mode (``scan_en`` at 1, 10 ns clock) and read the four bits at the places below.
+3. Reset the wafer as the Reset section above requires.
+4. Configure again, with the port of each set bit and its partner's facing port off, and route the tree or ring around that link with bypass ports.
+
+A set bit names the port on which the overrun arrived; the fault may lie in the partner, in the link between them or in this engine. A one-sided reset of a partner that was still running is not always caught, since old flits in our queue can misalign the partner's new stream without an overrun.
+
+.. list-table:: ``link_fault`` in the top's chains (release 1.4 change; ``scripts/scan_chains.py --find``)
+   :header-rows: 1
+
+   * - Bit
+     - Register
+     - Chain
+     - Place from ``scan_in``
+     - Shift clocks to ``scan_out``
+     - At ``scan_out``
+   * - ``[0]`` north
+     - ``spare_hub_7_ff0``
+     - 0
+     - 598 of 3,350
+     - 2,752
+     - inverted
+   * - ``[1]`` east
+     - ``spare_hub_3_ff0``
+     - 1
+     - 1,038 of 3,344
+     - 2,306
+     - inverted
+   * - ``[2]`` south
+     - ``spare_hub_5_ff0``
+     - 0
+     - 651 of 3,350
+     - 2,699
+     - as stored
+   * - ``[3]`` west
+     - ``spare_hub_0_ff0``
+     - 1
+     - 226 of 3,344
+     - 3,118
+     - inverted
+
+After the clock stops, the value at ``scan_out[c]`` is that of the last flop of chain ``c``; each shift clock moves the chain one place. The column on the right gives whether the bit leaves the pin inverted, counting every QN and inverter between the register and the pin.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later fix can be made in metal alone. A group holds two scan flops (SDFHx1), three NAND2x1, three NOR2x1, two INVx1, two BUFx2, an AOI22x1, an OAI22x1 and an AO22x1, which stands in for the 2:1 mux that the kit lacks, all RVT, beside a tie-high and a tie-low cell. The gates' inputs are tied, their outputs are open, and gates and ties are dont_touch. The flops hang on ungated leaves of the register tree, never behind a clock gate and never on the tiles' clock, with D tied low, and they sit in their branch's scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+     - Cells
+     - Area
+   * - Top
+     - 50
+     - 8 in the hub's cross, 7 along each of the north and south strips, 5 along each of the east and west strips, 2 in the chunk controller's band, 6 along the spine, 10 in the middles of the channels
+     - 850 (100 flops)
+     - 99.9 um2, 1.02% of the cell area
+   * - Tile
+     - 24
+     - a grid of 4 columns by 6 rows
+     - 408 (48 flops)
+     - 47.9 um2, 1.05% of the cell area
+
+``doc/spares/engine.csv`` and ``doc/spares/tile.csv`` list every spare with its cell, place, orientation, ties, clock net and scan nets, and ``doc/spares/engine.png`` and ``doc/spares/tile.png`` show where the groups stand (``make spares-LEVEL``, which wrote them from the base's final DEFs). ``doc/spares/engine_used.tsv`` lists each pin that the release 1.4 change rewired.
+
+.. list-table:: Spare cells of the top used by release 1.4 and left (``doc/spares/engine_used.tsv``)
+   :header-rows: 1
+
+   * - Cell
+     - In the base
+     - Used
+     - Left
+   * - SDFHx1
+     - 100
+     - 4
+     - 96
+   * - NAND2x1
+     - 150
+     - 6
+     - 144
+   * - NOR2x1
+     - 150
+     - 5
+     - 145
+   * - INVx1
+     - 100
+     - 2
+     - 98
+   * - BUFx2
+     - 100
+     - 17
+     - 83
+   * - AOI22x1
+     - 50
+     - 4
+     - 46
+   * - OAI22x1
+     - 50
+     - 0
+     - 50
+   * - AO22x1
+     - 50
+     - 1
+     - 49
+
+The change uses 39 cells of 16 groups: the fault registers and their gates in ``spare_hub_7``, ``spare_hub_3``, ``spare_hub_5`` and ``spare_hub_0``, the stop in ``spare_hub_4``, and relay buffers in eleven groups along the strips, the spine and the middle channel. The tile's 408 spares are all unused.
+
+Metal-only changes
+------------------
+
+The base is the layout of commit ebc374c, frozen in ``base/``: the top's final DEF (``base/engine.def.xz``), a digest of each level's base layers (every cell's master, place and orientation, fill, taps and spares included, with the die and rows) and the versions of the tools that built them. From release 1.4 ``make layout-engine`` restores that DEF and stops unless its digest and the tools' versions agree, rebuilds the tile and stops unless its DEF, GDS and views equal the base's, and then makes the change (``change-engine``):
+
+- ``flow/engine/change.tcl`` names the spares it uses and the signals they take. A signal is taken from the net of its buffer tree nearest the spare, within the change's layers, and spare buffers relay signals that reach the hub only on the upper layers. The touched nets lose their wires.
+- ``flow/engine/change_route.tcl`` holds every other net as special wires, the clock trunk among them, and routes the touched nets alone on M2 to M4.
+- ``scripts/splice_def.py`` puts their wiring into the patched DEF, which the stock flow's final report and GDS merge take as their last stage.
+
+Sign-off's ``[frozen]`` check then holds the base layers, placement, pins, outline, ports and clock tree, and every layer from V4 up. A resize or a Vt swap would change the base layers, so timing and antenna fixes in a change use layer jumps and spare buffers only. The next change edits the table of spares in ``change.tcl`` (the used ones are listed above), renames the change's nets, and adds the registers it uses to ``registers.tsv`` for the equivalence check. Each changed metal or via layer is a new mask.
+
+.. list-table:: Masks of release 1.4 against the base
+   :header-rows: 1
+
+   * - Layers
+     - Release 1.4
+   * - Base layers (wells, implants, active, poly and the cells' own layers)
+     - unchanged (sign-off's frozen check, base_layers)
+   * - M1
+     - changed, only by the landing pads of the new V1 vias on the rewired spare pins and on the existing pins of the touched nets
+   * - V1, M2, V2, M3, V3, M4
+     - changed (the change's wires and vias)
+   * - V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9
+     - unchanged (sign-off's frozen check, layers)
+
+Release 1.4 thus needs seven new masks, M1 to M4 and V1 to V3. The tile's masks are all the base's.
 
 Supplies
 --------
@@ -342,4 +497,4 @@ Supplies
    * - SRAM power in the top's share
      - 6 mW per SRAM at full read rate (estimate, typical view)
 
-The chip's grid must land on the M9 straps. Any drop above the block's pins is the chip's own and is outside the 2.5%. In the release 1.3 run the block drew 225.2 mW at the workload (77.2 mW in the top's own cells, the tile 10.8 mW in its own sign-off), and the static drop read 1.64% in the top (VDD) and 0.17% in the tile, 1.81% in all, within the 2.5%.
+The chip's grid must land on the M9 straps. Any drop above the block's pins is the chip's own and is outside the 2.5%. In the release 1.4 run the block drew 223.8 mW at the workload (the tile 10.6 mW in its own sign-off), and the static drop read 1.61% in the top (VDD) and 0.22% in the tile, 1.83% in all, within the 2.5%.
