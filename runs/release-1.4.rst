@@ -216,5 +216,11 @@ The first three gave the router spacing faults that it could not mend within its
 left to try is a repair pass on the spliced layout with every net regular, where the router sees the
 rule, restricted to the touched nets; it is listed in ``signoff/pending``.
 
-What was not checked: the release's top with a clean route, and ``make own-check-failures`` ran in the
-release checkout after the run (below).
+``make own-check-failures`` ran in the release checkout after the run and passed: each of the project's own
+checks failed on its bad input, the base's digest on a cell moved by one site and on another layout tool
+version, the spare clock check on a spare flop moved onto a clock gate's output, and the bench on each of
+the 20 mutants of the stop (18 of them at the pins). Its first start was stopped: under the change stage
+the tile's stages took the top's thread count and ran again, which commit 2681bca mends; the rebuilt
+tile still equalled the base's.
+
+What was not checked: a top with the change's route clean, and hence its sign-off.
