@@ -295,7 +295,7 @@ power-groups-engine:
 .PHONY: own-check-failures
 own-check-failures: check-floorplan-broken scan-tile-broken scan-engine-broken reset-x-broken bench-reset-short \
 	fp-sum-reach-broken equiv-engine-broken handoff-check-broken base-digest-broken check-spares-broken \
-	check-layout-tile-route-broken bench-fault-mutants
+	check-layout-tile-route-broken check-layout-change-broken bench-fault-mutants
 
 # The floorplan check must fail on a placed top with one SRAM turned a quarter turn, and on one with a
 # tile moved 1 um east, which leaves a 13 um channel.

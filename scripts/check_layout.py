@@ -17,6 +17,7 @@ RULES = [
     ("grid_broken_VSS", "supply", lambda v: v > 0),
     ("unrouted_nets", "unrouted", lambda v: v > 0),
     ("router_violations", "drc", lambda v: v > 0),
+    ("change_check_violations", "drc", lambda v: v > 0),
     ("sdc_unmatched", "sdc", lambda v: v > 0),
     ("groute_overflow", "overflow", lambda v: v > 0),
 ]
@@ -44,6 +45,37 @@ def read_pending(path):
     return rows
 
 
+def change_violations(report, rerouted):
+    """Counts the violations of the change's check that name a rerouted net; None if unreadable."""
+    if not rerouted:
+        print("no list of rerouted nets given")
+        return None
+    try:
+        nets = set(open(rerouted).read().split())
+        text = open(report).read()
+    except FileNotFoundError as error:
+        print(f"change check: {error}")
+        return None
+    if not nets:
+        print(f"change check: {rerouted} lists no net")
+        return None
+    blocks = text.split("violation type: ")
+    if blocks[0].strip():
+        print(f"change check: unread line in {report}: {blocks[0].splitlines()[0]}")
+        return None
+    count = 0
+    for block in blocks[1:]:
+        srcs = re.search(r"srcs: (.*)", block)
+        if not srcs or not re.search(r"bbox = ", block):
+            print(f"change check: unread violation in {report}: {block[:120]!r}")
+            return None
+        named = set(re.findall(r"net:(\S+)", srcs.group(1)))
+        if named & nets:
+            count += 1
+            print(f"change check: {block.splitlines()[0].strip()} on {' '.join(sorted(named))}")
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -51,6 +83,9 @@ def main():
     parser.add_argument("--log", required=True, help="the check at the slow corner")
     parser.add_argument("--fast-log", help="the check at the fast corner, for hold")
     parser.add_argument("--drc", help="the router's log: its last 'Number of violations' line counts")
+    parser.add_argument("--change-check", help="a metal-only change: the router's rule check of the whole "
+                        "changed layout (flow/engine/change_check.tcl); violations that name a rerouted net count")
+    parser.add_argument("--rerouted", help="the change's rerouted nets, one a line")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -95,15 +130,21 @@ def main():
             print(f"router log {args.drc} has no count of violations")
             return 1
         figures["router_violations"] = counts[-1]
+    if args.change_check:
+        count = change_violations(args.change_check, args.rerouted)
+        if count is None:
+            return 1
+        figures["change_check_violations"] = count
 
     pending = read_pending(args.pending)
     problems = 0
-    for name in REQUIRED[args.stage]:
+    required = REQUIRED[args.stage] + (["change_check_violations"] if args.change_check else [])
+    for name in required:
         if name not in figures:
             print(f"LAYOUT FAIL figure {name} is missing from {args.log}")
             problems += 1
     for name, key, failed in RULES:
-        if name not in figures or name not in REQUIRED[args.stage]:
+        if name not in figures or name not in required:
             continue
         value = figures[name]
         row = f"{args.level}-layout-{key}"
