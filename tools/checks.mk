@@ -10,6 +10,9 @@ CHECK_RC_engine = wire_rc.tcl
 CHECK_SDC_tile ?= constraints/tile_func.sdc
 CHECK_SDC_engine ?= constraints/engine_func.sdc
 CHECK_OUT ?= build/ci
+# A metal-only change's own rule check and its rerouted nets (scripts/change_route.py).
+CHANGE_CHECK = build/engine/change/check.rpt
+CHANGE_REROUTED = build/engine/change/rerouted.txt
 
 # The routed checks read the final DEF in OpenROAD, whose timer sign-off runs. laypnr's timer takes the
 # clock arrival at an output budget's -reference_pin on the capture side (early for setup, late for hold,
@@ -48,7 +51,8 @@ check-layout-$(1)-route: $(CHECK_DEF_$(1))
 	$$(call check_layout_run,$(1),route,FF)
 	$$(PYTHON) scripts/check_layout.py --level $(1) --stage route \
 		--log $$(call check_log,$(1),route,SS) --fast-log $$(call check_log,$(1),route,FF) \
-		--drc $(if $(and $(filter engine,$(1)),$(ENGINE_CHANGE)),build/engine/change/route.log,build/$(1)/orfs/logs/asap7/cre_$(1)/base/$(if $(filter engine,$(1)),5_4_eco,5_2_route).log)
+		--drc $(if $(and $(filter engine,$(1)),$(ENGINE_CHANGE)),build/engine/change/route.log,build/$(1)/orfs/logs/asap7/cre_$(1)/base/$(if $(filter engine,$(1)),5_4_eco,5_2_route).log) \
+		$(if $(and $(filter engine,$(1)),$(ENGINE_CHANGE)),--change-check $(CHANGE_CHECK) --rerouted $(CHANGE_REROUTED))
 endef
 
 $(eval $(call check_layout_level,tile))
@@ -71,6 +75,23 @@ check-layout-tile-route-broken: $(CHECK_DEF_tile)
 	grep -E "^LAYOUT FAIL (setup_wns_ps|unconstrained_lines)" $(CHECK_BROKEN)/check.log
 	test $$(grep -cE "^LAYOUT FAIL (setup_wns_ps|unconstrained_lines)" $(CHECK_BROKEN)/check.log) -eq 2
 	@echo "check-layout-tile-route-broken: the bad input failed on setup and on its unconstrained outputs"
+
+# A metal-only change's routed check must fail on its rule check with one corner spacing more, on a
+# rerouted net (the change's own check sees what the router misses against held wires).
+.PHONY: check-layout-change-broken
+check-layout-change-broken:
+	@test -f $(CHANGE_CHECK) -a -f $(CHANGE_REROUTED) -a -f $(call check_log,engine,route,SS) || \
+		{ echo "check-layout-change-broken: no change check or routed check log, run make change-engine check-layout-engine-route"; exit 1; }
+	mkdir -p $(CHECK_BROKEN)
+	cp $(CHANGE_CHECK) $(CHECK_BROKEN)/change_check.rpt
+	printf 'violation type: Corner Spacing\n\tsrcs: net:%s net:held_net\n\tbbox = (200.0000, 200.0000) - (200.0180, 200.0000) on Layer M3\n' \
+		"$$(head -1 $(CHANGE_REROUTED))" >> $(CHECK_BROKEN)/change_check.rpt
+	if $(PYTHON) scripts/check_layout.py --level engine --stage route --log $(call check_log,engine,route,SS) \
+		--fast-log $(call check_log,engine,route,FF) --drc build/engine/change/route.log \
+		--change-check $(CHECK_BROKEN)/change_check.rpt --rerouted $(CHANGE_REROUTED) > $(CHECK_BROKEN)/change.log 2>&1; then \
+		echo "check-layout-change-broken: the check passed a bad input"; exit 1; fi
+	grep "^LAYOUT FAIL change_check_violations = 1" $(CHECK_BROKEN)/change.log
+	@echo "check-layout-change-broken: the bad input failed on the change's check"
 
 build/tile/3_place.def: $(TILE_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory def-tile STAGE=3_place

@@ -113,7 +113,7 @@ results = build/$(1)/orfs/results/asap7/cre_$(1)/base
 # Files whose content every stage of a level depends on. The top also reads the tile's views. Reports,
 # pictures, views and the ECO read a stage without changing the stages before them.
 layout_reads = %/report.tcl %/place_report.tcl %/views.tcl %/def.tcl %/eco.tcl %/extract.tcl %/causes.tcl \
-	%/change.tcl %/change_route.tcl %/def_read.tcl
+	%/change.tcl %/change_route.tcl %/change_check.tcl %/def_read.tcl
 layout_inputs = $(filter-out $(layout_reads),$(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/*.sdc constraints/$(1)_*.sdc) flow/spares.tcl))
 layout_inputs_engine = $(wildcard build/tile/views/cre_tile.lef build/tile/views/cre_tile_slow.lib) $(ENGINE_AIM_TCL)
 layout_settings = $(FLOW_THREADS) $(LAYOUT_DONT_USE) $(CTS_TOOL_ARGS_tile) $(CTS_TOOL_ARGS_engine)
@@ -414,33 +414,35 @@ equiv-tile: final-tile
 # flow/engine/change.tcl rewires the base's spares in laypnr and drops the touched nets' wires. OpenROAD
 # routes those nets alone (flow/engine/change_route.tcl), with every other net held as special wires:
 # laypnr's router left 25,303 violations on such a layout, where OpenROAD's left none (log excerpt in
-# tools/logs/change_route_laypnr.txt). The routed nets are spliced into the patched DEF, which becomes the
-# final stage of the flow variant "change", whose report and GDS merge are the stock flow's.
+# tools/logs/change_route_laypnr.txt). The routed nets are spliced into the patched DEF and checked with
+# every net regular (flow/engine/change_check.tcl), since OpenROAD's router applies no corner spacing
+# against special wires; scripts/change_route.py mends what the check finds in further rounds and stops
+# after CHANGE_ROUNDS. The clean DEF becomes the final stage of the flow variant "change", whose report
+# and GDS merge are the stock flow's.
 CHANGE_DIR := build/engine/change
 CHANGE_RESULTS := build/engine/orfs/results/asap7/cre_engine/change
 CHANGE_LAYERS ?= M2-M4
 CHANGE_TOP_LAYER ?= M4
+CHANGE_ROUNDS ?= 5
+CHANGE_ROUTE_ARGS ?=
 CHANGE_LEFS = $(TILE_LEFS) build/tile/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 CHANGE_INPUTS = $(BASE_ENGINE_DEF) base/engine.digest flow/engine/change.tcl flow/engine/change_route.tcl \
-	scripts/splice_def.py flow/engine/flow.sdc build/tile/views/cre_tile.lef build/tile/final/cre_tile.gds
+	flow/engine/change_check.tcl scripts/change_route.py scripts/splice_def.py flow/engine/flow.sdc build/tile/views/cre_tile.lef build/tile/final/cre_tile.gds
 
 .PHONY: change-engine
 # private: the tile's stages, its prerequisites, keep their own thread count, or a later make call
 # redoes them on the top's (the stamps count the threads).
 change-engine: private FLOW_THREADS := $(ENGINE_THREADS)
 change-engine: base-restore-engine base-check-tile synth-engine
-	@$(call stage_begin,change,engine,$(CHANGE_INPUTS),$(ENGINE_RESULTS)/6_final.odb build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(engine_settings) $(CHANGE_LAYERS) $(CHANGE_TOP_LAYER)); \
+	@$(call stage_begin,change,engine,$(CHANGE_INPUTS),$(ENGINE_RESULTS)/6_final.odb build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(engine_settings) $(CHANGE_LAYERS) $(CHANGE_TOP_LAYER) $(CHANGE_ROUNDS) $(CHANGE_ROUTE_ARGS)); \
 	rm -rf $(CHANGE_DIR) $(CHANGE_RESULTS) && mkdir -p $(CHANGE_DIR) $(CHANGE_RESULTS) $(ENGINE_RESULTS) build/engine/final && \
 	CHANGE_LEFS="$(CHANGE_LEFS)" CHANGE_BASE_DEF=$(BASE_ENGINE_DEF) CHANGE_OUT=$(CHANGE_DIR) CHANGE_TOP_LAYER=$(CHANGE_TOP_LAYER) \
 	$(call laypnr_run,flow/engine/change.tcl,$(CHANGE_DIR)/change.log) && \
 	grep "^change:" $(CHANGE_DIR)/change.log && \
-	CHANGE_LEFS="$(CHANGE_LEFS)" CHANGE_DEF=$(CHANGE_DIR)/patched.def CHANGE_TOUCHED=$(CHANGE_DIR)/touched.txt \
-	CHANGE_LAYERS=$(CHANGE_LAYERS) CHANGE_OUT=$(CHANGE_DIR) \
-	$(OPENROAD) -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/engine/change_route.tcl \
-		> $(CHANGE_DIR)/route.log 2>&1 || { tail -30 $(CHANGE_DIR)/route.log; exit 1; }; \
-	grep -E "^change:|Number of violations|Total wire length =" $(CHANGE_DIR)/route.log | tail -4 && \
-	$(PYTHON) scripts/splice_def.py --patched $(CHANGE_DIR)/patched.def --routed $(CHANGE_DIR)/routed.def \
-		--touched $(CHANGE_DIR)/touched.txt --out $(CHANGE_DIR)/changed.def && \
+	CHANGE_LEFS="$(CHANGE_LEFS)" $(PYTHON) scripts/change_route.py --openroad $(OPENROAD) --threads $(FLOW_THREADS) \
+		--dir $(CHANGE_DIR) --layers $(CHANGE_LAYERS) --rounds $(CHANGE_ROUNDS) $(CHANGE_ROUTE_ARGS) \
+		> $(CHANGE_DIR)/rounds.log 2>&1 || { tail -30 $(CHANGE_DIR)/rounds.log; exit 1; }; \
+	grep "^change:" $(CHANGE_DIR)/rounds.log && \
 	DEF_LEFS="$(CHANGE_LEFS)" DEF_IN=$(CHANGE_DIR)/changed.def DEF_DB=$(CHANGE_RESULTS)/6_1_fill.odb \
 	$(call laypnr_run,flow/engine/def_read.tcl,$(CHANGE_DIR)/read.log) && \
 	cp flow/engine/flow.sdc $(CHANGE_RESULTS)/6_1_fill.sdc && \
