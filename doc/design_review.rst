@@ -136,25 +136,25 @@ The last column names the make target and the commit or layout run at which it w
      - Serious
      - Spare flops hang on ungated leaves of the register tree: at the top on the trunk's end, which the tree builder's ungated branch takes, and in the tile on ``clk`` itself.
      - The floorplan check traces every spare flop's clock back to ``clk`` through buffers and inverters only; ``make check-spares-broken`` moves one spare onto a clock gate's output and must fail.
-     - Release 1.4 run (``make signoff`` at 82b5c0d): the floorplan checks pass with 100 spare flops at the top and 48 in the tile. ``make check-spares-broken`` (in ``make own-check-failures``, release 1.4 checkout after the run): fails as it must on a spare flop moved onto a clock gate's output and on a top without spare flops.
+     - Both release 1.4 runs (``make signoff`` at 82b5c0d and at 79ccf8d): the floorplan checks pass with 100 spare flops at the top and 48 in the tile. ``make check-spares-broken`` (in ``make own-check-failures``, release 1.4 checkout after the first run): fails as it must on a spare flop moved onto a clock gate's output and on a top without spare flops.
    * - S2
      - An off port facing a defective neighbour stops a healthy engine again: while a config waits the off port drops nothing, its queue fills and the next flit trips the stop on every retry.
      - Serious
      - Only ports whose role is parent, child or bypass set ``link_fault``.
      - Testbench: the ``+faults`` phase of ``config-4`` overruns an off port on every port in turn while configs for this block hold the engine, and nothing may stop. ``make bench-fault-mutants`` kills the mutant without the role gating.
-     - Release 1.4 run: ``config-4`` with ``+faults`` passes in the bench and at gate level (sign-off's gatesim, 24 of 24 on the changed netlist). ``make bench-fault-mutants`` (release 1.4 checkout after the run): 20 of 20 killed, 18 of them at the pins.
+     - Both release 1.4 runs: ``config-4`` with ``+faults`` passes in the bench and at gate level (sign-off's gatesim, 24 of 24 on the changed netlist). ``make bench-fault-mutants`` (release 1.4 checkout after the first run): 20 of 20 killed, 18 of them at the pins.
    * - S3
      - One sticky bit, cleared by reset, cannot guide the recovery: after a stall the host resets and finds nothing, and one bit names no port.
      - Serious
      - ``link_fault[3:0]``, one bit per port, and a host procedure of clock stop, scan dump and then reset (integration notes, Link faults).
      - Testbench: the ``+faults`` phases of ``tree-1``, ``ring-3`` and ``stall-8`` overrun each port in turn as parent, child, ring and bypass port and check the stop's cycle; the own runs ``faults-21`` and ``faults-22`` also check the bit of that port alone. The integration notes give each bit's place in the scan chains.
-     - Release 1.4 run: ``tree-1``, ``ring-3`` and ``stall-8`` with ``+faults`` and the own runs ``faults-21`` and ``faults-22`` pass; ``make scan-engine`` passes on the changed netlist, whose chains hold the four bits.
+     - Both release 1.4 runs: ``tree-1``, ``ring-3`` and ``stall-8`` with ``+faults`` and the own runs ``faults-21`` and ``faults-22`` pass; ``make scan-engine`` passes on the changed netlist, whose chains hold the four bits.
    * - S4
      - Nothing ties a rebuilt base to the frozen one: a newer tool or another thread count rebuilds a different base, and the frozen check compares the change only with that start.
      - Serious
      - The base's final top DEF is committed (``base/engine.def.xz``) with a digest of its base layers and the versions of the tools that built it (``base/engine.digest``); the change stage restores it and stops unless the digest and versions agree. The tile is rebuilt and must equal the base's DEF, GDS and views.
      - ``make base-digest-broken`` moves one cell of the top by one site and must fail; ``make base-check-tile``.
-     - Release 1.4 run: the restored base matched its digest and the rebuilt tile the base's DEF, GDS and views before the change. ``make base-digest-broken`` (in ``make own-check-failures``, release 1.4 checkout after the run): fails as it must on the moved cell and on another layout tool version.
+     - Both release 1.4 runs: the restored base matched its digest and the rebuilt tile the base's DEF, GDS and views before the change. ``make base-digest-broken`` (in ``make own-check-failures``, release 1.4 checkout after the first run): fails as it must on the moved cell and on another layout tool version.
 
 Surviving mutants
 -----------------

@@ -454,7 +454,8 @@ The base is the layout of commit ebc374c, frozen in ``base/``: the top's final D
 
 - ``flow/engine/change.tcl`` names the spares it uses and the signals they take. A signal is taken from the net of its buffer tree nearest the spare, within the change's layers, and spare buffers relay signals that reach the hub only on the upper layers. The touched nets lose their wires.
 - ``flow/engine/change_route.tcl`` holds every other net as special wires, the clock trunk among them, and routes the touched nets alone on M2 to M4.
-- ``scripts/splice_def.py`` puts their wiring into the patched DEF, which the stock flow's final report and GDS merge take as their last stage.
+- ``scripts/splice_def.py`` puts their wiring into the patched DEF.
+- ``flow/engine/change_check.tcl`` reads the spliced DEF with every net regular and runs the router's rule check on it. The router keeps no corner spacing to special wires, so a routed net can end up 18 nm corner to corner from a held one, where M2 and M3 ask 20 nm. ``scripts/change_route.py`` runs the route, splice and check in rounds: a held net met that way is released (regular, with its wires kept) if it has no wire above M4, and the router mends the pair with small patches; beside a held net that reaches above M4 an obstruction moves the change's net. The script stops if a listed net changes a shape above M4, or after five rounds, and the list of rerouted nets (``rerouted.txt``), the obstructions, the check's report and each round's figures (``rounds.tsv``) stay in ``build/engine/change/``. The stock flow's final report and GDS merge take the clean DEF as their last stage.
 
 Sign-off's ``[frozen]`` check then holds the base layers, placement, pins, outline, ports and clock tree, and every layer from V4 up. A resize or a Vt swap would change the base layers, so timing and antenna fixes in a change use layer jumps and spare buffers only. The next change edits the table of spares in ``change.tcl`` (the used ones are listed above), renames the change's nets, and adds the registers it uses to ``registers.tsv`` for the equivalence check. Each changed metal or via layer is a new mask.
 

@@ -611,6 +611,22 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - -
      - 6
      - -
+   * - release-1.4 change, trials g to i
+     - the change's own rule check by round (``runs/release-1.4.rst``)
+     - -
+     - -
+     - -
+     - -
+     - 14 to 0
+     - -
+   * - release-1.4 (79ccf8d)
+     - top sign-off, whole: SIGNOFF PASS
+     - +13.9
+     - 0
+     - +9.0
+     - -
+     - 0
+     - -
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).

@@ -131,7 +131,8 @@ four threads as on the stage's six.
 .. image:: release-1.4-change.png
    :width: 640
 
-The change on the routed top (``scripts/change_picture.py``): the change's wires by layer (M2 red, M3
+The change on the routed top of the second release run (``scripts/change_picture.py`` on its final DEF
+and ``touched.txt``): the change's wires by layer (M2 red, M3
 blue, M4 green) and the used spare cells black. The valid relays run from the east and west strips along
 the spine, and from the north and south strips up and down the middle channel.
 
@@ -143,8 +144,8 @@ of the netlist names each used spare flop after the register of the RTL that it 
 (``build/engine/change/registers.tsv``), and the job starts from reset; the changed top is then proved
 equivalent.
 
-Release run
------------
+First release run
+-----------------
 
 ``make signoff`` ran at commit 82b5c0d from a clean checkout in an empty build folder (67 minutes). It
 rebuilt the tile, which equalled the base's DEF, GDS and views, restored the base, whose digest and tool
@@ -212,9 +213,8 @@ the working build, each judged by the router's own check on the spliced layout:
   after ten passes, and the spliced layout had 129 real ones with the touched nets.
 - Routing obstructions over the 14 corners: 5 violations left after 14 minutes.
 
-The first three gave the router spacing faults that it could not mend within its passes. What is
-left to try is a repair pass on the spliced layout with every net regular, where the router sees the
-rule, restricted to the touched nets; it is listed in ``signoff/pending``.
+The first three gave the router spacing faults that it could not mend within its passes. The fix that
+closed it is in the next section.
 
 ``make own-check-failures`` ran in the release checkout after the run and passed: each of the project's own
 checks failed on its bad input, the base's digest on a cell moved by one site and on another layout tool
@@ -223,4 +223,110 @@ the 20 mutants of the stop (18 of them at the pins). Its first start was stopped
 the tile's stages took the top's thread count and ran again, which commit 2681bca mends; the rebuilt
 tile still equalled the base's.
 
-What was not checked: a top with the change's route clean, and hence its sign-off.
+The change's check and its rounds
+---------------------------------
+
+The router's own rule check (``drt::check_drc``) finds the 14 corners when it reads the spliced DEF
+with every net regular, over the box of every cell that a touched net reaches (about 100 s on six
+threads); this is ``flow/engine/change_check.tcl``. In each case one net is touched and the other held:
+for example the touched ``net128823`` ends its M3 wire at y = 193.726 um beside a via patch, and the held
+``_20618_`` starts its M3 wire on the next track at y = 193.729 um, 18 nm across and 3 nm along. Ten of
+the 14 held nets have wires on M1 to M4 only; four (two clock nets among them) reach M5 or above.
+
+Three ways to mend them, each in rounds of route, splice and check (``scripts/change_route.py``), run on
+the first release run's patched DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Each round
+     - Violations on routed nets by round
+   * - g
+     - Only obstructions, 30 nm around each spot, and the change's nets routed again from the patched DEF
+     - 14, then 3: the router left the change's net through the obstruction at three of the spots
+       (``net128823`` twice, ``spare_hub_7_tielo_net``, shorts in its own report), stopped
+   * - h
+     - The held nets on M1 to M4 released and routed again with the change's nets from the patched DEF,
+       obstructions beside the others
+     - 14, 3, 8, 1, 1: each released net, routed again whole, met other held nets (the released
+       ``_23902_`` alone five), stopped after five rounds
+   * - i
+     - From the last round's DEF, every listed net keeps its wires (off its net while the global router
+       makes guides, then back); held nets on M1 to M4 released with their wires, obstructions beside
+       the others
+     - 14, 1, 0
+
+In trial i the router keeps the wires it is given and mends only what breaks its rules: each released
+net got one patch of 3 to 18 nm on M2 or M3 at the spot (``_20618_``: ``M3 ( 229365 193743 ) RECT ( -9 -18
+9 -14 )``, which lengthens its wire by 4 nm so that the two wires run side by side at 18 nm), and the
+obstructions moved the change's own nets away from the four held nets that reach M5. Releasing the four
+as well had mended them too, but the router then rerouted ``_10188_``'s M5 wire and patched
+``clknet_0__15122_`` on M5, which the frozen layers forbid; the script therefore stops if any listed
+net changes a shape above M4. Trial i is the stage: 86 nets routed again (76 of the change's, 10 held nets
+released), 5 obstructions, the same at six threads (CI's dry run) as at eight. The stage takes about 13
+minutes where it took 5.
+
+Second release run
+------------------
+
+``make signoff`` ran at commit 79ccf8d from a clean checkout in an empty build folder (64 minutes, with
+CI's dry run beside it for its first 27). It rebuilt the tile, which again equalled the base's DEF, GDS
+and views, restored the base, whose digest and tool versions matched, and made the change in three
+rounds, as trial i did:
+
+.. code-block:: text
+
+   change: round 0: 76 nets routed (0 released), 0 keep-outs, router 0 violations, check 14 on routed nets
+   change: round 1: 86 nets routed (10 released), 4 keep-outs, router 0 violations, check 1 on routed nets
+   change: round 2: 86 nets routed (10 released), 5 keep-outs, router 0 violations, check 0 on routed nets
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  frozen       18 of 18 items passed, 196 s
+   PASS  routing      6 of 6 items passed, 570 s
+   PASS  drc          3 of 3 items passed, 1331 s
+   figures: ... cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=86 ...
+   figures: ... power_mw=223.79 ... setup_slack_ns=0.013926 hold_slack_ns=0.008961 ...
+   SIGNOFF PASS engine: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Both levels are signed off. The top's figures equal the first release run's but for hold (+8.96 ps at
+FF against +8.97) and the flat block skew (92.0 ps at SS against 91.9): setup +13.9 ps at SS, port skew
+35.6 ps, IR drop 1.61%, 223.79 mW, mutants 27 of 30 and 19 of 20. Compared with the base's final DEF, the
+change's 76 nets have new wires on M2 and M3 (36 of them on M4 as well) and new vias on V1 to V3, whose
+V1 vias bring their M1 landing pads; each of the 10 released held nets gained one patch on M2 or M3,
+3 to 18 nm long, and nothing else. Sign-off's frozen check holds every layer from V4 up.
+The masks are those of the first release run: M1 (landing pads), V1, M2, V2, M3, V3 and M4.
+
+Every own check passed in the same run: the bench (17 runs), reset-x, scan of both levels, Vt mix (top
+SLVT 7.0%, RVT 87.2%; tile 11.1%, 73.4%), the floorplan checks with the spare clock check, the routed
+layout checks (top +13.9 ps and +9.0 ps with the change's check at 0 violations; tile as before),
+equivalence of both levels, flat timing (setup +13.9 ps at SS, hold +6.4 ps at FF), flat clock
+(insertion 417.9 to 509.9 ps, block skew 92.0 ps at SS and 54.9 ps at FF, tiles 21.6 ps), the IR sum
+(0.22% + 1.61% = 1.83%) and the tile against the base.
+
+.. list-table:: Release 1.4 against release 1.3 (top, sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4 (79ccf8d)
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks with the frozen check
+   * - Setup at SS / hold at FF
+     - +23.5 / +9.9 ps
+     - +13.9 / +9.0 ps
+   * - Port skew at SS
+     - 29.7 ps
+     - 35.6 ps
+   * - Power, IR drop
+     - 225.24 mW, 1.64%
+     - 223.79 mW, 1.61%
+   * - Routed top cells
+     - 59,067
+     - 59,975, 850 of them spares
+   * - Flat block skew at SS
+     - 61.0 ps
+     - 92.0 ps
+   * - New masks against the base
+     - all
+     - M1 (landing pads), V1, M2, V2, M3, V3, M4

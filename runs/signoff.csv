@@ -10,11 +10,11 @@ engine,exceptions,2
 engine,hold_slack_ns,0.008961
 engine,period_ns,0.741
 engine,power_mw,223.789
-engine,setup_slack_ns,0.013927
+engine,setup_slack_ns,0.013926
 engine,synth_cells,24349
 engine,throughput_gbps,1036.44
 engine,timed_endpoints,60942
-engine,wire_length_um,1.88247e+06
+engine,wire_length_um,1.88246e+06
 tile,bench_cycles,2072
 tile,bench_flits_per_cycle,1
 tile,bench_latency_cycles,12
