@@ -168,7 +168,9 @@ engine_script = $(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=$(3) ru
 	RUN_LOG_NAME_STEM=$(2) > /dev/null || { tail -30 $(call engine_log,$(2)); exit 1; }
 ENGINE_TARGETS := floorplan-engine place-engine groute-engine cts-engine route-engine eco-engine final-engine \
 	def-engine image-engine
-$(ENGINE_TARGETS): FLOW_THREADS := $(ENGINE_THREADS)
+# private, as for change-engine: under final-engine the tile's stages (through base-check-tile) would take
+# the top's thread count and, their stamps counting the threads, run again in a later make call.
+$(ENGINE_TARGETS): private FLOW_THREADS := $(ENGINE_THREADS)
 
 .PHONY: $(ENGINE_TARGETS) layout-engine
 floorplan-engine: synth-engine
