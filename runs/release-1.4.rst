@@ -330,3 +330,17 @@ equivalence of both levels, flat timing (setup +13.9 ps at SS, hold +6.4 ps at F
    * - New masks against the base
      - all
      - M1 (landing pads), V1, M2, V2, M3, V3, M4
+
+``make handoff`` and ``make handoff-check-broken`` passed afterwards in that checkout: the SPEF files are
+sign-off's extraction, the engine's Liberty arcs lie within 4.44 ps of sign-off's timing, and all 12
+hand-off SDC files read every port's arcs within 0.000 ps of the project's own. ``make
+own-check-failures`` passed there too (21 minutes): every own check failed on its bad input, the new
+``check-layout-change-broken`` among them (the routed top's check fails on a copy of the change's check
+report with one corner spacing added on a rerouted net). In that call, and in CI's dry run at 79ccf8d,
+``final-engine`` handed the top's six threads down to the tile's stages, which then ran again; the
+rebuilt tile equalled the base's, and commit 1244b64 keeps each level's thread count to its own stages.
+CI's dry run from a clean clone at 1244b64 passed 20 of 20 steps in 24.7 minutes (1,480 s; at 79ccf8d,
+26.6 minutes with the tile built twice; release 1.3, 11.9 minutes), with ``own-check-failures`` running
+beside it for its first half. Its ``final-engine`` step (878 s) is now the change stage alone: the
+change's three rounds take about 11 of those minutes, where the single route of the first release run
+took about 4. Later commits change documents only.
