@@ -3,16 +3,16 @@
 
 CHECK_LEFS = $(TILE_LEFS) $(MACRO_LEFS_$(1))
 CHECK_LIBS_tile = $(foreach vt,R L SL,$(call asap7_libs,$(vt),$(1)))
-CHECK_LIBS_engine = $(CHECK_LIBS_tile) build/tile/views/cre_tile_$(if $(filter SS,$(1)),slow,fast).lib \
+CHECK_LIBS_engine = $(CHECK_LIBS_tile) build/tile$(GRADE)/views/cre_tile_$(if $(filter SS,$(1)),slow,fast).lib \
 	$(ASAP7_LIBS)/fakeram7_256x256.lib
 CHECK_RC_tile = rc.tcl
 CHECK_RC_engine = wire_rc.tcl
-CHECK_SDC_tile ?= constraints/tile_func.sdc
-CHECK_SDC_engine ?= constraints/engine_func.sdc
-CHECK_OUT ?= build/ci
+CHECK_SDC_tile ?= constraints/tile$(GRADE)_func.sdc
+CHECK_SDC_engine ?= constraints/engine$(GRADE)_func.sdc
+CHECK_OUT ?= build/ci$(GRADE)
 # A metal-only change's own rule check and its rerouted nets (scripts/change_route.py).
-CHANGE_CHECK = build/engine/change/check.rpt
-CHANGE_REROUTED = build/engine/change/rerouted.txt
+CHANGE_CHECK = build/engine$(GRADE)/change/check.rpt
+CHANGE_REROUTED = build/engine$(GRADE)/change/rerouted.txt
 
 # The routed checks read the final DEF in OpenROAD, whose timer sign-off runs. laypnr's timer takes the
 # clock arrival at an output budget's -reference_pin on the capture side (early for setup, late for hold,
@@ -20,8 +20,8 @@ CHANGE_REROUTED = build/engine/change/rerouted.txt
 # SPEF of release 1.3, laypnr read the tile's east_tx_data[31] at +4.8 ps of setup against +27.5, and the
 # top's scan_out[8] at +7.3 ps of hold against +35.6. The tile is extracted in the check as sign-off
 # extracts it, and the top reads the SPEF of flow/engine/extract.tcl, which equals sign-off's.
-CHECK_DEF_tile = build/tile/final/cre_tile.def
-CHECK_DEF_engine = build/engine/final/cre_engine.def
+CHECK_DEF_tile = build/tile$(GRADE)/final/cre_tile.def
+CHECK_DEF_engine = build/engine$(GRADE)/final/cre_engine.def
 CHECK_PARASITICS_tile = CHECK_EXTRACT=$(CHECK_OUT)/layout-tile-route-$(1).spef
 CHECK_PARASITICS_engine = CHECK_SPEF=$(ENGINE_SPEF)
 CHECK_TOOL_place = $(LAYPNR) -no_init
@@ -42,32 +42,32 @@ check-layout-$(1)-place: $(call results,$(1))/3_place.odb
 	mkdir -p $(CHECK_OUT)
 	$$(call check_layout_run,$(1),place,SS)
 	$$(call check_layout_run,$(1),place,FF)
-	$$(PYTHON) scripts/check_layout.py --level $(1) --stage place \
+	$$(PYTHON) scripts/check_layout.py --level $(1)$(GRADE) --stage place \
 		--log $$(call check_log,$(1),place,SS) --fast-log $$(call check_log,$(1),place,FF)
 
 check-layout-$(1)-route: $(CHECK_DEF_$(1))
 	mkdir -p $(CHECK_OUT)
 	$$(call check_layout_run,$(1),route,SS)
 	$$(call check_layout_run,$(1),route,FF)
-	$$(PYTHON) scripts/check_layout.py --level $(1) --stage route \
+	$$(PYTHON) scripts/check_layout.py --level $(1)$(GRADE) --stage route \
 		--log $$(call check_log,$(1),route,SS) --fast-log $$(call check_log,$(1),route,FF) \
-		--drc $(if $(and $(filter engine,$(1)),$(ENGINE_CHANGE)),build/engine/change/route.log,build/$(1)/orfs/logs/asap7/cre_$(1)/base/$(if $(filter engine,$(1)),5_4_eco,5_2_route).log) \
+		--drc $(if $(and $(filter engine,$(1)),$(ENGINE_CHANGE)),build/engine$(GRADE)/change/route.log,build/$(1)$(GRADE)/orfs/logs/asap7/cre_$(1)/base/$(if $(filter engine,$(1)),5_4_eco,5_2_route).log) \
 		$(if $(and $(filter engine,$(1)),$(ENGINE_CHANGE)),--change-check $(CHANGE_CHECK) --rerouted $(CHANGE_REROUTED))
 endef
 
 $(eval $(call check_layout_level,tile))
 $(eval $(call check_layout_level,engine))
 check-layout-engine-route: $(ENGINE_SPEF)
-build/tile/final/cre_tile.def: views-tile ;
+build/tile$(GRADE)/final/cre_tile.def: views-tile ;
 
 # The routed tile's check must fail on constraints whose outputs are due 30 ps sooner, which sign-off
 # reads as a miss of 2.5 ps, and which give the scan outputs no budget.
-CHECK_BROKEN := build/ci/broken
+CHECK_BROKEN := build/ci$(GRADE)/broken
 .PHONY: check-layout-tile-route-broken
 check-layout-tile-route-broken: $(CHECK_DEF_tile)
 	mkdir -p $(CHECK_BROKEN)
 	sed -e 's/-max 500 \[all_outputs\]/-max 530 [get_ports *_tx_data*]/' \
-		-e 's/-min 0 \[all_outputs\]/-min 0 [get_ports *_tx_data*]/' constraints/tile_func.sdc > $(CHECK_BROKEN)/tile_func.sdc
+		-e 's/-min 0 \[all_outputs\]/-min 0 [get_ports *_tx_data*]/' constraints/tile$(GRADE)_func.sdc > $(CHECK_BROKEN)/tile_func.sdc
 	test $$(grep -c '\[get_ports \*_tx_data\*\]$$' $(CHECK_BROKEN)/tile_func.sdc) -eq 2
 	if $(MAKE) --no-print-directory -o $(CHECK_DEF_tile) check-layout-tile-route CHECK_OUT=$(CHECK_BROKEN) \
 		CHECK_SDC_tile=$(CHECK_BROKEN)/tile_func.sdc > $(CHECK_BROKEN)/check.log 2>&1; then \
@@ -87,20 +87,20 @@ check-layout-change-broken:
 	printf 'violation type: Corner Spacing\n\tsrcs: net:%s net:held_net\n\tbbox = (200.0000, 200.0000) - (200.0180, 200.0000) on Layer M3\n' \
 		"$$(head -1 $(CHANGE_REROUTED))" >> $(CHECK_BROKEN)/change_check.rpt
 	if $(PYTHON) scripts/check_layout.py --level engine --stage route --log $(call check_log,engine,route,SS) \
-		--fast-log $(call check_log,engine,route,FF) --drc build/engine/change/route.log \
+		--fast-log $(call check_log,engine,route,FF) --drc build/engine$(GRADE)/change/route.log \
 		--change-check $(CHECK_BROKEN)/change_check.rpt --rerouted $(CHANGE_REROUTED) > $(CHECK_BROKEN)/change.log 2>&1; then \
 		echo "check-layout-change-broken: the check passed a bad input"; exit 1; fi
 	grep "^LAYOUT FAIL change_check_violations = 1" $(CHECK_BROKEN)/change.log
 	@echo "check-layout-change-broken: the bad input failed on the change's check"
 
-build/tile/3_place.def: $(TILE_RESULTS)/3_place.odb
+build/tile$(GRADE)/3_place.def: $(TILE_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory def-tile STAGE=3_place
 
 # TOP EQUIVALENCE
 # eqcheck proves the top's routed netlist, scan stitched, against its RTL, with the tiles and SRAMs as black
 # boxes compared at their pins. Scan is held off, and the scan outputs, which the stitching rewires, leave
 # both sides. The target reads what final-engine left and runs no layout stage itself.
-EQUIV_ENGINE_DIR = build/engine/equiv
+EQUIV_ENGINE_DIR = build/engine$(GRADE)/equiv
 EQUIV_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
 EQUIV_ENGINE_LIBS = $(EQUIV_LIBS) $(ASAP7_LIBS)/fakeram7_256x256.lib
 EQUIV_ENGINE_RTL = $(filter-out rtl/cre_tile%.sv rtl/cre_lane.sv rtl/cre_fp_%.sv,$(ENGINE_RTL))
@@ -117,7 +117,7 @@ EQUIV_GATE_COPIES := clk_gate_copy_
 # A metal-only change keeps its spare flops' names, and eqcheck pairs no register with them (INCONCLUSIVE,
 # exit 2, on the release 1.4 change). The change stage lists the synthesized register that each used spare
 # stands for, and eqcheck's copy of the netlist takes those names.
-EQUIV_ENGINE_REGISTERS ?= $(wildcard build/engine/change/registers.tsv)
+EQUIV_ENGINE_REGISTERS ?= $(wildcard build/engine$(GRADE)/change/registers.tsv)
 
 # Arguments: folder, netlist. Every step before eqcheck ends the recipe on a fault, and the call leaves
 # eqcheck's exit status.
@@ -166,7 +166,7 @@ equiv-engine:
 # Bad inputs that must fail: a copy of a link gate whose enable comes from the configuration gate, which
 # merges into that gate and must end NOT-EQUIVALENT (exit 1), and a copy enabled by rst_n, which the merge
 # must refuse.
-EQUIV_BROKEN_DIR = build/engine/equiv-broken
+EQUIV_BROKEN_DIR = build/engine$(GRADE)/equiv-broken
 equiv_move_enable = sed "/ $(EQUIV_GATE_COPIES)0 (/,/;/s/\.ENA([^)]*)/.ENA($(1))/" $(EQUIV_ENGINE_NETLIST) > $(2) && \
 	! cmp -s $(EQUIV_ENGINE_NETLIST) $(2)
 equiv-engine-broken:
@@ -193,12 +193,12 @@ equiv-engine-broken:
 
 # The top's global route before the clock tree: the setup slack after its repair on the routes and the
 # router's overflow, as groute-engine reports them.
-ENGINE_GROUTE_LOG = build/engine/orfs/logs/asap7/cre_engine/base/5_1_grt.log
+ENGINE_GROUTE_LOG = build/engine$(GRADE)/orfs/logs/asap7/cre_engine/base/5_1_grt.log
 .PHONY: check-layout-engine-groute
 check-layout-engine-groute: $(ENGINE_RESULTS)/5_1_grt.odb
-	mkdir -p build/ci
+	mkdir -p build/ci$(GRADE)
 	{ grep -E "^wns max" $(ENGINE_GROUTE_LOG) | tail -1 | awk '{printf "figure setup_wns_ps %.1f\n", $$3 * 1}'; \
 	  awk '$$1 == "Router" {print "figure groute_overflow", $$NF}' $(ENGINE_REPORTS)/5_1_grt_layers.txt; \
-	} > build/ci/layout-engine-groute.log
-	cat build/ci/layout-engine-groute.log
-	$(PYTHON) scripts/check_layout.py --level engine --stage groute --log build/ci/layout-engine-groute.log
+	} > build/ci$(GRADE)/layout-engine-groute.log
+	cat build/ci$(GRADE)/layout-engine-groute.log
+	$(PYTHON) scripts/check_layout.py --level engine$(GRADE) --stage groute --log build/ci$(GRADE)/layout-engine-groute.log

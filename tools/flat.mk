@@ -1,7 +1,7 @@
 # Flat timing and clock of the top with its tiles as routed netlists, in laypnr, and the IR drop sum of
 # the levels. Each check prints figure lines and ends with its PASS or FAIL line.
 
-FLAT_DIR := build/flat
+FLAT_DIR := build/flat$(GRADE)
 FLAT_LAYPNR ?= laypnr
 FLAT_THREADS := 4
 FLAT_CORNERS := SS FF
@@ -13,15 +13,15 @@ FLAT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # top until it has signed off: a netlist and estimated wires written from one of its saved stages.
 FLAT_SOURCE ?= signoff
 FLAT_RESULTS ?= $(FLAT_DIR)/$(FLAT_SOURCE)
-FLAT_TILE_SIGNOFF ?= build/signoff/tile
-FLAT_ENGINE_SIGNOFF ?= build/signoff/engine
+FLAT_TILE_SIGNOFF ?= build/signoff/tile$(GRADE)
+FLAT_ENGINE_SIGNOFF ?= build/signoff/engine$(GRADE)
 FLAT_TILE_NETLIST ?= $(FLAT_TILE_SIGNOFF)/layout/final.v
 FLAT_TILE_SPEF ?=
 flat_tile_spef = $(or $(FLAT_TILE_SPEF),$(FLAT_TILE_SIGNOFF)/parasitics/$(1).spef)
 
 FLAT_TOP_NETLIST_signoff = $(FLAT_ENGINE_SIGNOFF)/layout/final.v
 flat_top_spef_signoff = $(FLAT_ENGINE_SIGNOFF)/parasitics/$(1).spef
-FLAT_PLACE_DB ?= build/engine/orfs/results/asap7/cre_engine/base/3_place.odb
+FLAT_PLACE_DB ?= build/engine$(GRADE)/orfs/results/asap7/cre_engine/base/3_place.odb
 FLAT_ESTIMATE ?= placement
 FLAT_TOP_NETLIST_place = $(FLAT_RESULTS)/cre_engine.v
 flat_top_spef_place = $(FLAT_RESULTS)/cre_engine.spef
@@ -66,7 +66,7 @@ FLAT_PREPARE_place := flat-place-wires
 # input leaves no summary, which the report counts as a failure.
 flat_summary = $(FLAT_RESULTS)/$(1)/$(2)/summary.tsv
 flat_inputs = $(FLAT_TOP_NETLIST) $(call flat_top_spef,$(2)) $(FLAT_TILE_NETLIST) $(call flat_tile_spef,$(2)) \
-	constraints/engine_$(1).sdc
+	constraints/engine$(GRADE)_$(1).sdc
 
 define flat_session
 $(call flat_summary,$(1),$(2)): $(wildcard $(call flat_inputs,$(1),$(2))) flow/flat_timing.tcl $(call flat_libs,$(2))
@@ -79,7 +79,7 @@ $(call flat_summary,$(1),$(2)): $(wildcard $(call flat_inputs,$(1),$(2))) flow/f
 	FLAT_OUT=$$(dir $$@) FLAT_TOP=cre_engine FLAT_TILE=cre_tile FLAT_LIBS="$(call flat_libs,$(2))" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_tile_spef,$(2)) \
-	FLAT_SDC=constraints/engine_$(1).sdc \
+	FLAT_SDC=constraints/engine$(GRADE)_$(1).sdc \
 	$(FLAT_LAYPNR) -no_init -threads $(FLAT_THREADS) -exit flow/flat_timing.tcl > $$(dir $$@)session.log 2>&1 \
 		|| { tail -20 $$(dir $$@)session.log; exit 1; }; \
 	echo "flat $(1) $(2): $$$$(( $$$$(date +%s) - start )) s"

@@ -27,7 +27,8 @@ SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # DFFHQx4 has no scan twin, and flops and clock gates other than RVT are kept out.
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DH* DL* \
 	DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
-SYNTH_EFFORT ?= medium
+# The grade is built at high effort, which its tighter clock repays in repair.
+SYNTH_EFFORT ?= $(if $(GRADE),high,medium)
 
 TILE_RTL ?= rtl/cre_pkg.sv rtl/cre_tile.sv rtl/cre_tile_queue.sv rtl/cre_tile_out_queue.sv rtl/cre_lane.sv rtl/cre_fp_add.sv rtl/cre_fp_lzc28.sv rtl/cre_clock_gate.sv
 ENGINE_RTL ?= rtl/cre_pkg.sv $(filter-out rtl/cre_pkg.sv $(filter-out rtl/cre_tile.sv,$(TILE_RTL)),$(wildcard rtl/cre_*.sv)) rtl/cre_clock_gate.sv
@@ -42,18 +43,18 @@ gatesyn_run = mkdir -p $(dir $(1)) $(2) && \
 	awk '$$NF ~ /_ASAP7_75t_/ { split($$NF, name, "_"); count[name[4]] += $$1; total += $$1 } \
 	END { for (vt in count) printf "%s %d %.1f%%\n", vt, count[vt], 100 * count[vt] / total }' $(2)/cells.txt | tee $(2)/vt_mix.txt
 
-TILE_NETLIST := build/tile/synth/cre_tile.v
-ENGINE_NETLIST := build/engine/synth/cre_engine.v
+TILE_NETLIST := build/tile$(GRADE)/synth/cre_tile.v
+ENGINE_NETLIST := build/engine$(GRADE)/synth/cre_engine.v
 
 # STAGE STAMPS
 # A stage runs again only when the sha256 of its inputs differs from its stamp in build/LEVEL/stamps, or
 # its result is missing. Arguments: stage, level, input files, results, settings that also count.
-stage_begin = mkdir -p build/$(2)/stamps && \
-	{ sha256sum $(3) && echo 'settings $(strip $(5))'; } > build/$(2)/stamps/$(1).new && \
-	if ls $(4) > /dev/null 2>&1 && cmp -s build/$(2)/stamps/$(1).new build/$(2)/stamps/$(1).sha256; then \
-		echo "$(1)-$(2) is up to date"; rm build/$(2)/stamps/$(1).new; exit 0; \
-	fi && rm -f build/$(2)/stamps/$(1).sha256 && echo "$(1)-$(2): inputs changed, running"
-stage_end = mv build/$(2)/stamps/$(1).new build/$(2)/stamps/$(1).sha256
+stage_begin = mkdir -p build/$(2)$(GRADE)/stamps && \
+	{ sha256sum $(3) && echo 'settings $(strip $(5))'; } > build/$(2)$(GRADE)/stamps/$(1).new && \
+	if ls $(4) > /dev/null 2>&1 && cmp -s build/$(2)$(GRADE)/stamps/$(1).new build/$(2)$(GRADE)/stamps/$(1).sha256; then \
+		echo "$(1)-$(2) is up to date"; rm build/$(2)$(GRADE)/stamps/$(1).new; exit 0; \
+	fi && rm -f build/$(2)$(GRADE)/stamps/$(1).sha256 && echo "$(1)-$(2): inputs changed, running"
+stage_end = mv build/$(2)$(GRADE)/stamps/$(1).new build/$(2)$(GRADE)/stamps/$(1).sha256
 
 SYNTH_SETTINGS = $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_THREADS)
 
@@ -62,16 +63,16 @@ synth: synth-tile synth-engine
 
 # The stages folder guides the equivalence check of this same netlist.
 synth-tile:
-	@$(call stage_begin,synth,tile,$(TILE_RTL) constraints/tile_func.sdc tools/synth.tcl,$(TILE_NETLIST),$(SYNTH_SETTINGS)); \
-	rm -rf build/tile/synth/stages; \
-	$(call gatesyn_run,$(TILE_NETLIST),build/tile/synth/reports,cre_tile,$(TILE_RTL),constraints/tile_func.sdc,,,build/tile/synth/stages) && \
+	@$(call stage_begin,synth,tile,$(TILE_RTL) constraints/tile$(GRADE)_func.sdc tools/synth.tcl,$(TILE_NETLIST),$(SYNTH_SETTINGS)); \
+	rm -rf build/tile$(GRADE)/synth/stages; \
+	$(call gatesyn_run,$(TILE_NETLIST),build/tile$(GRADE)/synth/reports,cre_tile,$(TILE_RTL),constraints/tile$(GRADE)_func.sdc,,,build/tile$(GRADE)/synth/stages) && \
 	$(call stage_end,synth,tile)
 
 # The tiles are black boxes with their slow view where one exists; the SRAM comes from its own view.
-ENGINE_MACRO_LIBS = $(wildcard build/tile/views/cre_tile_slow.lib) $(ASAP7_LIBS)/fakeram7_256x256.lib
+ENGINE_MACRO_LIBS = $(wildcard build/tile$(GRADE)/views/cre_tile_slow.lib) $(ASAP7_LIBS)/fakeram7_256x256.lib
 synth-engine:
-	@$(call stage_begin,synth,engine,$(ENGINE_RTL) constraints/engine_func.sdc tools/synth.tcl $(ENGINE_MACRO_LIBS),$(ENGINE_NETLIST),$(SYNTH_SETTINGS)); \
-	$(call gatesyn_run,$(ENGINE_NETLIST),build/synth_engine/reports,cre_engine,$(ENGINE_RTL),constraints/engine_func.sdc,$(ENGINE_MACRO_LIBS),cre_tile) && \
+	@$(call stage_begin,synth,engine,$(ENGINE_RTL) constraints/engine$(GRADE)_func.sdc tools/synth.tcl $(ENGINE_MACRO_LIBS),$(ENGINE_NETLIST),$(SYNTH_SETTINGS)); \
+	$(call gatesyn_run,$(ENGINE_NETLIST),build/synth_engine$(GRADE)/reports,cre_engine,$(ENGINE_RTL),constraints/engine$(GRADE)_func.sdc,$(ENGINE_MACRO_LIBS),cre_tile) && \
 	$(call stage_end,synth,engine)
 
 $(TILE_NETLIST): synth-tile ;
@@ -101,21 +102,21 @@ EXTRACT_TOOL_ARGS := -for_timing
 ENGINE_AIM_TCL := tools/aim.tcl
 HOLD_TOOL_ARGS_engine := -hold_missed_only
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)$(GRADE)/config.mk WORK_HOME=$(CURDIR)/build/$(1)$(GRADE)/orfs \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS_$(1))" \
 	HOLD_TOOL_ARGS="$(HOLD_TOOL_ARGS_$(1))" $(if $(filter engine,$(1)),ENGINE_AIM_TCL=$(CURDIR)/$(ENGINE_AIM_TCL)) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(2) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-	-o $(CURDIR)/build/$(1)/orfs/results/asap7/cre_$(1)/base/1_2_yosys.v \
-	-o $(CURDIR)/build/$(1)/orfs/results/asap7/cre_$(1)/base/1_2_yosys.sdc
-results = build/$(1)/orfs/results/asap7/cre_$(1)/base
+	-o $(CURDIR)/build/$(1)$(GRADE)/orfs/results/asap7/cre_$(1)/base/1_2_yosys.v \
+	-o $(CURDIR)/build/$(1)$(GRADE)/orfs/results/asap7/cre_$(1)/base/1_2_yosys.sdc
+results = build/$(1)$(GRADE)/orfs/results/asap7/cre_$(1)/base
 
 # Files whose content every stage of a level depends on. The top also reads the tile's views. Reports,
 # pictures, views and the ECO read a stage without changing the stages before them.
 layout_reads = %/report.tcl %/place_report.tcl %/views.tcl %/def.tcl %/eco.tcl %/extract.tcl %/causes.tcl \
 	%/change.tcl %/change_route.tcl %/change_check.tcl %/def_read.tcl
-layout_inputs = $(filter-out $(layout_reads),$(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/*.sdc constraints/$(1)_*.sdc) flow/spares.tcl))
-layout_inputs_engine = $(wildcard build/tile/views/cre_tile.lef build/tile/views/cre_tile_slow.lib) $(ENGINE_AIM_TCL)
+layout_inputs = $(filter-out $(layout_reads),$(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/*.sdc constraints/$(1)$(GRADE)_func.sdc constraints/$(1)$(GRADE)_shift.sdc $(if $(GRADE),flow/$(1)$(GRADE)/*.tcl flow/$(1)$(GRADE)/*.mk flow/$(1)$(GRADE)/*.sdc)) flow/spares.tcl))
+layout_inputs_engine = $(wildcard build/tile$(GRADE)/views/cre_tile.lef build/tile$(GRADE)/views/cre_tile_slow.lib) $(ENGINE_AIM_TCL)
 layout_settings = $(FLOW_THREADS) $(LAYOUT_DONT_USE) $(CTS_TOOL_ARGS_tile) $(CTS_TOOL_ARGS_engine)
 
 define layout_level
@@ -124,7 +125,7 @@ floorplan-$(1): synth-$(1)
 	@$$(call stage_begin,floorplan,$(1),$(2) $$(call layout_inputs,$(1)) $$(layout_inputs_$(1)),$(call results,$(1))/2_floorplan.odb,$$(layout_settings)); \
 	mkdir -p $(call results,$(1)) && \
 	cp $(2) $(call results,$(1))/1_2_yosys.v && \
-	cp flow/$(1)/flow.sdc $(call results,$(1))/1_2_yosys.sdc && \
+	cp flow/$(1)$(GRADE)/flow.sdc $(call results,$(1))/1_2_yosys.sdc && \
 	$(call orfs,$(1),$(2)) do-1_synth do-floorplan && \
 	$$(call stage_end,floorplan,$(1))
 place-$(1): floorplan-$(1)
@@ -156,14 +157,14 @@ layout-tile: views-tile
 # floorplan. Scripts given in ENGINE_READS only report on a stage and count for none before it.
 ENGINE_THREADS := 6
 ENGINE_RESULTS := $(call results,engine)
-ENGINE_REPORTS := build/engine/orfs/reports/asap7/cre_engine/base
+ENGINE_REPORTS := build/engine$(GRADE)/orfs/reports/asap7/cre_engine/base
 ENGINE_READS := %/global_route.tcl %/congestion.py %/image.py
 ENGINE_TREE := %/tree.tcl %/cts.tcl %/clock_report.tcl %/vt_swap.tcl
 ENGINE_ROUTE := %/route_keep.tcl
 engine_inputs = $(filter-out $(ENGINE_READS) $(ENGINE_TREE) $(ENGINE_ROUTE),$(call layout_inputs,engine)) $(layout_inputs_engine)
 engine_tree_inputs = $(filter-out $(ENGINE_READS) $(ENGINE_ROUTE),$(call layout_inputs,engine)) $(layout_inputs_engine)
 engine_settings = $(layout_settings) $(HOLD_TOOL_ARGS_engine)
-engine_log = build/engine/orfs/logs/asap7/cre_engine/base/$(1).log
+engine_log = build/engine$(GRADE)/orfs/logs/asap7/cre_engine/base/$(1).log
 engine_script = $(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=$(3) run RUN_SCRIPT=$(CURDIR)/flow/engine/$(1) \
 	RUN_LOG_NAME_STEM=$(2) > /dev/null || { tail -30 $(call engine_log,$(2)); exit 1; }
 ENGINE_TARGETS := floorplan-engine place-engine groute-engine cts-engine route-engine eco-engine final-engine \
@@ -177,7 +178,7 @@ floorplan-engine: synth-engine
 	@$(call stage_begin,floorplan,engine,$(ENGINE_NETLIST) $(engine_inputs),$(ENGINE_RESULTS)/2_floorplan.odb,$(engine_settings)); \
 	mkdir -p $(ENGINE_RESULTS) && \
 	cp $(ENGINE_NETLIST) $(ENGINE_RESULTS)/1_2_yosys.v && \
-	cp flow/engine/flow.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc && \
+	cp flow/engine$(GRADE)/flow.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc && \
 	$(call orfs,engine,$(ENGINE_NETLIST)) do-1_synth do-floorplan && \
 	$(call stage_end,floorplan,engine)
 
@@ -240,13 +241,13 @@ route-engine: groute-engine
 # tools/eco_hold_engine.tcl pads the routed top's hold on OpenROAD's extraction of the route and writes
 # 5_route.odb again from 5_route_routed.odb.
 ENGINE_HOLD_ECO_MARGIN ?= 10.5
-ENGINE_ECO_DIR := build/engine/eco
+ENGINE_ECO_DIR := build/engine$(GRADE)/eco
 eco-engine: route-engine
 	@$(call stage_begin,eco,engine,$(ENGINE_RESULTS)/5_route_routed.odb $(engine_tree_inputs) tools/eco_hold_engine.tcl flow/engine/extract.tcl,$(ENGINE_RESULTS)/5_route.odb,$(engine_settings) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_HOLD_ECO_MARGIN)); \
 	mkdir -p $(ENGINE_ECO_DIR) && \
 	DEF_DB=$(ENGINE_RESULTS)/5_route_routed.odb DEF_OUT=$(ENGINE_ECO_DIR)/5_route.def \
 	$(call laypnr_run,flow/engine/def.tcl,$(ENGINE_ECO_DIR)/def.log) && \
-	EXTRACT_LEFS="$(TILE_LEFS) build/tile/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
+	EXTRACT_LEFS="$(TILE_LEFS) build/tile$(GRADE)/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
 	EXTRACT_LIBERTY=$(ASAP7_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz EXTRACT_DEF=$(ENGINE_ECO_DIR)/5_route.def \
 	EXTRACT_SPEF=$(ENGINE_ECO_DIR)/5_route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(OPENROAD) -no_splash -no_init -threads 4 -exit flow/engine/extract.tcl > $(ENGINE_ECO_DIR)/extract.log 2>&1 \
@@ -265,17 +266,17 @@ ENGINE_FINAL_ESTIMATE ?=
 # From release 1.4 the top is the frozen base with a metal-only change (base/engine.digest, base.mk). The
 # stages above then build a full layout of the checkout's RTL for the flow's own checks, and final-engine
 # is the change on the restored base (change-engine below).
-ENGINE_CHANGE := $(wildcard base/engine.digest)
+ENGINE_CHANGE := $(ENGINE_FROM_BASE)
 ifeq ($(ENGINE_CHANGE),)
 final-engine: eco-engine
-	@$(call stage_begin,final,engine,$(ENGINE_RESULTS)/5_route.odb $(engine_tree_inputs) build/tile/final/cre_tile.gds,$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(engine_settings) $(ENGINE_FINAL_ESTIMATE)); \
-	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 ADDITIONAL_GDS=$(CURDIR)/build/tile/final/cre_tile.gds \
+	@$(call stage_begin,final,engine,$(ENGINE_RESULTS)/5_route.odb $(engine_tree_inputs) build/tile$(GRADE)/final/cre_tile.gds,$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds build/engine$(GRADE)/final/cre_engine.def build/engine$(GRADE)/final/cre_engine.gds,$(engine_settings) $(ENGINE_FINAL_ESTIMATE)); \
+	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 ADDITIONAL_GDS=$(CURDIR)/build/tile$(GRADE)/final/cre_tile.gds \
 		$(if $(ENGINE_FINAL_ESTIMATE),RCX_RULES=) \
 		GDS_ALLOW_EMPTY=fakeram7_256x256 do-finish do-gds > /dev/null || { tail -30 $(call engine_log,6_report); exit 1; }; \
-	mkdir -p build/engine/final && \
-	DEF_DB=$(ENGINE_RESULTS)/6_final.odb DEF_OUT=build/engine/final/cre_engine.def \
-	$(call laypnr_run,flow/engine/def.tcl,build/engine/final/def.log) && \
-	cp $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.gds && \
+	mkdir -p build/engine$(GRADE)/final && \
+	DEF_DB=$(ENGINE_RESULTS)/6_final.odb DEF_OUT=build/engine$(GRADE)/final/cre_engine.def \
+	$(call laypnr_run,flow/engine/def.tcl,build/engine$(GRADE)/final/def.log) && \
+	cp $(ENGINE_RESULTS)/6_final.gds build/engine$(GRADE)/final/cre_engine.gds && \
 	$(call stage_end,final,engine)
 
 else
@@ -288,13 +289,13 @@ layout-engine: final-engine
 # (flow/engine/extract.tcl): laypnr's extraction spreads couplings along each wire, and read setup up to
 # 4 ps and hold up to 7 ps away from sign-off on release 1.2.
 OPENROAD ?= openroad
-ENGINE_SPEF := build/engine/final/cre_engine.spef
-$(ENGINE_SPEF): build/engine/final/cre_engine.def flow/engine/extract.tcl flow/engine/wire_rc.tcl flow/engine/layer_rc.tcl
-	EXTRACT_LEFS="$(TILE_LEFS) build/tile/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
+ENGINE_SPEF := build/engine$(GRADE)/final/cre_engine.spef
+$(ENGINE_SPEF): build/engine$(GRADE)/final/cre_engine.def flow/engine/extract.tcl flow/engine/wire_rc.tcl flow/engine/layer_rc.tcl
+	EXTRACT_LEFS="$(TILE_LEFS) build/tile$(GRADE)/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
 	EXTRACT_LIBERTY=$(ASAP7_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/engine/extract.tcl \
-		> build/engine/final/extract.log 2>&1 || { tail -20 build/engine/final/extract.log; exit 1; }
-build/engine/final/cre_engine.def: final-engine ;
+		> build/engine$(GRADE)/final/extract.log 2>&1 || { tail -20 build/engine$(GRADE)/final/extract.log; exit 1; }
+build/engine$(GRADE)/final/cre_engine.def: final-engine ;
 
 $(ENGINE_RESULTS)/2_floorplan.odb: floorplan-engine ;
 $(ENGINE_RESULTS)/3_place.odb: place-engine ;
@@ -304,67 +305,67 @@ $(ENGINE_RESULTS)/5_route_routed.odb: route-engine ;
 $(ENGINE_RESULTS)/5_route.odb: eco-engine ;
 $(ENGINE_RESULTS)/6_final.odb: final-engine ;
 
-# STAGE=3_place gives build/engine/3_place.def, the placed top for sign-off's early run and the floorplan check.
+# STAGE=3_place gives build/engine$(GRADE)/3_place.def, the placed top for sign-off's early run and the floorplan check.
 def-engine:
-	DEF_DB=$(ENGINE_RESULTS)/$(STAGE).odb DEF_OUT=build/engine/$(STAGE).def \
-	$(call laypnr_run,flow/engine/def.tcl,build/engine/$(STAGE).def.log)
+	DEF_DB=$(ENGINE_RESULTS)/$(STAGE).odb DEF_OUT=build/engine$(GRADE)/$(STAGE).def \
+	$(call laypnr_run,flow/engine/def.tcl,build/engine$(GRADE)/$(STAGE).def.log)
 
-build/engine/3_place.def: $(ENGINE_RESULTS)/3_place.odb
+build/engine$(GRADE)/3_place.def: $(ENGINE_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory def-engine STAGE=3_place
 
 image-engine: def-engine
-	IMAGE_LEFS="$(TILE_LEFS) build/tile/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
-	IMAGE_DEF=build/engine/$(STAGE).def IMAGE_OUT=build/engine/$(STAGE).png python3 flow/engine/image.py
+	IMAGE_LEFS="$(TILE_LEFS) build/tile$(GRADE)/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
+	IMAGE_DEF=build/engine$(GRADE)/$(STAGE).def IMAGE_OUT=build/engine$(GRADE)/$(STAGE).png python3 flow/engine/image.py
 
 # TILE VIEWS AND EXPORTS
 TILE_RESULTS := $(call results,tile)
 TILE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-TILE_VIEW_SDC := build/tile/views/cre_tile_views.sdc
+TILE_VIEW_SDC := build/tile$(GRADE)/views/cre_tile_views.sdc
 laypnr_run = $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
-TILE_VIEWS := build/tile/views/cre_tile.lef $(foreach corner,slow typ fast,build/tile/views/cre_tile_$(corner).lib) \
-	build/tile/final/cre_tile.def build/tile/final/cre_tile.gds
+TILE_VIEWS := build/tile$(GRADE)/views/cre_tile.lef $(foreach corner,slow typ fast,build/tile$(GRADE)/views/cre_tile_$(corner).lib) \
+	build/tile$(GRADE)/final/cre_tile.def build/tile$(GRADE)/final/cre_tile.gds
 view_run = VIEW_LEFS="$(TILE_LEFS)" VIEW_LIBS="$(foreach vt,R L SL,$(call asap7_libs,$(vt),$(2)))" \
 	VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SDC=$(TILE_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	VIEW_LIB=build/tile/views/cre_tile_$(1).lib EXTRACT_TOOL_ARGS=$(EXTRACT_TOOL_ARGS) $(3) \
-	$(call laypnr_run,flow/tile/views.tcl,build/tile/views/$(1).log)
+	VIEW_LIB=build/tile$(GRADE)/views/cre_tile_$(1).lib EXTRACT_TOOL_ARGS=$(EXTRACT_TOOL_ARGS) $(3) \
+	$(call laypnr_run,flow/tile/views.tcl,build/tile$(GRADE)/views/$(1).log)
 
 .PHONY: views-tile def-tile image-tile
 views-tile: final-tile
-	@$(call stage_begin,views,tile,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds flow/tile/views.tcl flow/tile/def.tcl constraints/tile_func.sdc,$(TILE_VIEWS),$(FLOW_THREADS)); \
-	mkdir -p build/tile/views build/tile/final && \
-	grep -v set_driving_cell constraints/tile_func.sdc > $(TILE_VIEW_SDC) && \
-	$(call view_run,slow,SS,VIEW_LEF=build/tile/views/cre_tile.lef) && \
+	@$(call stage_begin,views,tile,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds flow/tile/views.tcl flow/tile/def.tcl constraints/tile$(GRADE)_func.sdc,$(TILE_VIEWS),$(FLOW_THREADS)); \
+	mkdir -p build/tile$(GRADE)/views build/tile$(GRADE)/final && \
+	grep -v set_driving_cell constraints/tile$(GRADE)_func.sdc > $(TILE_VIEW_SDC) && \
+	$(call view_run,slow,SS,VIEW_LEF=build/tile$(GRADE)/views/cre_tile.lef) && \
 	$(call view_run,typ,TT) && \
 	$(call view_run,fast,FF) && \
-	DEF_DB=$(TILE_RESULTS)/6_final.odb DEF_OUT=build/tile/final/cre_tile.def \
-	$(call laypnr_run,flow/tile/def.tcl,build/tile/final/def.log) && \
-	cp $(TILE_RESULTS)/6_final.gds build/tile/final/cre_tile.gds && \
+	DEF_DB=$(TILE_RESULTS)/6_final.odb DEF_OUT=build/tile$(GRADE)/final/cre_tile.def \
+	$(call laypnr_run,flow/tile/def.tcl,build/tile$(GRADE)/final/def.log) && \
+	cp $(TILE_RESULTS)/6_final.gds build/tile$(GRADE)/final/cre_tile.gds && \
 	$(call stage_end,views,tile)
 
-# STAGE=3_place gives build/tile/3_place.def, the placed layout for sign-off's early run.
+# STAGE=3_place gives build/tile$(GRADE)/3_place.def, the placed layout for sign-off's early run.
 STAGE ?= 3_place
 def-tile:
-	DEF_DB=$(TILE_RESULTS)/$(STAGE).odb DEF_OUT=build/tile/$(STAGE).def \
-	$(call laypnr_run,flow/tile/def.tcl,build/tile/$(STAGE).def.log)
+	DEF_DB=$(TILE_RESULTS)/$(STAGE).odb DEF_OUT=build/tile$(GRADE)/$(STAGE).def \
+	$(call laypnr_run,flow/tile/def.tcl,build/tile$(GRADE)/$(STAGE).def.log)
 
 # OpenROAD's save_image failed here offscreen (GUI-0078), so KLayout draws the picture.
 image-tile: def-tile
-	IMAGE_LEFS="$(TILE_LEFS)" IMAGE_DEF=build/tile/$(STAGE).def IMAGE_OUT=$(CURDIR)/build/tile/$(STAGE).png \
-	klayout -zz -r flow/tile/image.py > build/tile/$(STAGE).png.log 2>&1
+	IMAGE_LEFS="$(TILE_LEFS)" IMAGE_DEF=build/tile$(GRADE)/$(STAGE).def IMAGE_OUT=$(CURDIR)/build/tile$(GRADE)/$(STAGE).png \
+	klayout -zz -r flow/tile/image.py > build/tile$(GRADE)/$(STAGE).png.log 2>&1
 
 # STAGE=3_place times that stage at the slow corner with the functional constraints; CORNER=FF and
 # MODE=shift give the others. 5_1_grt is timed on its global routes, later stages are extracted.
 CORNER ?= SS
 MODE ?= func
 REPORT_TREE = $(if $(filter 2_% 3_%,$(STAGE)),0,1)
-REPORT_OUT = build/tile/$(STAGE).$(MODE).$(CORNER).timing.txt
+REPORT_OUT = build/tile$(GRADE)/$(STAGE).$(MODE).$(CORNER).timing.txt
 .PHONY: report-tile
 report-tile:
 	EXTRACT_TOOL_ARGS=$(EXTRACT_TOOL_ARGS) REPORT_LEFS="$(TILE_LEFS)" REPORT_LIBS="$(foreach vt,R L SL,$(call asap7_libs,$(vt),$(CORNER)))" \
 	REPORT_DB=$(TILE_RESULTS)/$(STAGE).odb REPORT_TREE=$(REPORT_TREE) PLATFORM_DIR=$(PLATFORM_DIR) \
-	REPORT_SDC=constraints/tile_$(MODE).sdc TILE_FLOW_DIR=flow/tile \
+	REPORT_SDC=constraints/tile$(GRADE)_$(MODE).sdc TILE_FLOW_DIR=flow/tile \
 	$(if $(filter 5_1_%,$(STAGE)),REPORT_GLOBAL_ROUTE=1,$(if $(filter 5_% 6_%,$(STAGE)),REPORT_EXTRACT=1)) \
 	$(call laypnr_run,flow/tile/report.tcl,$(REPORT_OUT))
 	grep -E "^worst slack|^tns|Design area|^mean clock" $(REPORT_OUT)
@@ -373,7 +374,7 @@ report-tile:
 # eqcheck proves the routed tile against the RTL, guided by the stages of the synthesis that made it. It
 # refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder with its
 # inputs one below. Scan is held off and the scan outputs, which the RTL ties low, leave both sides.
-EQUIV_DIR = build/tile/equiv
+EQUIV_DIR = build/tile$(GRADE)/equiv
 comma := ,
 space := $(subst x,,x x)
 EQUIV_WALL_S ?= 1800
@@ -386,7 +387,7 @@ equiv-tile: final-tile
 		name=$$(basename $$lib .gz); \
 		case $$lib in *.gz) gzip -dc $$lib > $(EQUIV_DIR)/in/lib/$$name ;; *) cp $$lib $(EQUIV_DIR)/in/lib/$$name ;; esac; \
 	done
-	cp -r build/tile/synth/stages $(EQUIV_DIR)/in/stages
+	cp -r build/tile$(GRADE)/synth/stages $(EQUIV_DIR)/in/stages
 	$(GATESYN) ref --top cre_tile $(foreach lib,$(EQUIV_LIBS),--lib $(EQUIV_DIR)/in/lib/$(notdir $(lib:.gz=))) \
 		--remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(TILE_RTL) \
 		> $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
@@ -421,23 +422,23 @@ equiv-tile: final-tile
 # against special wires; scripts/change_route.py mends what the check finds in further rounds and stops
 # after CHANGE_ROUNDS. The clean DEF becomes the final stage of the flow variant "change", whose report
 # and GDS merge are the stock flow's.
-CHANGE_DIR := build/engine/change
-CHANGE_RESULTS := build/engine/orfs/results/asap7/cre_engine/change
+CHANGE_DIR := build/engine$(GRADE)/change
+CHANGE_RESULTS := build/engine$(GRADE)/orfs/results/asap7/cre_engine/change
 CHANGE_LAYERS ?= M2-M4
 CHANGE_TOP_LAYER ?= M4
 CHANGE_ROUNDS ?= 5
 CHANGE_ROUTE_ARGS ?=
-CHANGE_LEFS = $(TILE_LEFS) build/tile/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+CHANGE_LEFS = $(TILE_LEFS) build/tile$(GRADE)/views/cre_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 CHANGE_INPUTS = $(BASE_ENGINE_DEF) base/engine.digest flow/engine/change.tcl flow/engine/change_route.tcl \
-	flow/engine/change_check.tcl scripts/change_route.py scripts/splice_def.py flow/engine/flow.sdc build/tile/views/cre_tile.lef build/tile/final/cre_tile.gds
+	flow/engine/change_check.tcl scripts/change_route.py scripts/splice_def.py flow/engine/flow.sdc build/tile$(GRADE)/views/cre_tile.lef build/tile$(GRADE)/final/cre_tile.gds
 
 .PHONY: change-engine
 # private: the tile's stages, its prerequisites, keep their own thread count, or a later make call
 # redoes them on the top's (the stamps count the threads).
 change-engine: private FLOW_THREADS := $(ENGINE_THREADS)
 change-engine: base-restore-engine base-check-tile synth-engine
-	@$(call stage_begin,change,engine,$(CHANGE_INPUTS),$(ENGINE_RESULTS)/6_final.odb build/engine/final/cre_engine.def build/engine/final/cre_engine.gds,$(engine_settings) $(CHANGE_LAYERS) $(CHANGE_TOP_LAYER) $(CHANGE_ROUNDS) $(CHANGE_ROUTE_ARGS)); \
-	rm -rf $(CHANGE_DIR) $(CHANGE_RESULTS) && mkdir -p $(CHANGE_DIR) $(CHANGE_RESULTS) $(ENGINE_RESULTS) build/engine/final && \
+	@$(call stage_begin,change,engine,$(CHANGE_INPUTS),$(ENGINE_RESULTS)/6_final.odb build/engine$(GRADE)/final/cre_engine.def build/engine$(GRADE)/final/cre_engine.gds,$(engine_settings) $(CHANGE_LAYERS) $(CHANGE_TOP_LAYER) $(CHANGE_ROUNDS) $(CHANGE_ROUTE_ARGS)); \
+	rm -rf $(CHANGE_DIR) $(CHANGE_RESULTS) && mkdir -p $(CHANGE_DIR) $(CHANGE_RESULTS) $(ENGINE_RESULTS) build/engine$(GRADE)/final && \
 	CHANGE_LEFS="$(CHANGE_LEFS)" CHANGE_BASE_DEF=$(BASE_ENGINE_DEF) CHANGE_OUT=$(CHANGE_DIR) CHANGE_TOP_LAYER=$(CHANGE_TOP_LAYER) \
 	$(call laypnr_run,flow/engine/change.tcl,$(CHANGE_DIR)/change.log) && \
 	grep "^change:" $(CHANGE_DIR)/change.log && \
@@ -449,12 +450,53 @@ change-engine: base-restore-engine base-check-tile synth-engine
 	$(call laypnr_run,flow/engine/def_read.tcl,$(CHANGE_DIR)/read.log) && \
 	cp flow/engine/flow.sdc $(CHANGE_RESULTS)/6_1_fill.sdc && \
 	$(call orfs,engine,$(ENGINE_NETLIST)) FLOW_VARIANT=change ENGINE_FAST_CORNER=1 \
-		ADDITIONAL_GDS=$(CURDIR)/build/tile/final/cre_tile.gds GDS_ALLOW_EMPTY=fakeram7_256x256 \
+		ADDITIONAL_GDS=$(CURDIR)/build/tile$(GRADE)/final/cre_tile.gds GDS_ALLOW_EMPTY=fakeram7_256x256 \
 		do-6_report do-gds > $(CHANGE_DIR)/final.log 2>&1 || { tail -30 $(CHANGE_DIR)/final.log; exit 1; }; \
 	for file in 6_final.odb 6_final.def 6_final.v 6_final.gds; do \
 		cp $(CHANGE_RESULTS)/$$file $(ENGINE_RESULTS)/$$file || exit 1; done; \
 	cp $(CHANGE_RESULTS)/6_1_fill.sdc $(ENGINE_RESULTS)/6_final.sdc && \
-	DEF_DB=$(ENGINE_RESULTS)/6_final.odb DEF_OUT=build/engine/final/cre_engine.def \
-	$(call laypnr_run,flow/engine/def.tcl,build/engine/final/def.log) && \
-	cp $(ENGINE_RESULTS)/6_final.gds build/engine/final/cre_engine.gds && \
+	DEF_DB=$(ENGINE_RESULTS)/6_final.odb DEF_OUT=build/engine$(GRADE)/final/cre_engine.def \
+	$(call laypnr_run,flow/engine/def.tcl,build/engine$(GRADE)/final/def.log) && \
+	cp $(ENGINE_RESULTS)/6_final.gds build/engine$(GRADE)/final/cre_engine.gds && \
 	$(call stage_end,change,engine)
+
+# PATH CLASSES
+# The setup ends of a stage by the classes of the 1.45 GHz plan: STAGE=3_place on the placement's wires
+# with ideal clocks, later stages with the tree, or CLASS_SPEF for sign-off's parasitics.
+CLASS_SLACK ?= 50
+CLASS_SPEF ?=
+class_libs_tile = $(foreach vt,R L SL,$(call asap7_libs,$(vt),SS))
+class_libs_engine = $(class_libs_tile) build/tile$(GRADE)/views/cre_tile_slow.lib $(ASAP7_LIBS)/fakeram7_256x256.lib
+class_rc_tile := flow/tile/rc.tcl
+class_rc_engine := flow/engine/wire_rc.tcl
+class_dir = build/$(1)$(GRADE)/classes
+
+define class_level
+.PHONY: path-classes-$(1)
+path-classes-$(1): FLOW_THREADS := 4
+path-classes-$(1):
+	mkdir -p $(call class_dir,$(1))
+	CLASS_DB=$(call results,$(1))/$$(STAGE).odb CLASS_LIBS="$$(class_libs_$(1))" \
+	CLASS_SDC=constraints/$(1)$(GRADE)_func.sdc CLASS_RC=$(class_rc_$(1)) CLASS_SPEF=$$(CLASS_SPEF) \
+	CLASS_TREE=$$(if $$(filter 2_% 3_%,$$(STAGE)),0,1) CLASS_SLACK=$$(CLASS_SLACK) \
+	CLASS_OUT=$(call class_dir,$(1))/$$(STAGE).tsv PLATFORM_DIR=$$(PLATFORM_DIR) \
+	$$(call laypnr_run,flow/path_classes.tcl,$(call class_dir,$(1))/$$(STAGE).log)
+	$$(PYTHON) scripts/path_classes.py $(call class_dir,$(1))/$$(STAGE).tsv --level $(1) \
+		--label "$(1)$(GRADE) $$(STAGE)" | tee $(call class_dir,$(1))/$$(STAGE).txt
+endef
+$(eval $(call class_level,tile))
+$(eval $(call class_level,engine))
+
+# TILE BUDGETS
+# The latest arrival at each of the tiles' input groups and the longest time after their outputs, on the
+# top's placement with ideal clocks (STAGE, 3_place by default), from which the tile's port budgets are set.
+.PHONY: tile-budgets
+tile-budgets: FLOW_THREADS := 4
+tile-budgets:
+	mkdir -p build/engine$(GRADE)/budgets
+	BUDGET_DB=$(ENGINE_RESULTS)/$(STAGE).odb BUDGET_LIBS="$(class_libs_engine)" \
+	BUDGET_SDC=constraints/engine$(GRADE)_func.sdc BUDGET_RC=$(class_rc_engine) PLATFORM_DIR=$(PLATFORM_DIR) \
+	BUDGET_OUT=build/engine$(GRADE)/budgets/$(STAGE).tsv \
+	$(call laypnr_run,flow/tile_budgets.tcl,build/engine$(GRADE)/budgets/$(STAGE).log)
+	$(PYTHON) scripts/tile_budgets.py build/engine$(GRADE)/budgets/$(STAGE).tsv --label "engine$(GRADE) $(STAGE)" \
+		| tee build/engine$(GRADE)/budgets/$(STAGE).txt

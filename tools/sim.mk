@@ -24,9 +24,9 @@ sim_expect_fail = status=$$?; \
 # Cell models come from the slow Liberty files; the clock gate, which those leave out, is the bench's
 # stand-in. The top is taken from its placed database (from release 1.4 its final one, without the fill
 # cells), the tiles from their routed netlist.
-SCAN_DIR := build/scan
-SCAN_TILE_NETLIST ?= build/tile/orfs/results/asap7/cre_tile/base/6_final.v
-SCAN_ENGINE_DB ?= build/engine/orfs/results/asap7/cre_engine/base/3_place.odb
+SCAN_DIR := build/scan$(GRADE)
+SCAN_TILE_NETLIST ?= build/tile$(GRADE)/orfs/results/asap7/cre_tile/base/6_final.v
+SCAN_ENGINE_DB ?= build/engine$(GRADE)/orfs/results/asap7/cre_engine/base/3_place.odb
 SCAN_ENGINE_NETLIST := $(SCAN_DIR)/cre_engine_3_place.v
 SCAN_CELLS := $(SCAN_DIR)/cells.v
 SCAN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
