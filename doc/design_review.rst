@@ -1,7 +1,7 @@
 Collective reduction engine: design review
 ==========================================
 
-The review went through the protocol, the hub's fire pipe, the tile and the floorplan. Every case found is listed below with its severity, the fix we adopted (or why there is none), the test or run that covers it, and the run that last showed it. Cases R1 to R9 are serious and R10 to R15 are minor. A second pass over the changed design added cases A to D, and the design now handles all four. A review of the spare cells and the link-overrun stop for release 1.4 added cases S1 to S4, all serious, and all four are handled.
+The review went through the protocol, the hub's fire pipe, the tile and the floorplan. Every case found is listed below with its severity, the fix we adopted (or why there is none), the test or run that covers it, and the run that last showed it. Cases R1 to R9 are serious and R10 to R15 are minor. A second pass over the changed design added cases A to D, and the design now handles all four. A review of the spare cells and the link-overrun stop for release 1.4 added cases S1 to S4, all serious, and all four are handled. The four mutants that survived release 1.4's sign-off are cases M1 to M4, in a section of their own at the end: three of them change no output that the interface allows, and one needs a bench case that is not written yet.
 
 Turning the SRAMs upright (case B) is an architecture change. It was given the same review as the cases here, and it replaces the quarter turn of R13.
 
@@ -196,3 +196,45 @@ Three survivors change no output that the interface allows, so no test can catch
 - Engine 30, the pair flag of sum bits 1 and 0 in the root adder's leading-zero count ignores bit 1. The count and the zero flag change only when the stage-2 sum is exactly 2 (its leading one at bit 1). Operands of equal exponent leave the three low bits of the difference clear, a shift of one place leaves the two low bits clear, and a shift of two or more cancels at most one place, so that sum never occurs. ``make fp-sum-reach`` proves this with a SAT run on a copy of the adder, and finds the inputs that put the leading one at bit 2. ``make fp-sum-reach-broken`` fails as it must.
 - Engine 6, the local output credit flag reset to 0 instead of 1. It differs only in the cycle after the last reset edge. The configuration is reset on the same edge to every port off, so no flow that feeds the local port can fire in that cycle, and the next edge sets the flag from the full count.
 - Engine 102, the reset of tile 2's ``op_valid`` stuck off. A reduce fire in the cycle before reset is then held in ``op_valid`` over the first reset edge, but the lane's valid chain is cleared on the second reset edge, and ``op_valid`` reloads from the hub's fire, which is low in reset. The mutant can only show with a reset of one cycle, and the interface requires 16.
+
+Mutant survivors of release 1.4
+-------------------------------
+
+Sign-off's mutant draw in the release 1.4 run at 79ccf8d caught 27 of 30 mutants of all modules and 19 of 20 of the control draw. The RTL changed for the link-overrun stop, so this is a new draw, but engines 6, 30 and 102 are the mutants of those numbers in the section above, and the files they sit in have not changed since e4359b0 (only ``cre_engine.sv`` and ``cre_hub.sv`` did). Engine 10 is new. Below, ``rst_n`` is first low at the pin in cycle ``r``, so the engine is in reset from edge ``r + 3`` (interface specification, Reset), and cycle ``r + 3`` is the first cycle in reset, from which the bench checks that no output is valid and no credit is returned.
+
+Besides sign-off's own runs, we reran sign-off's mutant build of that run on the ``reset`` and ``reset_min`` tests with seeds 1 to 25 (50 runs per mutant), with the same start values as sign-off's runs. The unmutated design passed all 50.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 26 20 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+     - Last shown
+   * - M1
+     - Engine 6 survives: ``rtl/cre_credit.sv:29``, the reset value of ``available`` inverted to 0 in the local output's credit counter (``u_hub.g_credit[4]``).
+     - None, no output changes
+     - None needed. The flag is wrong only from the first reset edge to the first edge out of reset, which sets it again from the full count of 16. The configuration is reset on the same edges to every port off, so ``reduce_en``, ``broadcast_en`` and the local bit of ``pass_out`` stay low and no flow that reads the flag can fire. The stop added in release 1.4 reads no credit flag.
+     - No test can catch it, for the reason given for engine 6 under Surviving mutants.
+     - Release 1.4 run at 79ccf8d: survived. The rerun: passes all 50 runs.
+   * - M2
+     - Engine 10 survives: ``rtl/cre_rx_port.sv:28``, the south port's reset (``g_link[2].u_rx.rst_n``) stuck at 1 for ``rx_credit``, which then follows the hub's pop in reset as well.
+     - Minor, a bench gap (the RTL is right)
+     - The hub's queues are reset on the same edge, so the mutant differs in one cycle only: ``south_rx_credit`` pulses in cycle ``r + 3`` if the hub popped the south queue in cycle ``r + 2``, where the interface returns no credit. The bench checks exactly this, but of sign-off's runs only ``reset-5`` resets the engine in traffic (from cycles 565, 761 and 1414), and none of its three resets finds a south pop in cycle ``r + 2``. The ``+faults`` runs reset after a stop, when no data leaves a queue. Power-on pops nothing either: sign-off's runs start every register at 1, so the engine starts stopped (``link_fault`` set) with its pipes busy until reset acts.
+     - Needs a bench case: every port off and every partner sending a data flit in every cycle without stalls, so that each link queue drops and credits a flit in every cycle, then ``rst_n`` low. Every ``<link>_rx_credit`` must be low from cycle ``r + 3``, three cycles after ``rst_n`` falls, and the mutant pulses ``south_rx_credit`` in exactly that cycle. The bench is locked for release 1.5, so the case is listed in ``signoff/pending`` (``bench-mutant-rx-credit``).
+     - Release 1.4 run at 79ccf8d: survived. The rerun: ``reset`` fails on it with 16 of the 25 seeds and ``reset_min`` with 23 of 25, each at cycle ``r + 3`` of a reset in traffic. The case above, tried on a copy of the bench outside the project with the same build, fails at each of its four resets with seeds 1, 2, 3 and 5, and passes on the unmutated design.
+   * - M3
+     - Engine 30 survives: ``rtl/cre_fp_lzc28.sv:19``, the pair flag of sum bits 1 and 0 (``z1[2]``) in the leading-zero count of the root adder of tile 4, lane 0, ignores bit 1.
+     - None, no output changes
+     - None needed. Compared over all 2^28 sums, the mutant changes the count and the zero flag only for a sum of exactly 2 (count 31 and zero, where the count should be 26). No pair of operands gives that sum, for the reason given for engine 30 under Surviving mutants.
+     - No test can catch it. ``make fp-sum-reach`` proves the leading one at sum bit 1 unreachable and finds inputs for bit 2.
+     - Release 1.4 run at 79ccf8d: survived. ``tests/fp_sum_reach.py`` at 2b448f3, whose RTL equals 79ccf8d's: bit 1 unreachable, bit 2 reachable. The comparison over all sums was a one-off script outside the project.
+   * - M4
+     - Control 102 survives: ``rtl/cre_tile.sv:147``, tile 2's reset copy (``u_reset.g_copy[10].copy_q``) stuck at 1 at the reset of ``op_valid``, which then takes the hub's reduce fire in reset as well.
+     - None, no output changes
+     - None needed. It differs only in cycle ``r + 3``, after a reduce fire in cycle ``r + 2``. ``op_valid`` drives only the lanes' first valid stage and first-stage clock gates, and the lanes take their reset from the same copy, so with a reset of two cycles or more the valid chain is cleared on the next edge. The first-stage data that the gate loads carries no valid and is overwritten at the next fire. The interface requires 16 cycles of reset.
+     - No test within the interface can catch it, for the reason given for engine 102 under Surviving mutants.
+     - Release 1.4 run at 79ccf8d: survived. The rerun: passes all 50 runs.
