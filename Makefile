@@ -4,9 +4,18 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-# From release 1.4 the top is a change on the frozen base, and the scan check shifts its final database.
-ifneq ($(wildcard base/engine.digest),)
-SCAN_ENGINE_DB := build/engine/orfs/results/asap7/cre_engine/base/6_final.odb
+# GRADES
+# The 1.35 GHz part builds the levels tile and engine. GRADE=_g145 builds the 1.45 GHz grade from the same
+# sources into the levels tile_g145 and engine_g145: their own constraints, flow settings, sign-off
+# configurations and build folders. A target whose name ends in _g145 is that target of the grade.
+GRADE ?=
+export GRADE
+
+# From release 1.4 the 1.35 GHz top is a change on the frozen base, and the scan check shifts its final
+# database. The grade's top is a base of its own.
+ENGINE_FROM_BASE := $(if $(GRADE),,$(wildcard base/engine.digest))
+ifneq ($(ENGINE_FROM_BASE),)
+SCAN_ENGINE_DB := build/engine$(GRADE)/orfs/results/asap7/cre_engine/base/6_final.odb
 endif
 
 -include tools/flow.mk
@@ -23,7 +32,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS_tile :=
-MACRO_LEFS_engine := build/tile/views/cre_tile.lef $(PLATFORM_LEF)/fakeram7_256x256.lef
+MACRO_LEFS_engine := build/tile$(GRADE)/views/cre_tile.lef $(PLATFORM_LEF)/fakeram7_256x256.lef
 
 .PHONY: help
 help:
@@ -33,7 +42,7 @@ help:
 	@echo "make layout-tile         the tile from synthesis to GDS and views"
 	@echo "make layout-engine       the top from synthesis to GDS"
 	@echo "make signoff             every level rebuilt and signed off, with the project's own checks"
-	@echo "make handoff             the hand-off views of both levels into build/handoff, with their check"
+	@echo "make handoff             the hand-off views of both levels into build/handoff$(GRADE), with their check"
 	@echo "make cells-engine        the top's cells by kind at STAGE (3_place or 5_route), with the tiles' total"
 	@echo "make own-check-failures  each of the project's own checks run once on a bad input, expected to fail"
 
@@ -47,29 +56,28 @@ ci:
 define function_level
 .PHONY: signoff-function-$(1)
 signoff-function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/ci/function-$(1)
+	signoff run signoff/$(1)$(GRADE).toml --only lock,design,bench,coverage,mutants --out build/ci$(GRADE)/function-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_level,$(level))))
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout.
 .PHONY: $(foreach level,$(LEVELS),early-$(level))
-early-tile: build/tile/3_place.def
-	signoff run signoff/tile.toml --early build/tile/3_place.def --out build/ci/early-tile
+early-tile: build/tile$(GRADE)/3_place.def
+	signoff run signoff/tile$(GRADE).toml --early build/tile$(GRADE)/3_place.def --out build/ci$(GRADE)/early-tile
 
-early-engine: build/engine/3_place.def
-	signoff run signoff/engine.toml --early build/engine/3_place.def --out build/ci/early-engine
+early-engine: build/engine$(GRADE)/3_place.def
+	signoff run signoff/engine$(GRADE).toml --early build/engine$(GRADE)/3_place.def --out build/ci$(GRADE)/early-engine
 
 # FLOORPLAN AND SCAN TARGETS
 # From release 1.4 the top is a change on the frozen base (base/engine.digest), and its own checks read
 # the changed layout: the floorplan and Vt checks its final DEF, the scan check its final database.
-ENGINE_FROM_BASE := $(wildcard base/engine.digest)
-LAYOUT_DEF_tile := build/tile/3_place.def
-LAYOUT_DEF_engine := $(if $(ENGINE_FROM_BASE),build/engine/final/cre_engine.def,build/engine/3_place.def)
+LAYOUT_DEF_tile := build/tile$(GRADE)/3_place.def
+LAYOUT_DEF_engine := $(if $(ENGINE_FROM_BASE),build/engine$(GRADE)/final/cre_engine.def,build/engine$(GRADE)/3_place.def)
 define floorplan_level
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $$(LAYOUT_DEF_$(1))
-	$$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config flow/$(1)/config.mk \
+	$$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config flow/$(1)/config.mk $(if $(GRADE),flow/$(1)$(GRADE)/config.mk) \
 		--lef $$(CELL_LEFS) $$(MACRO_LEFS_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_level,$(level))))
@@ -77,16 +85,16 @@ $(foreach level,$(LEVELS),$(eval $(call floorplan_level,$(level))))
 # VT MIX
 .PHONY: vt-mix-tile vt-mix-engine
 vt-mix-tile: final-tile
-	$(PYTHON) scripts/vt_mix.py build/tile/final/cre_tile.def
+	$(PYTHON) scripts/vt_mix.py build/tile$(GRADE)/final/cre_tile.def
 
 vt-mix-engine: $(LAYOUT_DEF_engine)
 	$(PYTHON) scripts/vt_mix.py $<
 
 # HAND-OFF VIEWS
-# What chip integration receives, written into build/handoff from the final databases as the layout
+# What chip integration receives, written into build/handoff$(GRADE) from the final databases as the layout
 # targets left them and from each level's full sign-off run in build/signoff. These targets start neither
 # the layout flow nor sign-off: make layout-tile, layout-engine and signoff first.
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(GRADE)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SRAM_LIB := $(ASAP7_LIBS)/fakeram7_256x256.lib
@@ -94,32 +102,32 @@ handoff_cell_libs = $(foreach vt,R L SL,$(call asap7_libs,$(vt),$(1)))
 tile_view_SS := slow
 tile_view_TT := typ
 tile_view_FF := fast
-tile_view = build/tile/views/cre_tile_$(tile_view_$(1)).lib
+tile_view = build/tile$(GRADE)/views/cre_tile_$(tile_view_$(1)).lib
 
 # The project's SDC files take the reference of their port budgets from the sign-off kit's at_mean_arrival,
 # which chip integration lacks. Each corner's session writes every mode's SDC out whole, with the register
 # that at_mean_arrival picked there. Arguments: level, corner.
 HANDOFF_MODES := func shift
-handoff_modes = $(foreach mode,$(HANDOFF_MODES),$(mode) constraints/$(1)_$(mode).sdc \
+handoff_modes = $(foreach mode,$(HANDOFF_MODES),$(mode) constraints/$(1)$(GRADE)_$(mode).sdc \
 	$(HANDOFF)/$(1)/cre_$(1)_$(mode)_$(2).sdc)
 
 # SIGN-OFF'S PARASITICS
 # Every SPEF handed off is sign-off's own extraction of that level and corner. Its run must have judged the
 # DEF that is handed off, as its report lists it with the same sha256.
-signoff_spef = build/signoff/$(1)/parasitics/$(2).spef
-HANDOFF_SIGNOFF_tile = build/signoff/tile/report.json $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,tile,$(corner)))
-HANDOFF_SIGNOFF_engine = build/signoff/engine/report.json $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,engine,$(corner)))
+signoff_spef = build/signoff/$(1)$(GRADE)/parasitics/$(2).spef
+HANDOFF_SIGNOFF_tile = build/signoff/tile$(GRADE)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,tile,$(corner)))
+HANDOFF_SIGNOFF_engine = build/signoff/engine$(GRADE)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,engine,$(corner)))
 signoff_layout = $(PYTHON) -c 'import hashlib, json, sys; report, layout = sys.argv[1:]; \
 	own = hashlib.sha256(open(layout, "rb").read()).hexdigest(); \
 	sys.exit(0 if json.load(open(report)).get("inputs", {}).get(layout) == own else \
 	f"handoff: {report} is of another {layout}, so its SPEF would not fit. Sign the level off again.")' \
-	build/signoff/$(1)/report.json build/$(1)/final/cre_$(1).def
+	build/signoff/$(1)$(GRADE)/report.json build/$(1)$(GRADE)/final/cre_$(1).def
 
-HANDOFF_INPUTS_tile = $(TILE_RESULTS)/6_final.odb build/tile/final/cre_tile.def build/tile/final/cre_tile.gds \
-	build/tile/views/cre_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(call tile_view,$(corner))) \
+HANDOFF_INPUTS_tile = $(TILE_RESULTS)/6_final.odb build/tile$(GRADE)/final/cre_tile.def build/tile$(GRADE)/final/cre_tile.gds \
+	build/tile$(GRADE)/views/cre_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(call tile_view,$(corner))) \
 	$(HANDOFF_SIGNOFF_tile)
-HANDOFF_INPUTS_engine = $(ENGINE_RESULTS)/6_final.odb build/engine/final/cre_engine.def \
-	build/engine/final/cre_engine.gds $(HANDOFF_SIGNOFF_engine) $(HANDOFF_INPUTS_tile)
+HANDOFF_INPUTS_engine = $(ENGINE_RESULTS)/6_final.odb build/engine$(GRADE)/final/cre_engine.def \
+	build/engine$(GRADE)/final/cre_engine.gds $(HANDOFF_SIGNOFF_engine) $(HANDOFF_INPUTS_tile)
 handoff_inputs = for input in $(HANDOFF_INPUTS_$(1)); do test -f $$input && continue; case $$input in \
 	build/signoff/*) echo "handoff-$(1): $$input is missing, which a full sign-off run of the level leaves";; \
 	*) echo "handoff-$(1): $$input is missing";; esac; exit 1; done; $(call signoff_layout,$(1))
@@ -146,7 +154,7 @@ tile_session = HANDOFF_LEFS="$(CELL_LEFS)" HANDOFF_LIBS="$(call handoff_cell_lib
 handoff-tile:
 	@$(call handoff_inputs,tile)
 	rm -rf $(HANDOFF)/tile && mkdir -p $(HANDOFF)/tile $(HANDOFF_WORK)
-	cp build/tile/final/cre_tile.gds build/tile/views/cre_tile.lef $(HANDOFF)/tile/
+	cp build/tile$(GRADE)/final/cre_tile.gds build/tile$(GRADE)/views/cre_tile.lef $(HANDOFF)/tile/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call tile_view,$(corner)) $(HANDOFF)/tile/cre_tile_$(corner).lib &&) true
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call signoff_spef,tile,$(corner)) $(HANDOFF)/tile/cre_tile_$(corner).spef &&) true
 	$(foreach corner,$(HANDOFF_CORNERS),$(call tile_session,$(corner)) &&) true
@@ -165,10 +173,10 @@ engine_view = VIEW_LEFS="$(CELL_LEFS) $(MACRO_LEFS_engine)" VIEW_DB=$(ENGINE_RES
 handoff-engine:
 	@$(call handoff_inputs,engine)
 	rm -rf $(HANDOFF)/engine && mkdir -p $(HANDOFF)/engine $(HANDOFF_WORK)
-	grep -v set_driving_cell constraints/engine_func.sdc > $(HANDOFF_WORK)/engine_views.sdc
+	grep -v set_driving_cell constraints/engine$(GRADE)_func.sdc > $(HANDOFF_WORK)/engine_views.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call signoff_spef,engine,$(corner)) $(HANDOFF)/engine/cre_engine_$(corner).spef &&) true
 	$(foreach corner,$(HANDOFF_CORNERS),$(call engine_view,$(corner)) &&) true
-	cp build/engine/final/cre_engine.gds $(HANDOFF)/engine/
+	cp build/engine$(GRADE)/final/cre_engine.gds $(HANDOFF)/engine/
 
 # CHECK OF THE VIEWS
 # Pins of the netlist against the LEF, every Liberty view and the final DEF, the GDS against the DEF's die,
@@ -179,12 +187,12 @@ handoff-engine:
 HANDOFF_SUPPLY_tile := M5
 HANDOFF_SUPPLY_engine := M9
 HANDOFF_BLOCKS_engine = --block cre_tile=$(HANDOFF)/tile/cre_tile.gds
-signoff_timing = build/signoff/$(1)/timing/func/SS
-check_views = $(PYTHON) scripts/check_views.py --top cre_$(1) --def build/$(1)/final/cre_$(1).def \
+signoff_timing = build/signoff/$(1)$(GRADE)/timing/func/SS
+check_views = $(PYTHON) scripts/check_views.py --top cre_$(1) --def build/$(1)$(GRADE)/final/cre_$(1).def \
 	--netlist $(HANDOFF)/$(1)/cre_$(1).v --pg-netlist $(HANDOFF)/$(1)/cre_$(1)_pg.v \
 	--lef $(2) --supply-layer $(HANDOFF_SUPPLY_$(1)) --gds $(HANDOFF)/$(1)/cre_$(1).gds $(HANDOFF_BLOCKS_$(1)) \
 	--liberty $(3) $(HANDOFF)/$(1)/cre_$(1)_TT.lib $(HANDOFF)/$(1)/cre_$(1)_FF.lib --timing-liberty $(3) \
-	--signoff-report build/signoff/$(1)/report.json --signoff-timing $(4) --arc rst_n --work $(5)
+	--signoff-report build/signoff/$(1)$(GRADE)/report.json --signoff-timing $(4) --arc rst_n --work $(5)
 
 # Every mode and corner of the delivered SDC against the project's own, each read in a fresh session of the
 # hand-off timer on the delivered netlist and that corner's SPEF. The project's SDC resolves its port budgets
@@ -192,7 +200,7 @@ check_views = $(PYTHON) scripts/check_views.py --top cre_$(1) --def build/$(1)/f
 HANDOFF_LINK_LEFS_tile = $(CELL_LEFS)
 HANDOFF_LINK_LEFS_engine = $(CELL_LEFS) $(HANDOFF)/tile/cre_tile.lef $(PLATFORM_LEF)/fakeram7_256x256.lef
 HANDOFF_CORNER_LIBS_engine = $(HANDOFF)/tile/cre_tile_{corner}.lib $(HANDOFF_SRAM_LIB)
-handoff_sdc_modes = $(foreach mode,$(HANDOFF_MODES),--mode $(mode) constraints/$(1)_$(mode).sdc \
+handoff_sdc_modes = $(foreach mode,$(HANDOFF_MODES),--mode $(mode) constraints/$(1)$(GRADE)_$(mode).sdc \
 	$(HANDOFF)/$(1)/cre_$(1)_$(mode)_{corner}.sdc)
 check_sdc = $(PYTHON) scripts/check_sdc.py --top cre_$(1) --netlist $(HANDOFF)/$(1)/cre_$(1).v \
 	--lefs $(HANDOFF_LINK_LEFS_$(1)) --libs $(call handoff_cell_libs,{corner}) $(HANDOFF_CORNER_LIBS_$(1)) \
@@ -234,7 +242,7 @@ handoff-check-broken:
 	@echo "handoff-check-broken: copies of the engine's views in $(HANDOFF_BROKEN)"
 	@$(call handoff_expect,pin-layer,$(call check_views,engine,$(HANDOFF_BROKEN)/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(call signoff_timing,engine),$(HANDOFF_BROKEN)/pin-layer),lef: rst_n)
 	@$(call handoff_expect,arc-delay,$(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF_BROKEN)/cre_engine_SS.lib,$(call signoff_timing,engine),$(HANDOFF_BROKEN)/arc-delay),arc: rst_n)
-	@$(call handoff_expect,port-budget,$(call check_sdc,engine,SS,--mode func constraints/engine_func.sdc \
+	@$(call handoff_expect,port-budget,$(call check_sdc,engine,SS,--mode func constraints/engine$(GRADE)_func.sdc \
 		$(HANDOFF_BROKEN)/cre_engine_func_SS.sdc,$(HANDOFF_BROKEN)/port-budget),sdc cre_engine_func_SS.sdc: rst_n)
 	@$(call handoff_expect,signoff-timing,$(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(HANDOFF_BROKEN)/timing,$(HANDOFF_BROKEN)/signoff-timing),signoff: .*sta.tsv is cut off)
 
@@ -248,10 +256,10 @@ signoff:
 	$(MAKE) -k signoff-tile signoff-engine own-checks
 
 signoff-tile: layout-tile
-	signoff run signoff/tile.toml --record
+	signoff run signoff/tile$(GRADE).toml --record
 
 signoff-engine: signoff-tile layout-engine
-	signoff run signoff/engine.toml --record
+	signoff run signoff/engine$(GRADE).toml --record
 
 own-checks: bench reset-x scan-tile scan-engine vt-mix-tile vt-mix-engine check-floorplan-tile \
 	check-floorplan-engine check-layout-tile-route check-layout-engine-route equiv-tile equiv-engine \
@@ -260,18 +268,18 @@ own-checks: bench reset-x scan-tile scan-engine vt-mix-tile vt-mix-engine check-
 # CELL COUNT
 .PHONY: cells-engine
 cells-engine: def-engine
-	$(PYTHON) scripts/cell_kinds.py build/engine/$(STAGE).def --tile build/tile/final/cre_tile.def --label $(STAGE)
+	$(PYTHON) scripts/cell_kinds.py build/engine$(GRADE)/$(STAGE).def --tile build/tile$(GRADE)/final/cre_tile.def --label $(STAGE)
 
 # CAUSES
 # The top's added cells by cause at STAGE, from one session at FF for hold and one at SS for setup. The final
 # stage is timed on sign-off's parasitics, 5_1_grt on its global routes again, the others on the placement.
-CAUSES_DIR = build/engine/causes/$(STAGE)
-CAUSES_SIGNOFF ?= build/signoff/engine
+CAUSES_DIR = build/engine$(GRADE)/causes/$(STAGE)
+CAUSES_SIGNOFF ?= build/signoff/engine$(GRADE)
 causes_tile_view_SS := slow
 causes_tile_view_FF := fast
 causes_parasitics = $(if $(filter 6_%,$(STAGE)),spef,$(if $(filter 5_1_%,$(STAGE)),global_route,placement))
-causes_session = CAUSES_DB=$(ENGINE_RESULTS)/$(STAGE).odb CAUSES_SDC=constraints/engine_func.sdc \
-	CAUSES_LIBS="$(foreach vt,R L SL,$(call asap7_libs,$(vt),$(1))) build/tile/views/cre_tile_$(causes_tile_view_$(1)).lib \
+causes_session = CAUSES_DB=$(ENGINE_RESULTS)/$(STAGE).odb CAUSES_SDC=constraints/engine$(GRADE)_func.sdc \
+	CAUSES_LIBS="$(foreach vt,R L SL,$(call asap7_libs,$(vt),$(1))) build/tile$(GRADE)/views/cre_tile_$(causes_tile_view_$(1)).lib \
 	$(ASAP7_LIBS)/fakeram7_256x256.lib" CAUSES_CHECK=$(2) CAUSES_TREE=$(if $(filter 2_% 3_%,$(STAGE)),0,1) \
 	CAUSES_PARASITICS=$(causes_parasitics) CAUSES_SPEF=$(CAUSES_SIGNOFF)/parasitics/$(1).spef \
 	CAUSES_OUT=$(CAUSES_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -288,8 +296,8 @@ causes-engine:
 
 # Sign-off's power of each instance of the top (TT, with the workload's activity) by the same groups.
 power-groups-engine:
-	mkdir -p build/engine/causes
-	$(PYTHON) scripts/power_groups.py $(CAUSES_SIGNOFF) --out build/engine/causes/power_groups.tsv
+	mkdir -p build/engine$(GRADE)/causes
+	$(PYTHON) scripts/power_groups.py $(CAUSES_SIGNOFF) --out build/engine$(GRADE)/causes/power_groups.tsv
 
 # Each own check on a bad input, where it must fail.
 .PHONY: own-check-failures
@@ -301,12 +309,18 @@ own-check-failures: check-floorplan-broken scan-tile-broken scan-engine-broken r
 # tile moved 1 um east, which leaves a 13 um channel.
 .PHONY: check-floorplan-broken
 check-floorplan-broken: $(LAYOUT_DEF_engine)
-	mkdir -p build/ci
-	sed -E '0,/(fakeram7_256x256 \+ (FIXED|PLACED|FIRM) \( [0-9]+ [0-9]+ \)) [A-Z]+/s//\1 E/' $(LAYOUT_DEF_engine) > build/ci/broken_engine.def
-	! $(PYTHON) scripts/check_floorplan.py --level engine --def build/ci/broken_engine.def --config flow/engine/config.mk \
+	mkdir -p build/ci$(GRADE)
+	sed -E '0,/(fakeram7_256x256 \+ (FIXED|PLACED|FIRM) \( [0-9]+ [0-9]+ \)) [A-Z]+/s//\1 E/' $(LAYOUT_DEF_engine) > build/ci$(GRADE)/broken_engine.def
+	! $(PYTHON) scripts/check_floorplan.py --level engine --def build/ci$(GRADE)/broken_engine.def --config flow/engine/config.mk $(if $(GRADE),flow/engine$(GRADE)/config.mk) \
 		--lef $(CELL_LEFS) $(MACRO_LEFS_engine)
 	awk '$$2 == "g_tile\\[2\\].u_tile" && $$3 == "cre_tile" { $$7 += 1000 } { print }' $(LAYOUT_DEF_engine) \
-		> build/ci/wide_channel_engine.def
-	! $(PYTHON) scripts/check_floorplan.py --level engine --def build/ci/wide_channel_engine.def --config flow/engine/config.mk \
+		> build/ci$(GRADE)/wide_channel_engine.def
+	! $(PYTHON) scripts/check_floorplan.py --level engine --def build/ci$(GRADE)/wide_channel_engine.def --config flow/engine/config.mk $(if $(GRADE),flow/engine$(GRADE)/config.mk) \
 		--lef $(CELL_LEFS) $(MACRO_LEFS_engine)
 	@echo "check-floorplan-broken: the bad inputs failed"
+
+# THE 1.45 GHZ GRADE
+ifeq ($(GRADE),)
+%_g145:
+	$(MAKE) --no-print-directory GRADE=_g145 $*
+endif

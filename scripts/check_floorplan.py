@@ -44,13 +44,14 @@ def read_lef_sizes(paths):
     return sizes
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    with open(path) as config:
-        for line in config:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        with open(path) as config:
+            for line in config:
+                match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip()
     return settings
 
 
@@ -326,7 +327,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["tile", "engine"], required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--spares-only", action="store_true")
     args = parser.parse_args()

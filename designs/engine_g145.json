@@ -1,0 +1,92 @@
+{
+  "top": "cre_engine",
+  "files": [
+    "rtl/cre_pkg.sv",
+    "rtl/cre_chunk_ctrl.sv",
+    "rtl/cre_chunk_ram.sv",
+    "rtl/cre_clock_gate.sv",
+    "rtl/cre_config.sv",
+    "rtl/cre_config_decode.sv",
+    "rtl/cre_credit.sv",
+    "rtl/cre_engine.sv",
+    "rtl/cre_fp_add.sv",
+    "rtl/cre_fp_lzc28.sv",
+    "rtl/cre_hub.sv",
+    "rtl/cre_hub_queue.sv",
+    "rtl/cre_lane.sv",
+    "rtl/cre_local_rx.sv",
+    "rtl/cre_local_skid.sv",
+    "rtl/cre_reset.sv",
+    "rtl/cre_rx_port.sv",
+    "rtl/cre_tile.sv",
+    "rtl/cre_tile_out_queue.sv",
+    "rtl/cre_tile_queue.sv",
+    "rtl/cre_tx_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.69,
+      "target_ns": 0.69
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cre_tb",
+    "files": [
+      "tests/cre_tb_pkg.sv",
+      "tests/cre_ref_fp.sv",
+      "tests/cre_ref_model.sv",
+      "tests/cre_tb_tests.sv",
+      "tests/cre_link_model.sv",
+      "tests/cre_fabric_model.sv",
+      "tests/cre_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=tree +seed=1 +faults",
+      "+test=tree +seed=2",
+      "+test=ring +seed=3 +faults",
+      "+test=config +seed=4 +faults",
+      "+test=reset +seed=5",
+      "+test=fp +seed=6",
+      "+test=chunk +seed=7",
+      "+test=latency",
+      "+test=stall +seed=8 +faults",
+      "+test=random +seed=9",
+      "+test=random +seed=10"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tests/cre_ref_model.sv",
+  "macros": [
+    "fakeram7_256x256",
+    "cre_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/engine_g145/config.mk",
+    "sdc": [
+      "constraints/engine_g145_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

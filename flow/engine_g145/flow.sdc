@@ -1,0 +1,1 @@
+source constraints/engine_g145_func.sdc
