@@ -33,6 +33,7 @@ SCAN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 SCAN_MODELS := $(SCAN_CELLS) tests/models/ICGx1_ASAP7_75t_R.sv tests/models/ICGx8DC_ASAP7_75t_SL.sv \
+	tests/models/ICGx5p33DC_ASAP7_75t_SL.sv \
 	rtl/model/fakeram7_256x256.sv
 
 $(SCAN_CELLS): $(SCAN_LIBS)
@@ -74,9 +75,35 @@ scan-tile: $(SCAN_CELLS)
 scan-engine: $(SCAN_CELLS) scan-netlist-engine
 	@test -f $(SCAN_TILE_NETLIST) || { echo "scan-engine: no $(SCAN_TILE_NETLIST), run make final-tile"; exit 1; }
 	@$(call scan_trace,cre_engine,$(SCAN_ENGINE_NETLIST) $(SCAN_TILE_NETLIST),$(SCAN_DIR)/engine_chains.txt,$(SCAN_DIR)/engine_chains.log)
+	@$(call link_fault_check,$(LINK_FAULT_TABLE),$(SCAN_DIR)/link_fault.log)
 	@$(call scan_files,$(SCAN_ENGINE_NETLIST) $(SCAN_TILE_NETLIST),engine,$(SCAN_DIR)/engine.f)
 	@$(call scan_sim,$(SCAN_DIR)/engine.f,$(SCAN_DIR)/engine_chains.txt,$(SCAN_DIR)/engine.log); \
 	$(call sim_verdict,$(SCAN_DIR)/engine.log,SCAN,scan-engine)
+
+# LINK FAULT PLACES
+# The host reads the four link_fault registers at the places that the integration notes give for each part,
+# doc/link_fault.tsv (1.35 GHz) and doc/link_fault_g145.tsv. make link-fault-table writes the table from
+# the final netlist. In the 1.35 GHz part the registers are the spare flops that the change wired.
+LINK_FAULT_TABLE := doc/link_fault$(GRADE).tsv
+LINK_FAULT_REGISTERS := build/engine/change/registers.tsv
+
+# table, log
+link_fault_check = python3 scripts/scan_chains.py --top cre_engine --places $(1) $(SCAN_ENGINE_NETLIST) $(SCAN_TILE_NETLIST) \
+	> $(2) 2>&1; status=$$?; grep '^table\|scan_chains:' $(2); \
+	test $$status -eq 0 || { echo "scan: link_fault is not at the places of $(1)"; exit 1; }
+
+.PHONY: link-fault-table
+link-fault-table: scan-netlist-engine
+	@finds=""; for bit in 0 1 2 3; do \
+	  register="u_hub.link_fault[$$bit]\$$_SDFF_PP0_"; flop=$$register; \
+	  if [ -n "$(ENGINE_FROM_BASE)" ]; then \
+	    flop=$$(awk -F'\t' -v register="$$register" '$$2 == register { print $$1 }' $(LINK_FAULT_REGISTERS)); \
+	    test -n "$$flop" || { echo "link-fault-table: $$register is not in $(LINK_FAULT_REGISTERS)"; exit 1; }; \
+	  fi; \
+	  finds="$$finds --find link_fault[$$bit]=$$flop"; \
+	done; \
+	python3 scripts/scan_chains.py --top cre_engine $$finds --find-table $(LINK_FAULT_TABLE) \
+	  $(SCAN_ENGINE_NETLIST) $(SCAN_TILE_NETLIST) | grep '^place'
 
 # Bad inputs that must fail: chain 1 of the tile cut in its middle flop, seen both by the chain trace and
 # by the shift run against the good chain table, and the good tile run against a table with chain 0 one
@@ -103,7 +130,7 @@ scan-tile-broken: $(SCAN_CELLS)
 	$(call sim_expect_fail,$(SCAN_BROKEN)/tile/polarity.log,SCAN,chain 1 expected at the other polarity)
 	@echo "scan-tile-broken: every bad input failed"
 
-# Chain 2 of the top cut in its middle flop.
+# Chain 2 of the top cut in its middle flop, and a table with link_fault[2] one place later.
 scan-engine-broken: $(SCAN_CELLS) scan-netlist-engine
 	@test -f $(SCAN_TILE_NETLIST) || { echo "scan-engine-broken: no $(SCAN_TILE_NETLIST), run make final-tile"; exit 1; }
 	@rm -rf $(SCAN_BROKEN)/engine && mkdir -p $(SCAN_BROKEN)/engine
@@ -117,6 +144,14 @@ scan-engine-broken: $(SCAN_CELLS) scan-netlist-engine
 	@$(call scan_files,$(SCAN_BROKEN)/engine/cut.v $(SCAN_TILE_NETLIST),engine,$(SCAN_BROKEN)/engine/cut.f)
 	@$(call scan_sim,$(SCAN_BROKEN)/engine/cut.f,$(SCAN_BROKEN)/engine/good.txt,$(SCAN_BROKEN)/engine/cut.log); \
 	$(call sim_expect_fail,$(SCAN_BROKEN)/engine/cut.log,SCAN,shift run of the cut top)
+	@awk -F'\t' -v OFS='\t' '$$1 == "link_fault[2]" { $$4 += 1 } { print }' $(LINK_FAULT_TABLE) \
+	  > $(SCAN_BROKEN)/engine/link_fault.tsv
+	@! cmp -s $(LINK_FAULT_TABLE) $(SCAN_BROKEN)/engine/link_fault.tsv
+	@if ( $(call link_fault_check,$(SCAN_BROKEN)/engine/link_fault.tsv,$(SCAN_BROKEN)/engine/link_fault.log) ) \
+	  > /dev/null 2>&1; then echo "  link_fault[2] one place later in the table: passed a bad input"; exit 1; \
+	elif grep -q 'link_fault\[2\]: .* where the table has' $(SCAN_BROKEN)/engine/link_fault.log; then \
+	  echo "  link_fault[2] one place later in the table: failed as it must"; \
+	else echo "  link_fault[2] one place later in the table: failed for another reason"; exit 1; fi
 	@echo "scan-engine-broken: every bad input failed"
 
 # RESET X
