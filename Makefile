@@ -11,10 +11,10 @@ PYTHON ?= python3
 GRADE ?=
 export GRADE
 
-# From release 1.4 the 1.35 GHz top is a change on the frozen base, and the scan check shifts its final
-# database. The grade's top is a base of its own.
+# From release 1.4 the 1.35 GHz top is a change on the frozen base. The grade's top is a base of its own.
+# Either way the scan check shifts the top's final database.
 ENGINE_FROM_BASE := $(if $(GRADE),,$(wildcard base/engine.digest))
-ifneq ($(ENGINE_FROM_BASE),)
+ifneq ($(or $(ENGINE_FROM_BASE),$(GRADE)),)
 SCAN_ENGINE_DB := build/engine$(GRADE)/orfs/results/asap7/cre_engine/base/6_final.odb
 endif
 
@@ -70,10 +70,11 @@ early-engine: build/engine$(GRADE)/3_place.def
 	signoff run signoff/engine$(GRADE).toml --early build/engine$(GRADE)/3_place.def --out build/ci$(GRADE)/early-engine
 
 # FLOORPLAN AND SCAN TARGETS
-# From release 1.4 the top is a change on the frozen base (base/engine.digest), and its own checks read
-# the changed layout: the floorplan and Vt checks its final DEF, the scan check its final database.
+# From release 1.4 the top's own checks read its final layout, the change on the frozen base
+# (base/engine.digest) or the grade's own: the floorplan and Vt checks its final DEF, the scan check its
+# final database.
 LAYOUT_DEF_tile := build/tile$(GRADE)/3_place.def
-LAYOUT_DEF_engine := $(if $(ENGINE_FROM_BASE),build/engine$(GRADE)/final/cre_engine.def,build/engine$(GRADE)/3_place.def)
+LAYOUT_DEF_engine := $(if $(or $(ENGINE_FROM_BASE),$(GRADE)),build/engine$(GRADE)/final/cre_engine.def,build/engine$(GRADE)/3_place.def)
 define floorplan_level
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $$(LAYOUT_DEF_$(1))

@@ -274,8 +274,12 @@ def main():
     parser.add_argument("--cut", type=int, metavar="CHAIN",
                         help="tie low the scan input of the middle flop of this chain of the top")
     parser.add_argument("--cut-out", metavar="FILE", help="netlist copy written by --cut")
-    parser.add_argument("--find", action="append", default=[], metavar="FLOP",
+    parser.add_argument("--find", action="append", default=[], metavar="[LABEL=]FLOP",
                         help="give a flop of the top's own chains: its chain, place and polarity at scan_out")
+    parser.add_argument("--find-table", metavar="FILE",
+                        help="write the flops of --find, under their labels, as a table for --places")
+    parser.add_argument("--places", metavar="TABLE",
+                        help="table of flops of the top's own chains with the chain, place and polarity each must have")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -331,7 +335,9 @@ def main():
     # PLACES
     # A flop's value reaches scan_out after as many shift clocks as flops follow it, inverted by its own QN
     # and by whatever inverts between that QN and the port.
-    for name in args.find:
+    found_rows = []
+    for item in args.find:
+        label, _, name = item.rpartition("=")
         places = [(bit, order.index(name), len(order)) for (module_name, bit), order in tracer.order.items()
                   if module_name == args.top and name in order]
         if len(places) != 1:
@@ -342,6 +348,42 @@ def main():
         inverted = 1 ^ total ^ tracer.inversion_at[name]
         print(f"place {name} chain {bit_index(bit)} position {index + 1} of {length}, at scan_out[{bit_index(bit)}] "
               f"after {length - index - 1} shift clocks, {'inverted' if inverted else 'not inverted'}")
+        found_rows.append((label or name, name, bit_index(bit), index + 1, length,
+                           "inverted" if inverted else "not inverted"))
+    if args.find_table:
+        with open(args.find_table, "w") as table:
+            table.write(f"# written by scripts/scan_chains.py --find-table from {' '.join(args.netlists)}\n")
+            table.write("bit\tregister\tchain\tplace\tlength\tpolarity\n")
+            for row in found_rows:
+                table.write("\t".join(str(field) for field in row) + "\n")
+
+    # TABLE OF PLACES
+    # Columns: bit, register, chain, place from scan_in, chain length, polarity at scan_out.
+    if args.places:
+        with open(args.places) as table:
+            rows = [line.rstrip("\n").split("\t") for line in table if line.strip() and not line.startswith("#")]
+        if not rows or rows[0][:2] != ["bit", "register"]:
+            errors.append(f"{args.places} has no header line")
+            rows = [[]]
+        for row in rows[1:]:
+            if len(row) != 6:
+                errors.append(f"{args.places}: a row is not bit, register, chain, place, length and polarity: {row}")
+                continue
+            bit_name, name, chain, place, length, polarity = row
+            places = [(bit, order.index(name), len(order)) for (module_name, bit), order in tracer.order.items()
+                      if module_name == args.top and name in order]
+            if len(places) != 1:
+                errors.append(f"{bit_name}: {name} is on {len(places)} of the top's chains, the table puts it on chain {chain}")
+                continue
+            bit, index, found_length = places[0]
+            total = tracer.chains[(args.top, bit)][2]
+            found_polarity = "inverted" if 1 ^ total ^ tracer.inversion_at[name] else "not inverted"
+            found = (str(bit_index(bit)), str(index + 1), str(found_length), found_polarity)
+            if found != (chain, place, length, polarity):
+                errors.append(f"{bit_name}: {name} is at chain {found[0]} place {found[1]} of {found[2]}, "
+                              f"{found[3]}, where the table has chain {chain} place {place} of {length}, {polarity}")
+            else:
+                print(f"table {bit_name}: {name} at chain {chain} place {place} of {length}, {polarity}")
 
     if args.cut is not None:
         flops_in_order = tracer.order.get((args.top, f"scan_in[{args.cut}]"), [])
