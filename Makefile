@@ -52,11 +52,13 @@ ci:
 	scripts/ci.sh
 
 # FUNCTION
-# The bench, its mutants and the lock, from the sources alone.
+# The bench, its mutants and the lock, from the sources alone. The grade has the 1.35 GHz part's RTL and
+# bench, so its run reads the lock and its design description alone.
+FUNCTION_CHECKS := $(if $(GRADE),lock$(comma)design,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 define function_level
 .PHONY: signoff-function-$(1)
 signoff-function-$(1):
-	signoff run signoff/$(1)$(GRADE).toml --only lock,design,bench,coverage,mutants --out build/ci$(GRADE)/function-$(1)
+	signoff run signoff/$(1)$(GRADE).toml --only $(FUNCTION_CHECKS) --out build/ci$(GRADE)/function-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_level,$(level))))
 
@@ -133,8 +135,16 @@ handoff_inputs = for input in $(HANDOFF_INPUTS_$(1)); do test -f $$input && cont
 	build/signoff/*) echo "handoff-$(1): $$input is missing, which a full sign-off run of the level leaves";; \
 	*) echo "handoff-$(1): $$input is missing";; esac; exit 1; done; $(call signoff_layout,$(1))
 
-.PHONY: handoff handoff-tile handoff-engine handoff-check handoff-check-broken
-handoff: handoff-tile handoff-engine
+.PHONY: handoff handoff-part handoff-tile handoff-engine handoff-check handoff-check-broken
+ifeq ($(GRADE),)
+handoff:
+	status=0; $(MAKE) --no-print-directory handoff-part || status=1; \
+	$(MAKE) --no-print-directory GRADE=_g145 handoff-part || status=1; exit $$status
+else
+handoff: handoff-part
+endif
+
+handoff-part: handoff-tile handoff-engine
 	cd $(HANDOFF) && { printf 'file\tbytes\tsha256\n'; find tile engine -type f | sort | while read file; do \
 		printf '%s\t%s\t%s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1); done; } > MANIFEST.tsv
 	{ printf 'source\tbytes\tsha256\n'; for input in $(sort $(HANDOFF_INPUTS_engine)); do \
@@ -248,12 +258,20 @@ handoff-check-broken:
 	@$(call handoff_expect,signoff-timing,$(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(HANDOFF_BROKEN)/timing,$(HANDOFF_BROKEN)/signoff-timing),signoff: .*sta.tsv is cut off)
 
 # SIGN-OFF
-# Every level rebuilt from the checkout, signed off, and the project's own checks run. Each sign-off run
+# Every level of both parts rebuilt from the checkout, signed off, and the project's own checks run, the
+# 1.35 GHz part first and then the grade. Each sign-off run
 # records its figures in runs/signoff.csv, so that a release run leaves its own record. A failed sign-off
 # does not stop the other levels or the own checks, and the target fails at the end. The tile comes
 # first, since the top is built on its views and names its sign-off run.
-.PHONY: signoff signoff-tile signoff-engine own-checks
+.PHONY: signoff signoff-part signoff-tile signoff-engine own-checks
+ifeq ($(GRADE),)
 signoff:
+	status=0; $(MAKE) -k signoff-part || status=1; $(MAKE) -k GRADE=_g145 signoff-part || status=1; exit $$status
+else
+signoff: signoff-part
+endif
+
+signoff-part:
 	$(MAKE) -k signoff-tile signoff-engine own-checks
 
 signoff-tile: layout-tile

@@ -3,6 +3,41 @@ Collective reduction engine: integration notes
 
 The engine ``cre_engine`` is one hard block of 453.248 x 324.04 um (engine run 14 on) with twelve ``cre_tile`` macros and three fakeram7_256x256 SRAMs inside. It has one clock, ``clk``, at 741 ps in the functional mode and 10 ns in the shift mode, and it is timed at the slow corner (SS, 0.63 V, 100 C). What the ports do is set out in the interface specification.
 
+Parts
+-----
+
+The engine comes in two parts from the same RTL, pins, outline and floorplan. Their views must not be mixed: each part's top was built and timed on its own tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - 1.35 GHz part
+     - 1.45 GHz grade
+   * - Functional period at SS
+     - 741 ps
+     - 690 ps
+   * - Levels (modules)
+     - ``tile``, ``engine`` (``cre_tile``, ``cre_engine``)
+     - ``tile_g145``, ``engine_g145`` (``cre_tile``, ``cre_engine``)
+   * - Layout
+     - The frozen base of commit ebc374c with the link-overrun stop made in metal (Metal-only changes)
+     - A base of its own, laid out from the RTL with the stop in it. Every spare is free
+   * - Built by
+     - ``make layout-tile layout-engine``
+     - ``make layout-tile_g145 layout-engine_g145``
+   * - Views
+     - ``build/handoff/tile``, ``build/handoff/engine``
+     - ``build/handoff_g145/tile``, ``build/handoff_g145/engine``
+   * - Sign-off configurations
+     - ``signoff/tile.toml``, ``signoff/engine.toml``
+     - ``signoff/tile_g145.toml``, ``signoff/engine_g145.toml``
+   * - ``link_fault`` places
+     - ``doc/link_fault.tsv`` (Link faults)
+     - ``doc/link_fault_g145.tsv`` (Link faults)
+
+``make handoff`` writes and checks the views of both parts. Everything below holds for both parts unless a figure names one. Figures without a part are of the 1.35 GHz part, and the grade's are in the run record of release 1.5.
+
 Views
 -----
 
@@ -271,13 +306,13 @@ Each SRAM has a clock buffer of its own, fed from the capture registers' branch 
      - Measured
    * - Tile clock pin to its registers
      - About 230 ps
-     - 176.1 ps at the mean, 21.6 ps of skew (release 1.4 run, tile sign-off and flat clock)
+     - 176.1 ps at the mean, 37.1 ps of skew at SS and 21.6 ps at FF in tile 4 (release 1.4 run, flat clock)
    * - Pin to registers (insertion)
      - 590 ps, limit 640 ps
      - 417.9 to 509.8 ps at SS, 290.2 to 345.0 ps at FF; the top's registers 453.6 ps at the mean (SS)
    * - Skew across the block
      - 120 ps
-     - 91.9 ps at SS and 54.8 ps at FF (release 1.4 run, flat clock)
+     - 92.0 ps at SS and 54.9 ps at FF (release 1.4 run, flat clock; the cause is in runs/release-1.4-skew.rst)
    * - Port registers about the mean
      - 37.1 ps
      - up to 35.6 ps at SS, 27.6 ps at TT, 24.8 ps at FF

@@ -554,6 +554,59 @@ From release 1.4 both levels keep spare groups in their base layers for changes 
 
 The spare flops take their clock from the trunk's end at the top, which the tree builder's ungated branch takes, and from ``clk`` in the tile, and the chains take them by place. Gates and ties are dont_touch, the flops stay free because a dont_touch flop stops the tree builder. How a change uses them is in the integration notes (Metal-only changes).
 
+The 1.45 GHz grade
+------------------
+
+The grade is the same RTL laid out again at 690 ps as the levels ``tile_g145`` and ``engine_g145`` (``make layout-tile_g145 layout-engine_g145``). Its constraints, flow settings and folders are its own, and its flow settings are the 1.35 GHz ones with the changes below. Uncertainty, derates and the port budgets in ns are as at 1.35 GHz, so a link input keeps 690 - 390 - 22 = 278 ps for its hold delay, wire and setup, where it kept 329 ps.
+
+Capture lead
+~~~~~~~~~~~~
+
+Sign-off holds the registers on port paths within 5% of the period of their mean arrival, 34.5 ps at 690 ps. The 15 ps lead on the placement's estimate came out at 35.6 ps at sign-off in release 1.4, since the lead grew by up to 20 ps from the estimate to the routed tree. The grade aims its capture registers 10 ps ahead of the mean (``ENGINE_CAPTURE_LEAD``), which leaves about 4 ps of the window for that growth.
+
+The smaller lead moves each capture register's clock 5 ps later against the inputs' reference. An input's setup gains those 5 ps, and its hold loses them at every corner. The delay cell behind each input gives about 3 ps at SS for each ps at FF, so the 5 ps of hold at FF cost about 15 ps of setup at SS, and a link input keeps about 278 + 5 - 15 = 268 ps for its delay, wire and setup. Release 1.4's worst link input used 315 ps of its 329, so the grade's inputs need shorter wires to their capture registers or a smaller port buffer. The hold ECO on extracted wires sets the final delay (``ENGINE_HOLD_ECO_MARGIN``).
+
+Tile boundary budgets at 1.45 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets follow the top's placed timing. ``make tile-budgets STAGE=3_place`` reads the top's placement with ideal clocks and gives the latest arrival at each group of tile inputs and the longest time after the tile outputs, up to the capture register's setup with uncertainty. Each grade budget is the 1.35 GHz budget moved by what the top's figure moved from 741 ps to 690 ps, so that the tile keeps the share of the cycle that it had against the top's placed paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Top at 741 ps
+     - Top at 690 ps
+     - Budget at 741 ps
+     - Budget at 690 ps
+     - Inside at 690 ps
+   * - Link slices, chunk read data
+     - 512.3 ps
+     - 466.2 ps
+     - 400 ps
+     - 355 ps
+     - 313 ps
+   * - Hub strobes
+     - 513.0 ps
+     - 488.9 ps
+     - 420 ps
+     - 395 ps
+     - 273 ps
+   * - Static configuration, reset, scan
+     - 449.3 ps
+     - 406.2 ps
+     - 400 ps
+     - 355 ps
+     - 313 ps
+   * - Every output
+     - 484.4 ps
+     - 448.0 ps
+     - 500 ps
+     - 465 ps
+     - 203 ps
+
+The 741 ps figures are the 1.35 GHz top's placement at 0ed10b9, and the 690 ps figures engine_g145 run 1, placed on the views of the first grade tile (tile_g145 run 1). The top's placed figures depend on the tile's views, since the top's repair works against the tile's arcs: on tile_g145 run 5's views (engine_g145 run 2) they read 422.8, 444.2, 440.4 and 458.4 ps. The routed engine_g145 run 2 met every tile boundary path with more than 50 ps to spare and the tile met its budgets by 19.6 ps (run record of release 1.5), so the budgets stay as derived.
+
 Runs and risks
 --------------
 

@@ -13,7 +13,7 @@ start_all=$SECONDS
 # LAYOUT STAGES
 # The stage targets are the ones whose recipe checks a stamp. Every check step names them with -o, so that
 # no check reruns a stage: two make calls that test one stage's stamp at once can both decide to run it.
-stages=$(make --no-print-directory -pq ci-no-target 2> /dev/null |
+stages=$({ make --no-print-directory -pq ci-no-target; make --no-print-directory GRADE=_g145 -pq ci-no-target; } 2> /dev/null |
   awk '/^[^#\t ][^:=]*:([^=]|$)/ { target = $1; sub(/:.*/, "", target) } /^\t.*stage_begin/ { print target }' |
   grep -v '\$' | sort -u)
 if [ -z "$stages" ]; then
@@ -52,6 +52,13 @@ check() {
   step "$name" make --no-print-directory "${built[@]}" "$@"
 }
 
+# A check of the 1.45 GHz grade: the same targets with GRADE=_g145.
+check_grade() {
+  local name=$1
+  shift
+  step "$name" make --no-print-directory GRADE=_g145 "${built[@]}" "$@"
+}
+
 not_run() {
   local name=$1
   shift
@@ -60,34 +67,48 @@ not_run() {
   echo "FAILED $name (not run: $*)"
 }
 
-# Waits for a step of the layout lane, and fails unless it passed.
+# Waits for a step of a layout lane, and fails unless it passed.
 await() {
-  while [ ! -f "$result_dir/$1" ] && kill -0 "$layout_lane" 2> /dev/null; do
+  while [ ! -f "$result_dir/$1" ] && { kill -0 "$layout_lane" || kill -0 "$grade_lane"; } 2> /dev/null; do
     sleep 5
   done
   [ -f "$result_dir/$1" ] && [ "$(cut -d ' ' -f 1 "$result_dir/$1")" = ok ]
 }
 
-# LAYOUT LANE
-# Both levels through the top's detailed route and final stage, one stage target after another. The tile
-# runs on 8 threads and the top on 6, which leaves the other cores to the check lane.
-layout() {
+# steps one after another, each only if the one before passed: make arguments before each step name
+lane() {
   local failed=""
-  for name in layout-tile place-engine groute-engine final-engine; do
+  while [ $# -gt 0 ]; do
+    local name=$1 target=$2
+    shift 2
     if [ -n "$failed" ]; then
       not_run "$name" "$failed failed"
     else
-      step "$name" make --no-print-directory "$name" || failed=$name
+      step "$name" make --no-print-directory $target || failed=$name
     fi
   done
 }
 
+# LAYOUT LANES
+# CI builds what ships. The 1.35 GHz part is its tile, rebuilt and held to the frozen base's, and the
+# top's change on the restored base; its top is no longer placed and routed from the RTL here. The
+# 1.45 GHz grade is laid out whole in a lane of its own. Tiles run on 8 threads and tops on 6.
+layout() {
+  lane layout-tile layout-tile final-engine final-engine
+}
+
+layout_grade() {
+  lane layout-tile_g145 "GRADE=_g145 layout-tile" layout-engine_g145 "GRADE=_g145 layout-engine"
+}
+
 # CHECK LANE
-# The function checks go first, while the tile is laid out. Sign-off runs one at a time, and each check
-# waits for the layout step whose results it reads.
+# The function checks go first, while the tiles are laid out. Sign-off runs one at a time, and each check
+# waits for the layout step whose results it reads. The grade has the RTL and bench of the 1.35 GHz part,
+# so its function check reads the lock and its design description alone.
 checks() {
   check function-tile signoff-function-tile
   check function-engine signoff-function-engine
+  check function-grade signoff-function-tile_g145 signoff-function-engine_g145
   check bench bench
   check reset-x reset-x
 
@@ -103,19 +124,29 @@ checks() {
     done
   fi
 
-  if await place-engine; then
-    check early-engine early-engine
-    check layout-check-engine check-layout-engine-place
+  if await layout-tile_g145; then
+    check_grade early-tile_g145 early-tile
+    check_grade floorplan-tile_g145 check-floorplan-tile
+    check_grade layout-check-tile_g145 check-layout-tile-route
+    check_grade scan-tile_g145 scan-tile
+    check_grade equiv-tile_g145 equiv-tile
   else
-    for name in early-engine layout-check-engine; do
-      not_run "$name" "place-engine failed"
+    for name in early-tile_g145 floorplan-tile_g145 layout-check-tile_g145 scan-tile_g145 equiv-tile_g145; do
+      not_run "$name" "layout-tile_g145 failed"
     done
   fi
 
-  if await groute-engine; then
-    check groute-check-engine check-layout-engine-groute
+  if await layout-engine_g145; then
+    check_grade equiv-engine_g145 equiv-engine &
+    check_grade route-check-engine_g145 check-layout-engine-route
+    check_grade early-engine_g145 early-engine
+    check_grade floorplan-engine_g145 check-floorplan-engine
+    check_grade scan-engine_g145 scan-engine
+    wait $!
   else
-    not_run groute-check-engine "groute-engine failed"
+    for name in equiv-engine_g145 route-check-engine_g145 early-engine_g145 floorplan-engine_g145 scan-engine_g145; do
+      not_run "$name" "layout-engine_g145 failed"
+    done
   fi
 
   # The routed checks end CI, so the equivalence runs beside the layout check.
@@ -135,14 +166,18 @@ checks() {
 
 layout &
 layout_lane=$!
+layout_grade &
+grade_lane=$!
 checks
-wait "$layout_lane"
+wait "$layout_lane" "$grade_lane"
 
 # COUNT
 # A step of the plan that left no verdict counts as failed.
-plan=(function-tile function-engine bench reset-x layout-tile early-tile floorplan-tile layout-check-tile
-  scan-tile equiv-tile place-engine early-engine floorplan-engine layout-check-engine scan-engine
-  groute-engine groute-check-engine final-engine route-check-engine equiv-engine)
+plan=(function-tile function-engine function-grade bench reset-x layout-tile early-tile floorplan-tile
+  layout-check-tile scan-tile equiv-tile final-engine route-check-engine equiv-engine floorplan-engine
+  scan-engine layout-tile_g145 early-tile_g145 floorplan-tile_g145 layout-check-tile_g145 scan-tile_g145
+  equiv-tile_g145 layout-engine_g145 equiv-engine_g145 route-check-engine_g145 early-engine_g145
+  floorplan-engine_g145 scan-engine_g145)
 passed=0
 failed=0
 failures=()
