@@ -378,7 +378,7 @@ An overrun on a link port whose role is parent, child or bypass sets that port's
 
 A set bit names the port on which the overrun arrived; the fault may lie in the partner, in the link between them or in this engine. A one-sided reset of a partner that was still running is not always caught, since old flits in our queue can misalign the partner's new stream without an overrun.
 
-.. list-table:: ``link_fault`` in the top's chains (release 1.4 change; ``scripts/scan_chains.py --find``)
+.. list-table:: ``link_fault`` in the top's chains, 1.35 GHz part (release 1.4 change; ``doc/link_fault.tsv``)
    :header-rows: 1
 
    * - Bit
@@ -411,6 +411,44 @@ A set bit names the port on which the overrun arrived; the fault may lie in the 
      - 226 of 3,344
      - 3,118
      - inverted
+
+In the 1.45 GHz grade the four bits are registers of the synthesized RTL, which the chains take by place, so they stand elsewhere. All four are on chain 1, and step 2 above reads chain 1 alone.
+
+.. list-table:: ``link_fault`` in the top's chains, 1.45 GHz grade (``doc/link_fault_g145.tsv``)
+   :header-rows: 1
+
+   * - Bit
+     - Register
+     - Chain
+     - Place from ``scan_in``
+     - Shift clocks to ``scan_out``
+     - At ``scan_out``
+   * - ``[0]`` north
+     - ``u_hub.link_fault[0]``
+     - 1
+     - 643 of 3,346
+     - 2,703
+     - as stored
+   * - ``[1]`` east
+     - ``u_hub.link_fault[1]``
+     - 1
+     - 626 of 3,346
+     - 2,720
+     - inverted
+   * - ``[2]`` south
+     - ``u_hub.link_fault[2]``
+     - 1
+     - 644 of 3,346
+     - 2,702
+     - inverted
+   * - ``[3]`` west
+     - ``u_hub.link_fault[3]``
+     - 1
+     - 632 of 3,346
+     - 2,714
+     - inverted
+
+Each part's scan check (``make scan-engine`` and ``make scan-engine_g145``) traces the final netlist and fails unless the four registers stand at the places of its table. ``make link-fault-table`` writes a part's table from its final netlist after a new layout.
 
 After the clock stops, the value at ``scan_out[c]`` is that of the last flop of chain ``c``; each shift clock moves the chain one place. The column on the right gives whether the bit leaves the pin inverted, counting every QN and inverter between the register and the pin.
 
@@ -493,6 +531,8 @@ The base is the layout of commit ebc374c, frozen in ``base/``: the top's final D
 - ``flow/engine/change_check.tcl`` reads the spliced DEF with every net regular and runs the router's rule check on it. The router keeps no corner spacing to special wires, so a routed net can end up 18 nm corner to corner from a held one, where M2 and M3 ask 20 nm. ``scripts/change_route.py`` runs the route, splice and check in rounds: a held net met that way is released (regular, with its wires kept) if it has no wire above M4, and the router mends the pair with small patches; beside a held net that reaches above M4 an obstruction moves the change's net. The script stops if a listed net changes a shape above M4, or after five rounds, and the list of rerouted nets (``rerouted.txt``), the obstructions, the check's report and each round's figures (``rounds.tsv``) stay in ``build/engine/change/``. The stock flow's final report and GDS merge take the clean DEF as their last stage.
 
 Sign-off's ``[frozen]`` check then holds the base layers, placement, pins, outline, ports and clock tree, and every layer from V4 up. A resize or a Vt swap would change the base layers, so timing and antenna fixes in a change use layer jumps and spare buffers only. The next change edits the table of spares in ``change.tcl`` (the used ones are listed above), renames the change's nets, and adds the registers it uses to ``registers.tsv`` for the equivalence check. Each changed metal or via layer is a new mask.
+
+A change that uses a spare flop must be timed flat with that flop's own clock arrival, not with that of the register whose function it takes, with setup at SS and hold at FF on the changed layout's sign-off parasitics. The spare flops hang on the ungated branch, while a register that they replace may sit on a gated or a capture branch. In the release 1.4 run at 79ccf8d the top's 100 spare flops arrive at 462.0 to 480.1 ps at SS and 313.5 to 335.7 ps at FF (insertion midway between early and late arrival), 8.4 to 26.5 ps after the mean of the top's registers at SS, while the capture registers come as early as 417.9 ps at SS and 290.2 ps at FF. The four fault registers of release 1.4 therefore come 24.6 to 30.5 ps at SS and 12.5 to 21.5 ps at FF after the valid registers that feed them, which comes off those paths' hold margin, and a path from a spare flop into a capture register loses up to 62.2 ps of setup at SS. The tiles' spare flops, on ``clk``, fall inside their tile's span. That run kept +6.4 ps of flat hold at FF and +13.9 ps of flat setup at SS.
 
 .. list-table:: Masks of release 1.4 against the base
    :header-rows: 1
