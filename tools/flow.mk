@@ -165,7 +165,9 @@ engine_inputs = $(filter-out $(ENGINE_READS) $(ENGINE_TREE) $(ENGINE_ROUTE),$(ca
 engine_tree_inputs = $(filter-out $(ENGINE_READS) $(ENGINE_ROUTE),$(call layout_inputs,engine)) $(layout_inputs_engine)
 engine_settings = $(layout_settings) $(HOLD_TOOL_ARGS_engine)
 engine_log = build/engine$(GRADE)/orfs/logs/asap7/cre_engine/base/$(1).log
-engine_script = $(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=$(3) run RUN_SCRIPT=$(CURDIR)/flow/engine/$(1) \
+# A script of the grade's own flow folder stands in for the 1.35 GHz one of the same name.
+engine_flow_file = $(firstword $(wildcard flow/engine$(GRADE)/$(1)) flow/engine/$(1))
+engine_script = $(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=$(3) run RUN_SCRIPT=$(CURDIR)/$(call engine_flow_file,$(1)) \
 	RUN_LOG_NAME_STEM=$(2) > /dev/null || { tail -30 $(call engine_log,$(2)); exit 1; }
 ENGINE_TARGETS := floorplan-engine place-engine groute-engine cts-engine route-engine eco-engine final-engine \
 	def-engine image-engine
@@ -208,7 +210,7 @@ cts-engine: place-engine
 # The global route after the tree, repaired on its own wires, is what detailed routing starts from.
 # The congestion is given by layer and by zone of the floorplan.
 groute-engine: cts-engine
-	@$(call stage_begin,groute,engine,$(ENGINE_RESULTS)/4_cts.odb $(engine_tree_inputs) flow/engine/global_route.tcl flow/engine/congestion.py,$(ENGINE_RESULTS)/5_1_grt.odb,$(engine_settings)); \
+	@$(call stage_begin,groute,engine,$(ENGINE_RESULTS)/4_cts.odb $(engine_tree_inputs) $(call engine_flow_file,global_route.tcl) flow/engine/congestion.py,$(ENGINE_RESULTS)/5_1_grt.odb,$(engine_settings)); \
 	$(call engine_script,global_route.tcl,5_1_grt,1) && \
 	python3 flow/engine/congestion.py $(call engine_log,5_1_grt) \
 		$(ENGINE_RESULTS)/5_1_grt.guide $(ENGINE_REPORTS)/5_1_grt_zones.txt $(ENGINE_REPORTS)/5_1_grt_congestion.rpt \
