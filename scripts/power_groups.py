@@ -34,7 +34,8 @@ def read_power(path):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 raise TableError(f"{path}:{number}: {line.rstrip()!r}") from None
-            if not all(math.isfinite(value) and value >= 0.0 for value in values):
+            # Internal power may be negative, where a cell's tables give back charge.
+            if not all(math.isfinite(value) for value in values) or min(values[1], values[2]) < 0.0:
                 raise TableError(f"{path}:{number}: {line.rstrip()!r}")
             if not math.isclose(sum(values[:3]), values[3], rel_tol=1e-6, abs_tol=1e-12):
                 raise TableError(f"{path}:{number}: the parts add up to {sum(values[:3])}, not {values[3]}")
