@@ -1,7 +1,7 @@
 Collective reduction engine: design review
 ==========================================
 
-The review went through the protocol, the hub's fire pipe, the tile and the floorplan. Every case found is listed below with its severity, the fix we adopted (or why there is none), the test or run that covers it, and the run that last showed it. Cases R1 to R9 are serious and R10 to R15 are minor. A second pass over the changed design added cases A to D, and the design now handles all four. A review of the spare cells and the link-overrun stop for release 1.4 added cases S1 to S4, all serious, and all four are handled. The four mutants that survived release 1.4's sign-off are cases M1 to M4, in a section of their own at the end: three of them change no output that the interface allows, and one needs a bench case that is not written yet.
+The review went through the protocol, the hub's fire pipe, the tile and the floorplan. Every case found is listed below with its severity, the fix we adopted (or why there is none), the test or run that covers it, and the run that last showed it. Cases R1 to R9 are serious and R10 to R15 are minor. A second pass over the changed design added cases A to D, and the design now handles all four. A review of the spare cells and the link-overrun stop for release 1.4 added cases S1 to S4, all serious, and all four are handled. The four mutants that survived release 1.4's sign-off are cases M1 to M4, in a section of their own at the end: three of them change no output that the interface allows, and one needs a bench case that is not written yet. The review of the 1.45 GHz grade added cases G1 to G5, of which G4, the grade's power, is open.
 
 Turning the SRAMs upright (case B) is an architecture change. It was given the same review as the cases here, and it replaces the quarter turn of R13.
 
@@ -238,3 +238,49 @@ Besides sign-off's own runs, we reran sign-off's mutant build of that run on the
      - None needed. It differs only in cycle ``r + 3``, after a reduce fire in cycle ``r + 2``. ``op_valid`` drives only the lanes' first valid stage and first-stage clock gates, and the lanes take their reset from the same copy, so with a reset of two cycles or more the valid chain is cleared on the next edge. The first-stage data that the gate loads carries no valid and is overwritten at the next fire. The interface requires 16 cycles of reset.
      - No test within the interface can catch it, for the reason given for engine 102 under Surviving mutants.
      - Release 1.4 run at 79ccf8d: survived. The rerun: passes all 50 runs.
+
+Review of the 1.45 GHz grade
+----------------------------
+
+The review of the speed grade for release 1.5 raised five cases. Each is handled as below, and G4 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 26 20 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+     - Last shown
+   * - G1
+     - A change for the grade (a tighter tile budget, a restructured adder) changes what the 1.35 GHz tile is built from, so its check against the frozen base stops, and both grades' levels write the same folders.
+     - Serious
+     - The grade's levels are ``tile_g145`` and ``engine_g145``, selected by ``GRADE=_g145``, with their own constraints, flow settings, design descriptions, sign-off configurations and build and sign-off folders. Every file of the 1.35 GHz part stays as it was, and with ``GRADE`` empty every make command is as before.
+     - ``make base-check-tile`` inside the 1.35 GHz top's final stage, in CI on every landing and in the release run; sign-off's frozen check of the 1.35 GHz top.
+     - Release run at 30f3de1: the 1.35 GHz tile equals the base's DEF, GDS and views, and the top's final DEF equals release 1.4's byte for byte; SIGNOFF PASS at ``tile`` and ``engine``. CI dry run from a clean clone at eda99a7: 28 of 28.
+   * - G2
+     - The port registers' window shrinks to 34.5 ps at 690 ps, and the 15 ps capture lead gave 35.6 ps at sign-off in release 1.4.
+     - Serious
+     - The grade's capture lead is 10 ps on the placement's estimate, and the inputs' hold delay and setup budget are derived from it in the implementation plan (The 1.45 GHz grade).
+     - Sign-off's clocks check of ``engine_g145`` with its port skew against 34.5 ps.
+     - Engine_g145 run 2: 26.8 ps at SS, 19.7 ps at TT, 16.4 ps at FF. Run 3, with power recovery, read 34.507 ps at SS (one register over) and was taken back.
+   * - G3
+     - The grade's ``link_fault`` registers stand at other scan places than release 1.4's, and the host reads the wrong bits.
+     - Serious
+     - A table of the four bits' chains, places and polarities for each part (``doc/link_fault.tsv``, ``doc/link_fault_g145.tsv``) and in the integration notes (Link faults).
+     - ``make scan-engine`` and ``make scan-engine_g145`` fail unless the four registers stand at their table's places; ``make scan-engine-broken`` fails on a table with one bit a place later.
+     - Both scan checks pass on the final netlists of the release runs. ``make scan-engine-broken_g145`` failed as it must in the working build at 3f32d61.
+   * - G4
+     - The power goal of 241.6 mW leaves 1.3 mW for every fix at 690 ps.
+     - Serious
+     - The energy a cycle is budgeted by group from release 1.4's power table and each lever is costed against it (run record of release 1.5, Energy a cycle).
+     - Sign-off's goals check of ``engine_g145`` and ``make power-groups-engine_g145``.
+     - Open: 244.91 mW (engine_g145 run 2). Power recovery at both levels and larger leaf clusters in the tree were tried and taken back; the row is in ``signoff/pending``.
+   * - G5
+     - CI doubles again with the grade's two levels.
+     - Minor
+     - CI builds what ships: the 1.35 GHz tile and the change on the restored base, without the 1.35 GHz top's own placement and global route, and the grade in a layout lane of its own beside them.
+     - A dry run of CI from a clean clone, timed.
+     - See the run record of release 1.5 for the dry runs' times.

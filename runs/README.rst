@@ -627,6 +627,62 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - -
      - 0
      - -
+   * - tile_g145 runs 1 to 4
+     - detailed route, routed check; laid out against the 1.35 GHz flow constraints (``runs/release-1.5.rst``)
+     - -28.4 to -22.2
+     - -
+     - +4.1 to +8.4
+     - -
+     - 0
+     - -
+   * - tile_g145 run 5
+     - tile sign-off, whole: SIGNOFF PASS
+     - +19.6
+     - 0
+     - +8.3
+     - -
+     - 0
+     - 4,636 (78%)
+   * - tile_g145 run 6
+     - detailed route, routed check
+     - +21.5
+     - 0
+     - +8.2
+     - -
+     - 0
+     - -
+   * - engine_g145 run 2
+     - placement before and after repair (by class in ``runs/release-1.5.rst``)
+     - -494.4 / 0
+     - -205,620 / 0
+     - -
+     - -
+     - -
+     - -
+   * - engine_g145 run 2
+     - top sign-off, whole: FAIL on the power goal alone (244.91 mW)
+     - +3.8
+     - 0
+     - +0.6
+     - 38 edges after the ECO's global route
+     - 0
+     - 9,795
+   * - engine_g145 run 3
+     - detailed route, routed check
+     - +12.3
+     - 0
+     - +1.6
+     - 7 edges after the ECO's global route
+     - 0
+     - -
+   * - engine_g145 run 4
+     - detailed route, the flow's own extraction; taken back
+     - -2.5
+     - -23.9
+     - +2.8
+     - 4 edges after the ECO's global route
+     - 0
+     - -
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).
