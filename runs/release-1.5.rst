@@ -178,15 +178,43 @@ as the plan's derivation of their 268 ps suggested.
      - 0
      - +22.4 ps, ``u_hub.g_queue[2].u_queue.head_us`` to ``u_hub.g_queue[3].u_queue.g_entry[8].kill_q``
 
+.. list-table:: Run 2, routed, setup ends by class on OpenROAD's extraction (the grade's release layout)
+   :header-rows: 1
+
+   * - Class
+     - Failing
+     - Worst
+   * - Fire
+     - 0
+     - +39.9 ps, ``u_hub.g_queue[3].u_queue.head_other`` to ``g_tile[11].u_tile/pass_fire[3]``
+   * - Link inputs
+     - 0
+     - +3.9 ps, ``south_rx_data[176]`` to ``g_link[2].u_rx.payload_q[176]``
+   * - Local inputs
+     - 0
+     - +5.1 ps, ``local_tx_ready`` to ``u_skid.local_tx_data[280]``
+   * - Chunk buffer
+     - 0
+     - none within 50 ps
+   * - Outputs
+     - 0
+     - +26.3 ps, ``g_link[2].u_tx.tx_data[5]`` to ``south_tx_data[5]``
+   * - Tile boundary
+     - 0
+     - none within 50 ps
+   * - Other
+     - 0
+     - +25.4 ps, ``u_hub.g_queue[1].u_queue.head_entry[6]`` to ``u_config.length_m1[6]``
+
 .. image:: release-1.5-engine.png
    :width: 480
 
-Engine run 3 routed, the grade's final top.
+Engine run 2 routed, the grade's release top (clean checkout at 4eafaad).
 
 .. image:: release-1.5-tile.png
    :width: 320
 
-Tile run 6 routed.
+Tile run 5 routed, the grade's release tile (clean checkout at 4eafaad).
 
 Energy a cycle
 --------------
