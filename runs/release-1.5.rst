@@ -312,8 +312,30 @@ against the table's 626 to 644 of run 2. Since power recovery had given back onl
 The grade's part then ran from a clean checkout at 4eafaad (``make signoff_g145``). Its tile gave
 ``SIGNOFF PASS`` (27 checks), and its layouts equal tile run 5 and engine run 2 (final DEF sha256
 ``f17ffccf...`` and ``97856e06...``, as in CI's dry run at eda99a7). That first try stopped on a full disk
-during the top's sign-off, so the top's sign-off, own checks and hand-off ran again in the same checkout
-(``RELEASE8B``).
+during the top's sign-off, so the top's sign-off, own checks and hand-off ran again in the same checkout.
+The top's sign-off took 46 minutes and ended open on the power goal alone, with run 2's figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS tile_g145: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF OPEN engine_g145 (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The grade's top reads setup +3.8 ps at SS (``south_rx_data[176]``), hold +0.6 ps at FF, port skew 26.8 ps
+at SS against 34.5 ps, clock-pin slew 25.0 ps at TT, IR drop 1.78%, 244.91 mW and 1,113 Gb/s from the
+bench at 690 ps; the tile +19.6 ps and +8.3 ps, IR drop 0.23% and 11.7 mW in its own run. The die is
+453.248 x 324.04 um with 12 um channels and the tile 62.208 x 101.52 um, as at 1.35 GHz (sign-off's size
+check and the floorplan checks). Every own check of the grade passed there (``make own-checks_g145``, 627 s): the bench and
+reset checks, scan of both levels with the four ``link_fault`` bits at their table places, the Vt mix,
+the floorplan checks with the spare clock check, the routed checks (setup +3.8 ps and hold +0.6 ps at the
+top, as sign-off reads them), equivalence of both levels, flat timing (setup +3.9 ps at SS, hold +0.6 ps
+at FF), flat clock (insertion 407.4 to 516.7 ps and block skew 109.3 ps at SS, 59.3 ps at FF, each tile
+18.9 ps) and the IR sum (2.009% against 2.5%).
+
+CI's dry run from a clean clone at 4eafaad passed 28 of 28 steps in 2,225 s (37.1 minutes), beside the
+grade's sign-off in the other checkout. The 1.35 GHz change (``final-engine``) took 1,500 s and the
+grade's top layout 600 s. An earlier dry run at eda99a7 passed 28 of 28 in 46.3 minutes beside the
+grade's first sign-off, and one at 4eafaad stopped on the same full disk.
 
 Not checked or open
 -------------------
@@ -321,3 +343,8 @@ Not checked or open
 - The grade's power goal, above.
 - The grade's hold margin at the top is small (+1.6 ps in the routed check of run 3).
 - The tile budgets depend on the tile's views through the top's repair, and were derived once (plan).
+- The grade's flat block skew is 109.3 ps at SS against 120 ps, more than release 1.4's 92.0 ps. Whether
+  the grade's spare flops sit within their branch's skew was not read from its arrivals.
+- The grade's own-check failures on bad inputs were not run on its layouts; the checks are those of the
+  1.35 GHz part, whose failures on bad inputs passed at 30f3de1, and the grade's scan table check failed on
+  run 3 as it must.
