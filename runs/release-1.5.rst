@@ -345,6 +345,11 @@ Not checked or open
 - The tile budgets depend on the tile's views through the top's repair, and were derived once (plan).
 - The grade's flat block skew is 109.3 ps at SS against 120 ps, more than release 1.4's 92.0 ps. Whether
   the grade's spare flops sit within their branch's skew was not read from its arrivals.
+- The grade's hand-off (``make handoff_g145`` at 4eafaad, 124 s) writes every view, but its check fails
+  on the top's Liberty: the setup arc of ``local_tx_ready`` reads -114.12 ps (rise) and -125.48 ps (fall)
+  against sign-off's -119.94 and -130.61 ps at ``u_skid.local_tx_data[280]`` and ``u_skid.spare_data[343]``,
+  5.82 and 5.13 ps apart where the check allows 5. ``rst_n`` is within 0.15 ps. The grade's views are
+  therefore not handed off; the 1.35 GHz part's hand-off passed at 30f3de1.
 - The grade's own-check failures on bad inputs were not run on its layouts; the checks are those of the
   1.35 GHz part, whose failures on bad inputs passed at 30f3de1, and the grade's scan table check failed on
   run 3 as it must.
