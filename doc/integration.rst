@@ -36,7 +36,7 @@ The engine comes in two parts from the same RTL, pins, outline and floorplan. Th
      - ``doc/link_fault.tsv`` (Link faults)
      - ``doc/link_fault_g145.tsv`` (Link faults)
 
-``make handoff`` writes and checks the views of both parts. Everything below holds for both parts unless a figure names one. Figures without a part are of the 1.35 GHz part, and the grade's are in the run record of release 1.5.
+``make handoff`` writes and checks the views of both parts. In release 1.5 the grade's check fails on the top's Liberty arc of ``local_tx_ready`` (5.82 ps from sign-off's timing, 5 ps allowed), and its top is not signed off (power goal open), so the grade's views are not for integration yet. Everything below holds for both parts unless a figure names one. Figures without a part are of the 1.35 GHz part, and the grade's are in the run record of release 1.5.
 
 Views
 -----
