@@ -244,8 +244,10 @@ route-engine: groute-engine
 # 5_route.odb again from 5_route_routed.odb.
 ENGINE_HOLD_ECO_MARGIN ?= 10.5
 ENGINE_ECO_DIR := build/engine$(GRADE)/eco
+# The grade's ECO mends the ends that the repair leaves (tools/eco_hold_engine_g145.tcl).
+ENGINE_HOLD_ECO_TCL := tools/eco_hold_engine$(GRADE).tcl
 eco-engine: route-engine
-	@$(call stage_begin,eco,engine,$(ENGINE_RESULTS)/5_route_routed.odb $(engine_tree_inputs) tools/eco_hold_engine.tcl flow/engine/extract.tcl,$(ENGINE_RESULTS)/5_route.odb,$(engine_settings) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_HOLD_ECO_MARGIN)); \
+	@$(call stage_begin,eco,engine,$(ENGINE_RESULTS)/5_route_routed.odb $(engine_tree_inputs) $(ENGINE_HOLD_ECO_TCL) flow/engine/extract.tcl,$(ENGINE_RESULTS)/5_route.odb,$(engine_settings) $(ENGINE_ROUTE_ITERATIONS) $(ENGINE_HOLD_ECO_MARGIN)); \
 	mkdir -p $(ENGINE_ECO_DIR) && \
 	DEF_DB=$(ENGINE_RESULTS)/5_route_routed.odb DEF_OUT=$(ENGINE_ECO_DIR)/5_route.def \
 	$(call laypnr_run,flow/engine/def.tcl,$(ENGINE_ECO_DIR)/def.log) && \
@@ -256,7 +258,7 @@ eco-engine: route-engine
 		|| { tail -20 $(ENGINE_ECO_DIR)/extract.log; exit 1; }; \
 	$(call orfs,engine,$(ENGINE_NETLIST)) ENGINE_FAST_CORNER=1 ENGINE_ECO_SPEF=$(CURDIR)/$(ENGINE_ECO_DIR)/5_route.spef \
 		ENGINE_HOLD_ECO_MARGIN=$(ENGINE_HOLD_ECO_MARGIN) ENGINE_ROUTE_ITERATIONS=$(ENGINE_ROUTE_ITERATIONS) \
-		run RUN_SCRIPT=$(CURDIR)/tools/eco_hold_engine.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+		run RUN_SCRIPT=$(CURDIR)/$(ENGINE_HOLD_ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
 		|| { tail -30 $(call engine_log,5_4_eco); exit 1; }; \
 	grep -E "^eco:|worst slack|RSZ-0032" $(call engine_log,5_4_eco) && \
 	$(call stage_end,eco,engine)

@@ -1,0 +1,93 @@
+# Hold ECO of the grade's routed top: tools/eco_hold_engine.tcl with a mend after the repair (MEND below).
+# Hold ECO of the routed top, run by tools/flow.mk after the route stage. It times the routed wires as
+# sign-off extracts them (OpenROAD's extraction of the route, ENGINE_ECO_SPEF) at both corners, pads the ends
+# that miss the margin with delay cells, and has laypnr's follow_edits place them and route what changed.
+# laypnr's own extraction, which the route stage's repair_routed_timing reads, put the clock up to 14 ps
+# early and read the inputs' hold 5.6 ps better than sign-off on engine run 29.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route_routed.odb
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ENGINE_ECO_SPEF)
+}
+
+# The SDC that the route stage wrote names the slow corner's library for the inputs' driving cell, so the
+# project's own constraints are read instead, after the parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
+
+# With both corners loaded, the port budgets take the register that is nearest the mean at both, which at
+# FF came 4.6 ps after the register that sign-off takes there, a corner at a time (engine run 29). The
+# inputs' hold counts from the fast corner's own choice.
+set fast [dict get [::clock_arrival::sinks clk] fast]
+set mean [expr {[tcl::mathop::+ {*}[dict values $fast]] / [dict size $fast]}]
+set ranked [lmap {pin time} $fast {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+set inputs [lsearch -all -inline -not -exact [get_ports -filter "direction == input"] [get_ports clk]]
+set_input_delay -clock clk -reference_pin $reference -min 0 $inputs
+puts "eco: inputs' hold from [get_full_name $reference]"
+puts "eco: before, hold on the extracted route"
+report_worst_slack -min
+report_tns -min
+
+# The route's fillers leave no room in the rows for delay cells; they are laid again after the ECO.
+remove_fillers
+follow_edits
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_touch [get_nets {scan_en scan_en_*}]
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+# Setup keeps 15 ps in hand: without it the repair put a delay cell at the
+# pin of local_tx_ready, ahead of 700 registers, and setup at SS fell to
+# +3.8 ps at sign-off (engine run 32).
+repair_timing -hold -hold_margin $::env(ENGINE_HOLD_ECO_MARGIN) -setup_margin 15 {*}$::env(HOLD_TOOL_ARGS) -verbose
+# MEND
+# repair_timing can leave a few ends under zero hold (RSZ-0064). On the grade's top on tile run 8 it left
+# g_link[2].u_rx.fields_q[20] at -0.29 ps, an ungated capture register with 41 ps of setup at SS, and the
+# route read -0.47 ps there (sign-off -0.47 ps, the one end that missed). Each end still within 3 ps of
+# missing gets one BUFx2 RVT at its pin, which adds less delay at SS than the smallest delay cell. The
+# buffer stays if the end's setup stays at the repair's margin of 15 ps or at the top's worst setup slack
+# before the mend, whichever is less but not under zero, so that the mend never lowers the top's worst
+# setup; otherwise it is taken out again. This session reads that end's setup at about 11 ps with the
+# buffer, the route's worst at 5.7 ps, and OpenROAD's extraction the end at 41 ps before it.
+set mended 0
+set refused 0
+set setup_floor [expr {max(0.0, min(15.0, [sta::worst_slack -max] * 1e12))}]
+puts [format "eco: mend keeps %.2f ps of setup" $setup_floor]
+foreach end [find_timing_paths -path_delay min -slack_max 3 -group_path_count 50 -endpoint_path_count 1] {
+  set pin [$end pin]
+  set name [get_full_name $pin]
+  set before [expr {[$end slack] * 1e12}]
+  set cell [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+    -buffer_name hold_mend_$mended -net_name hold_mend_${mended}_net]
+  set cell_name [get_full_name $cell]
+  set hold [expr {[[lindex [find_timing_paths -to $pin -path_delay min] 0] slack] * 1e12}]
+  set setup [expr {[[lindex [find_timing_paths -to $pin -path_delay max] 0] slack] * 1e12}]
+  if {$setup < $setup_floor || $hold <= $before} {
+    remove_buffers [list $cell_name]
+    incr refused
+    puts [format "eco: mend refused at %s, hold %.2f ps, setup %.2f ps with %s" $name $before $setup $cell_name]
+  } else {
+    incr mended
+    puts [format "eco: mend %s at %s, hold %.2f to %.2f ps, setup %.2f ps" $cell_name $name $before $hold $setup]
+  }
+}
+puts "eco: $mended ends mended, $refused refused"
+
+set_dont_use $delay_cells
+unset_dont_touch [get_nets {scan_en scan_en_*}]
+set routed [follow_edits -detailed -route_args [list -droute_end_iter $::env(ENGINE_ROUTE_ITERATIONS)] -extract_args -exact]
+global_route -end_incremental
+puts "eco: routed, $routed"
+if {![design_is_routed]} {
+  detailed_route -droute_end_iter $::env(ENGINE_ROUTE_ITERATIONS) -verbose 1
+}
+if {![design_is_routed]} {
+  error "eco: the route is not complete after the hold ECO"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
