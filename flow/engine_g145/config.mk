@@ -8,3 +8,6 @@ export ENGINE_SDC = $(ENGINE_ROOT)/constraints/engine_g145_func.sdc
 
 # CLOCK TREE
 export ENGINE_CAPTURE_LEAD = 10
+
+# The clock gates' size after the tree builder, then the 1.35 GHz top's steps after the tree
+export POST_CTS_TCL = $(ENGINE_GRADE_FLOW)/cts.tcl
