@@ -289,6 +289,14 @@ own-checks: bench reset-x scan-tile scan-engine vt-mix-tile vt-mix-engine check-
 cells-engine: def-engine
 	$(PYTHON) scripts/cell_kinds.py build/engine$(GRADE)/$(STAGE).def --tile build/tile$(GRADE)/final/cre_tile.def --label $(STAGE)
 
+# SPARE FLOPS AGAINST THEIR BRANCH
+# A report from the flat clock check's arrivals (make flat-clock): the span of the ungated branch's
+# registers and that of the spare flops on the same branch, at SS and FF.
+.PHONY: spare-skew
+spare-skew:
+	$(PYTHON) scripts/spare_skew.py --def build/engine$(GRADE)/final/cre_engine.def \
+		$(foreach corner,SS FF,--arrivals $(corner)=build/flat$(GRADE)/signoff/func/$(corner)/clock_arrivals.tsv)
+
 # CAUSES
 # The top's added cells by cause at STAGE, from one session at FF for hold and one at SS for setup. The final
 # stage is timed on sign-off's parasitics, 5_1_grt on its global routes again, the others on the placement.
