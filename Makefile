@@ -312,7 +312,7 @@ causes_session = CAUSES_DB=$(ENGINE_RESULTS)/$(STAGE).odb CAUSES_SDC=constraints
 	CAUSES_OUT=$(CAUSES_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call laypnr_run,flow/engine/causes.tcl,$(CAUSES_DIR)/$(1).log)
 
-.PHONY: causes-engine power-groups-engine
+.PHONY: causes-engine power-groups-engine power-groups-tile
 causes-engine: FLOW_THREADS := 4
 causes-engine:
 	@test -f $(ENGINE_RESULTS)/$(STAGE).odb || { echo "causes-engine: $(ENGINE_RESULTS)/$(STAGE).odb is missing"; exit 1; }
@@ -321,10 +321,17 @@ causes-engine:
 	$(call causes_session,SS,max)
 	$(PYTHON) scripts/causes.py $(CAUSES_DIR) --label $(STAGE)
 
-# Sign-off's power of each instance of the top (TT, with the workload's activity) by the same groups.
+# Sign-off's power of each instance of the top (TT, with the workload's activity) by the same groups. Each
+# tile counts with its own sign-off run's power, and the SRAMs with what sign-off adds for them. The tile's
+# own run by the same groups.
 power-groups-engine:
 	mkdir -p build/engine$(GRADE)/causes
-	$(PYTHON) scripts/power_groups.py $(CAUSES_SIGNOFF) --out build/engine$(GRADE)/causes/power_groups.tsv
+	$(PYTHON) scripts/power_groups.py $(CAUSES_SIGNOFF) --tile-report build/signoff/tile$(GRADE)/report.json \
+		--out build/engine$(GRADE)/causes/power_groups.tsv
+
+power-groups-tile:
+	mkdir -p build/tile$(GRADE)/causes
+	$(PYTHON) scripts/power_groups.py build/signoff/tile$(GRADE) --tiles 0 --out build/tile$(GRADE)/causes/power_groups.tsv
 
 # Each own check on a bad input, where it must fail.
 .PHONY: own-check-failures

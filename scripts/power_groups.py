@@ -57,13 +57,18 @@ def read_total(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("signoff", help="sign-off's folder of the top (build/signoff/engine)")
+    parser.add_argument("signoff", help="sign-off's folder of the level (build/signoff/engine)")
     parser.add_argument("--out", required=True, help="the TSV of the groups")
+    parser.add_argument("--tiles", type=int, default=12, help="tiles that the level places (0 for the tile itself)")
+    parser.add_argument("--tile-report", help="the tile's own sign-off report.json: each tile then counts with "
+                        "its power, and what the report holds beyond the table and the tiles goes to the SRAMs "
+                        "(the locked limits' power.macro_mw)")
     args = parser.parse_args()
 
     try:
         rows = read_power(os.path.join(args.signoff, "power", "instances.tsv"))
         total_mw, macro_mw = read_total(os.path.join(args.signoff, "report.json"))
+        tile_mw = read_total(args.tile_report)[0] if args.tile_report else None
     except (TableError, OSError, ValueError) as error:
         print(f"power_groups: {error}", file=sys.stderr)
         return 2
@@ -74,15 +79,28 @@ def main():
         name = group(instance, cell)
         cells[name] += 1
         sums[name].update({part: value * 1e3 for part, value in values.items()})
-    if cells["tiles"] != 12:
-        print(f"power_groups: {cells['tiles']} tiles in the table, expected 12", file=sys.stderr)
+    if cells["tiles"] != args.tiles:
+        print(f"power_groups: {cells['tiles']} tiles in the table, expected {args.tiles}", file=sys.stderr)
         return 2
 
-    # The tiles' view carries no power, so their rows read zero, and the report's total holds them.
+    # The tiles' view carries no power, so their rows read zero, and the report's total holds them. With the
+    # tile's own report, the tiles are its power each, and the rest of the report's total beyond the table
+    # is the power that sign-off adds for the SRAMs.
     table_mw = sum(entry["total_w"] for entry in sums.values())
-    tiles_mw = total_mw - table_mw + sums["tiles"]["total_w"]
-    if tiles_mw < 0.0:
-        print(f"power_groups: the table's {table_mw:.1f} mW exceed the report's {total_mw:.1f} mW", file=sys.stderr)
+    beyond_mw = total_mw - table_mw + sums["tiles"]["total_w"]
+    added_mw = None
+    if tile_mw is not None:
+        tiles_mw = args.tiles * tile_mw
+        added_mw = beyond_mw - tiles_mw
+        if added_mw < -1e-6:
+            print(f"power_groups: the report's {total_mw:.3f} mW hold less than the table and {args.tiles} tiles "
+                  f"of {tile_mw:.3f} mW", file=sys.stderr)
+            return 2
+        sums["SRAMs"]["total_w"] += added_mw
+    else:
+        tiles_mw = beyond_mw
+    if tiles_mw < 0.0 or (args.tiles == 0 and abs(tiles_mw) > 1e-6):
+        print(f"power_groups: the table's {table_mw:.3f} mW and the report's {total_mw:.3f} mW disagree", file=sys.stderr)
         return 2
     sums["tiles"] = collections.Counter({"total_w": tiles_mw})
     top_mw = total_mw - tiles_mw
@@ -105,6 +123,9 @@ def main():
         print(f"{name:<16} {cells[name]:>7} {entry['total_w']:>8.2f} {top_share:>7} "
               f"{100.0 * entry['total_w'] / total_mw:6.1f}%")
     print(f"top without the tiles {top_mw:.1f} mW, tiles {tiles_mw:.1f} mW, total {total_mw:.1f} mW")
+    if added_mw is not None:
+        print(f"tiles at {tile_mw:.3f} mW each from their own run; SRAMs hold {added_mw:.1f} mW that sign-off adds "
+              f"beyond their Liberty")
     if macro_mw is not None:
         print(f"SRAMs and tiles {sums['SRAMs']['total_w'] + tiles_mw:.1f} mW, macro power in the report "
               f"{macro_mw:.1f} mW")
