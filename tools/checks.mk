@@ -61,12 +61,14 @@ check-layout-engine-route: $(ENGINE_SPEF)
 build/tile$(GRADE)/final/cre_tile.def: views-tile ;
 
 # The routed tile's check must fail on constraints whose outputs are due 30 ps sooner, which sign-off
-# reads as a miss of 2.5 ps, and which give the scan outputs no budget.
+# reads as a miss of 2.5 ps, and which give the scan outputs no budget. The grade's outputs have 465 ps.
 CHECK_BROKEN := build/ci$(GRADE)/broken
+TILE_OUTPUT_MAX := $(if $(GRADE),465,500)
+TILE_OUTPUT_SOONER := $(if $(GRADE),495,530)
 .PHONY: check-layout-tile-route-broken
 check-layout-tile-route-broken: $(CHECK_DEF_tile)
 	mkdir -p $(CHECK_BROKEN)
-	sed -e 's/-max 500 \[all_outputs\]/-max 530 [get_ports *_tx_data*]/' \
+	sed -e 's/-max $(TILE_OUTPUT_MAX) \[all_outputs\]/-max $(TILE_OUTPUT_SOONER) [get_ports *_tx_data*]/' \
 		-e 's/-min 0 \[all_outputs\]/-min 0 [get_ports *_tx_data*]/' constraints/tile$(GRADE)_func.sdc > $(CHECK_BROKEN)/tile_func.sdc
 	test $$(grep -c '\[get_ports \*_tx_data\*\]$$' $(CHECK_BROKEN)/tile_func.sdc) -eq 2
 	if $(MAKE) --no-print-directory -o $(CHECK_DEF_tile) check-layout-tile-route CHECK_OUT=$(CHECK_BROKEN) \
