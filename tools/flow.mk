@@ -327,6 +327,8 @@ TILE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_VIEW_SDC := build/tile$(GRADE)/views/cre_tile_views.sdc
 laypnr_run = $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+# The same session for the project's own report targets outside tools/: script, log.
+layout_run = $(call laypnr_run,$(1),$(2))
 
 TILE_VIEWS := build/tile$(GRADE)/views/cre_tile.lef $(foreach corner,slow typ fast,build/tile$(GRADE)/views/cre_tile_$(corner).lib) \
 	build/tile$(GRADE)/final/cre_tile.def build/tile$(GRADE)/final/cre_tile.gds
