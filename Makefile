@@ -310,7 +310,7 @@ causes_session = CAUSES_DB=$(ENGINE_RESULTS)/$(STAGE).odb CAUSES_SDC=constraints
 	$(ASAP7_LIBS)/fakeram7_256x256.lib" CAUSES_CHECK=$(2) CAUSES_TREE=$(if $(filter 2_% 3_%,$(STAGE)),0,1) \
 	CAUSES_PARASITICS=$(causes_parasitics) CAUSES_SPEF=$(CAUSES_SIGNOFF)/parasitics/$(1).spef \
 	CAUSES_OUT=$(CAUSES_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(call laypnr_run,flow/engine/causes.tcl,$(CAUSES_DIR)/$(1).log)
+	$(call layout_run,flow/engine/causes.tcl,$(CAUSES_DIR)/$(1).log)
 
 .PHONY: causes-engine power-groups-engine power-groups-tile
 causes-engine: FLOW_THREADS := 4
