@@ -29,7 +29,7 @@ The base is commit ebc374c. ``make signoff`` there, from a clean checkout in an 
 minutes), gave ``SIGNOFF PASS`` for the tile (27 checks) and for the top (29 checks), and its final top
 DEF equals the working build's second layout byte for byte. Two of the own checks failed there for
 reasons of the checks alone, and passed on the same build after their fixes (commits ae0d059 and
-4346e0a): eqcheck paired some of the spare flops, whose D is tied low and which have no reset, with
+4346e0a): the equivalence checker paired some of the spare flops, whose D is tied low and which have no reset, with
 registers of the RTL from an arbitrary power-up and gave no answer, so its job now starts from 16 cycles
 of reset; and flat timing stopped on the spare gates' open outputs, which are on no net. Every other own
 check passed in that run.
@@ -87,8 +87,8 @@ is taken from the net of its buffer tree that has a pin nearest the spare, withi
 
 The touched nets lose their wires. ``flow/engine/change_route.tcl`` turns every other net's wires into
 special wires, which the router takes as fixed shapes, and routes the touched nets alone on M2 to M4.
-laypnr's router left 25,303 violations on a tile held that way, where OpenROAD's left none, so OpenROAD
-routes this step (``tools/logs/change_route_laypnr.txt``).
+The layout tool's own router left 25,303 violations on a tile held that way, where OpenROAD's left none,
+so OpenROAD routes this step (log excerpt in ``tools/logs/``).
 
 We judged each trial with sign-off's frozen, slack and electrical checks on the working build's second
 base layout:
@@ -139,8 +139,8 @@ the spine, and from the north and south strips up and down the middle channel.
 Equivalence
 -----------
 
-Sign-off's equivalence compares the changed layout with the synthesis of the changed RTL. eqcheck's copy
-of the netlist names each used spare flop after the register of the RTL that it stands for
+Sign-off's equivalence compares the changed layout with the synthesis of the changed RTL. The equivalence
+checker's copy of the netlist names each used spare flop after the register of the RTL that it stands for
 (``build/engine/change/registers.tsv``), and the job starts from reset; the changed top is then proved
 equivalent.
 
