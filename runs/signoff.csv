@@ -18,19 +18,19 @@ engine,wire_length_um,1.88246e+06
 engine_g145,bench_cycles,2072
 engine_g145,bench_flits_per_cycle,1
 engine_g145,bench_latency_cycles,12
-engine_g145,cell_area_um2,9795.16
+engine_g145,cell_area_um2,9715.75
 engine_g145,core_area_um2,146006
 engine_g145,die_area_um2,146870
 engine_g145,excepted_endpoints,0
 engine_g145,exceptions,2
-engine_g145,hold_slack_ns,0.000622
+engine_g145,hold_slack_ns,0.002693
 engine_g145,period_ns,0.69
-engine_g145,power_mw,244.912
-engine_g145,setup_slack_ns,0.003848
-engine_g145,synth_cells,24277
+engine_g145,power_mw,236.332
+engine_g145,setup_slack_ns,0.00936
+engine_g145,synth_cells,24279
 engine_g145,throughput_gbps,1113.04
-engine_g145,timed_endpoints,60952
-engine_g145,wire_length_um,1.92622e+06
+engine_g145,timed_endpoints,60950
+engine_g145,wire_length_um,1.86519e+06
 tile,bench_cycles,2072
 tile,bench_flits_per_cycle,1
 tile,bench_latency_cycles,12
@@ -49,15 +49,15 @@ tile,wire_length_um,141260
 tile_g145,bench_cycles,2072
 tile_g145,bench_flits_per_cycle,1
 tile_g145,bench_latency_cycles,12
-tile_g145,cell_area_um2,4635.73
+tile_g145,cell_area_um2,4584.45
 tile_g145,core_area_um2,5966.37
 tile_g145,die_area_um2,6315.36
 tile_g145,excepted_endpoints,0
 tile_g145,exceptions,2
-tile_g145,hold_slack_ns,0.008259
+tile_g145,hold_slack_ns,0.007076
 tile_g145,period_ns,0.69
-tile_g145,power_mw,11.7151
-tile_g145,setup_slack_ns,0.019646
+tile_g145,power_mw,11.3831
+tile_g145,setup_slack_ns,0.019124
 tile_g145,synth_cells,20344
 tile_g145,timed_endpoints,30512
-tile_g145,wire_length_um,140005
+tile_g145,wire_length_um,138230
