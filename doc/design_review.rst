@@ -1,7 +1,7 @@
 Collective reduction engine: design review
 ==========================================
 
-The review went through the protocol, the hub's fire pipe, the tile and the floorplan. Every case found is listed below with its severity, the fix we adopted (or why there is none), the test or run that covers it, and the run that last showed it. Cases R1 to R9 are serious and R10 to R15 are minor. A second pass over the changed design added cases A to D, and the design now handles all four. A review of the spare cells and the link-overrun stop for release 1.4 added cases S1 to S4, all serious, and all four are handled. The four mutants that survived release 1.4's sign-off are cases M1 to M4, in a section of their own at the end: three of them change no output that the interface allows, and one needs a bench case that is not written yet. The review of the 1.45 GHz grade added cases G1 to G5, of which G4, the grade's power, is open.
+The review went through the protocol, the hub's fire pipe, the tile and the floorplan. Every case found is listed below with its severity, the fix we adopted (or why there is none), the test or run that covers it, and the run that last showed it. Cases R1 to R9 are serious and R10 to R15 are minor. A second pass over the changed design added cases A to D, and the design now handles all four. A review of the spare cells and the link-overrun stop for release 1.4 added cases S1 to S4, all serious, and all four are handled. The four mutants that survived release 1.4's sign-off are cases M1 to M4, in a section of their own at the end: three of them change no output that the interface allows, and one needs a bench case that is not written yet. The review of the 1.45 GHz grade added cases G1 to G5, and the grade now handles all five.
 
 Turning the SRAMs upright (case B) is an architecture change. It was given the same review as the cases here, and it replaces the quarter turn of R13.
 
@@ -242,7 +242,7 @@ Besides sign-off's own runs, we reran sign-off's mutant build of that run on the
 Review of the 1.45 GHz grade
 ----------------------------
 
-The review of the speed grade for release 1.5 raised five cases. Each is handled as below, and G4 stays open.
+The review of the speed grade for release 1.5 raised five cases. Each is handled as below.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ The review of the speed grade for release 1.5 raised five cases. Each is handled
      - Serious
      - The grade's capture lead is 10 ps on the placement's estimate, and the inputs' hold delay and setup budget are derived from it in the implementation plan (The 1.45 GHz grade).
      - Sign-off's clocks check of ``engine_g145`` with its port skew against 34.5 ps.
-     - Engine_g145 run 2: 26.8 ps at SS, 19.7 ps at TT, 16.4 ps at FF. Run 3, with power recovery, read 34.507 ps at SS (one register over) and was taken back.
+     - Release run at aa51164 (engine_g145 run 8): 27.6 ps at SS, 22.5 ps at TT, 19.7 ps at FF. Run 2 read 26.8 ps at SS; run 3, with power recovery, read 34.507 ps at SS (one register over) and was taken back.
    * - G3
      - The grade's ``link_fault`` registers stand at other scan places than release 1.4's, and the host reads the wrong bits.
      - Serious
@@ -275,12 +275,12 @@ The review of the speed grade for release 1.5 raised five cases. Each is handled
    * - G4
      - The power goal of 241.6 mW leaves 1.3 mW for every fix at 690 ps.
      - Serious
-     - The energy a cycle is budgeted by group from release 1.4's power table and each lever is costed against it (run record of release 1.5, Energy a cycle).
-     - Sign-off's goals check of ``engine_g145`` and ``make power-groups-engine_g145``.
-     - Open: 244.91 mW (engine_g145 run 2). Power recovery at both levels and larger leaf clusters in the tree were tried and taken back; the row is in ``signoff/pending``.
+     - The energy a cycle is budgeted by group from release 1.4's power table, with each tile at its own sign-off run and the SRAMs' fixed 18 mW apart, and each lever is costed against it (run record of release 1.5, Energy a cycle and its second round). The tile's clock tree aims at 50 ps of slew at the registers, and the top's 332 clock gates go back to ICGx4 RVT after the tree builder.
+     - Sign-off's goals check of ``engine_g145``, ``make power-groups-engine_g145`` and ``make power-groups-tile_g145``.
+     - Engine_g145 run 8 on tile_g145 run 8: 236.33 mW against 241.6 (run 2: 244.91). Power recovery at both levels, larger leaf clusters and RVT clock buffers in the tile were tried and taken back.
    * - G5
      - CI doubles again with the grade's two levels.
      - Minor
      - CI builds what ships: the 1.35 GHz tile and the change on the restored base, without the 1.35 GHz top's own placement and global route, and the grade in a layout lane of its own beside them.
      - A dry run of CI from a clean clone, timed.
-     - CI dry run from a clean clone at 4eafaad: 28 of 28 in 37.1 minutes, beside the grade's sign-off in another checkout (release 1.4's took 24.7 minutes for 20 steps).
+     - CI dry run from a clean clone at 827747b: 28 of 28 in 30.3 minutes, beside the release run in another checkout (at 4eafaad: 37.1 minutes; release 1.4's took 24.7 minutes for 20 steps).

@@ -36,7 +36,7 @@ The engine comes in two parts from the same RTL, pins, outline and floorplan. Th
      - ``doc/link_fault.tsv`` (Link faults)
      - ``doc/link_fault_g145.tsv`` (Link faults)
 
-``make handoff`` writes and checks the views of both parts. In release 1.5 the grade's check fails on the top's Liberty arc of ``local_tx_ready`` (5.82 ps from sign-off's timing, 5 ps allowed), and its top is not signed off (power goal open), so the grade's views are not for integration yet. Everything below holds for both parts unless a figure names one. Figures without a part are of the 1.35 GHz part, and the grade's are in the run record of release 1.5.
+``make handoff`` writes and checks the views of both parts. Both parts are signed off in release 1.5, but the grade's check fails on its tile's Liberty arc of ``rst_n`` (6.90 ps from sign-off's timing, 5 ps allowed; the arc is pessimistic for setup, and the hold arcs are within 0.4 ps), so the grade's views are not for integration yet. Everything below holds for both parts unless a figure names one. Figures without a part are of the 1.35 GHz part, and the grade's are in the run record of release 1.5.
 
 Views
 -----
@@ -412,7 +412,7 @@ A set bit names the port on which the overrun arrived; the fault may lie in the 
      - 3,118
      - inverted
 
-In the 1.45 GHz grade the four bits are registers of the synthesized RTL, which the chains take by place, so they stand elsewhere. All four are on chain 1, and step 2 above reads chain 1 alone.
+In the 1.45 GHz grade the four bits are registers of the synthesized RTL, which the chains take by place, so they stand elsewhere, and a new placement moves them: the table is that of the grade's release layout (engine_g145 run 8). Three are on chain 0 and one on chain 1.
 
 .. list-table:: ``link_fault`` in the top's chains, 1.45 GHz grade (``doc/link_fault_g145.tsv``)
    :header-rows: 1
@@ -425,27 +425,27 @@ In the 1.45 GHz grade the four bits are registers of the synthesized RTL, which 
      - At ``scan_out``
    * - ``[0]`` north
      - ``u_hub.link_fault[0]``
-     - 1
-     - 643 of 3,346
-     - 2,703
-     - as stored
+     - 0
+     - 638 of 3,352
+     - 2,714
+     - inverted
    * - ``[1]`` east
      - ``u_hub.link_fault[1]``
-     - 1
-     - 626 of 3,346
-     - 2,720
-     - inverted
+     - 0
+     - 639 of 3,352
+     - 2,713
+     - as stored
    * - ``[2]`` south
      - ``u_hub.link_fault[2]``
      - 1
-     - 644 of 3,346
-     - 2,702
-     - inverted
+     - 499 of 3,346
+     - 2,847
+     - as stored
    * - ``[3]`` west
      - ``u_hub.link_fault[3]``
-     - 1
-     - 632 of 3,346
-     - 2,714
+     - 0
+     - 636 of 3,352
+     - 2,716
      - inverted
 
 Each part's scan check (``make scan-engine`` and ``make scan-engine_g145``) traces the final netlist and fails unless the four registers stand at the places of its table. ``make link-fault-table`` writes a part's table from its final netlist after a new layout.

@@ -607,6 +607,11 @@ The budgets follow the top's placed timing. ``make tile-budgets STAGE=3_place`` 
 
 The 741 ps figures are the 1.35 GHz top's placement at 0ed10b9, and the 690 ps figures engine_g145 run 1, placed on the views of the first grade tile (tile_g145 run 1). The top's placed figures depend on the tile's views, since the top's repair works against the tile's arcs: on tile_g145 run 5's views (engine_g145 run 2) they read 422.8, 444.2, 440.4 and 458.4 ps. The routed engine_g145 run 2 met every tile boundary path with more than 50 ps to spare and the tile met its budgets by 19.6 ps (run record of release 1.5), so the budgets stay as derived.
 
+Clock power at 1.45 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's power goal is 241.6 mW, and sign-off counts each tile with its own run and the three SRAMs with a fixed 18 mW, so release 1.4's energy a cycle would draw 238.99 mW at 690 ps. Two clock settings differ from the 1.35 GHz part for it. The tile's tree builder aims at 50 ps of slew at the registers (``-max_slew 50``, ``flow/tile_g145/config.mk``) instead of its own 37.5 ps: the tree then takes mostly BUFx4 and BUFx8, as release 1.4's tile did, and each tile draws 0.33 mW less. The top's 332 clock gates, which the tree builder sizes to ICGx8DC SLVT although each drives one leaf buffer, go back to ICGx4 RVT after the tree (``flow/engine_g145/cts.tcl``), 1.7 mW less at the top. The grade's hold ECO pads, with one BUFx2, an end that the repair leaves within 3 ps of missing hold while the end keeps 5 ps of setup in its session (``tools/README.rst``). The runs are in the run record of release 1.5 (Energy a cycle, second round).
+
 Runs and risks
 --------------
 

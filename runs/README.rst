@@ -683,6 +683,54 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - 4 edges after the ECO's global route
      - 0
      - -
+   * - tile_g145 run 7
+     - RVT clock buffers; 12.22 mW in sign-off's power check alone; taken back
+     - +15.8
+     - 0
+     - +5.7
+     - -
+     - 0
+     - -
+   * - tile_g145 run 8
+     - leaves aim at 50 ps of slew; tile sign-off, whole: every check passed but ``record`` (11.38 mW against run 5's recorded 11.72)
+     - +19.1
+     - 0
+     - +7.1
+     - -
+     - 0
+     - 4,584
+   * - engine_g145 run 5
+     - clock gates back to ICGx4 RVT, on tile run 5; routed check; 243.19 mW in sign-off's power check alone
+     - +2.0
+     - 0
+     - -0.0
+     - -
+     - 0
+     - -
+   * - engine_g145 run 7
+     - tile run 8 and the gates; routed check; top sign-off, stopped during its DRC: 21 of 22 finished checks passed, slack failed on one hold end (-0.47 ps); 236.33 mW
+     - +12.5
+     - 0
+     - -0.5
+     - 0 edges after the ECO's global route
+     - 0
+     - -
+   * - engine_g145 run 8
+     - run 7 with the hold ECO's mend; top sign-off, whole: every check passed but ``levels``, ``goals`` and ``record``, which read the trial's copied tile report, the pending power row and run 2's recorded figures
+     - +9.4
+     - 0
+     - +2.7
+     - 0 edges after the ECO's global route
+     - 0
+     - 9,716
+   * - release-1.5 (aa51164)
+     - grade sign-off, whole, from a clean checkout: SIGNOFF PASS ``tile_g145`` (run 8, +19.1/+7.1 ps) and ``engine_g145`` (run 8), 236.33 mW
+     - +9.4
+     - 0
+     - +2.7
+     - -
+     - 0
+     - 9,716
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).

@@ -37,7 +37,7 @@ to 4 therefore say nothing about the levers they tried, which were all taken bac
      - Hold at FF
    * - 1
      - Budgets scaled by 690/741 (372, 391, 372 and 466 ps)
-     - -28.6 ps (laypnr's report)
+     - -28.6 ps (the layout tool's report)
      - not read
    * - 2
      - Budgets from the top's placement (355, 395, 355 and 465 ps)
@@ -273,6 +273,10 @@ sign-off's power by group (TT, the bench's workload).
      - 244.91 mW (169.0 pJ)
      -
 
+(The tiles' row above holds 18 mW that are not the tiles': sign-off adds the locked limits' 6.0 mW
+for each of the three SRAMs (full read rate, at any period) to the macros, and counts each tile with the
+power of its own sign-off run. The second round below budgets with that split.)
+
 The grade misses its power goal by 3.3 mW. The tiles take 2.1 mW and the top 2.5 mW more than release
 1.4's energy a cycle would: the tile at 690 ps carries 292 more repair buffers and 206 more hold cells
 (25,776 cells against 25,445), and the top's tree builder made finer leaf clusters at 690 ps (134 leaf
@@ -337,19 +341,237 @@ grade's sign-off in the other checkout. The 1.35 GHz change (``final-engine``) t
 grade's top layout 600 s. An earlier dry run at eda99a7 passed 28 of 28 in 46.3 minutes beside the
 grade's first sign-off, and one at 4eafaad stopped on the same full disk.
 
+Energy a cycle, second round
+----------------------------
+
+Sign-off counts each tile with the power of its own sign-off run and adds 6.0 mW for each of the three
+SRAMs (the locked limits' full read rate) at any period. Release 1.4 at 690 ps would therefore draw
+(223.79 - 18) x 741/690 + 18 = 238.99 mW, which leaves the grade 2.6 mW of its goal, and run 2 stood
+5.9 mW over that: 3.4 mW in the tiles (0.29 mW in each tile's own run, counted twelve times) and 2.5 mW in
+the top's own cells. ``make power-groups-tile`` and ``make power-groups-engine`` now give the groups
+with that split. Release 1.4's tile was measured again for this (``signoff run signoff/tile.toml --only
+power`` on the base tile: 10.643 mW).
+
+.. list-table:: The tile's own run by group (mW at TT, the tile's workload; ``make power-groups-tile``)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.4 tile (741 ps)
+     - Scaled to 690 ps
+     - Tile run 5 (690 ps)
+     - Tile run 8 (690 ps)
+   * - Clock tree and gates
+     - 1.895 (588 cells)
+     - 2.035
+     - 2.177 (592)
+     - 1.823 (608)
+   * - Registers
+     - 4.789
+     - 5.143
+     - 5.224
+     - 5.232
+   * - Logic
+     - 3.318
+     - 3.563
+     - 3.579
+     - 3.631
+   * - Repair buffers
+     - 0.393
+     - 0.422
+     - 0.447
+     - 0.403
+   * - Hold cells
+     - 0.249
+     - 0.267
+     - 0.289
+     - 0.294
+   * - Total
+     - 10.643
+     - 11.430
+     - 11.715
+     - 11.383
+
+The clock tree was the largest excess. At the tree builder's own aim of 37.5 ps of slew at the
+registers, tile run 5's tree took 176 BUFx12f and 8 BUFx16f among its 490 buffers, where release 1.4's
+tile, at the same aim, has 41 and 3 and reached 45.1 ps on the placement's estimate. The registers' clock
+pins allow 60 ps at TT in sign-off; tile run 5 read 28.1 ps there and release 1.4's tile 32.5 ps.
+
+- Tile run 7 built the tree of RVT buffers, whose internal energy is about a quarter below SLVT's at the
+  same size. The builder then took larger ones (296 BUFx12f, 36 BUFx16f), the tile's latency grew by about
+  90 ps at SS, and the tile drew 12.22 mW (tree 2.48 mW). Taken back.
+- Tile run 8 lets the leaves aim at 50 ps (``-max_slew 50``): 255 BUFx4, 223 BUFx8, 18 BUFx12f and 10
+  BUFx16f, 11.383 mW, 0.05 mW under release 1.4's energy a cycle. Its sign-off passes every check
+  (``record`` aside, which compares with the recorded figures of run 5): setup +19.1 ps, hold +7.1 ps,
+  port skew 21.7 ps at SS (34.5), clock-pin slew 35.3 ps at TT (60), clock skew 32.4 ps.
+
+At the top, all 332 clock gates (76 gates and 256 copies, each driving one leaf buffer of 32 registers or
+fewer) came out of the tree builder as ICGx8DC SLVT, although ``tree.tcl`` makes them ICGx4 RVT. The x8DC's
+clock pin has 6.39 fF against the x4's 2.19 fF and about twice its internal energy; at TT they drew
+1.84 mW of internal power. ``flow/engine_g145/cts.tcl`` puts them back to the x4 after the tree builder,
+before the branches are balanced, and keeps them so.
+
+.. list-table:: Top runs of the second round (power at sign-off's TT; timing from ``make check-layout-engine-route_g145``)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Power
+     - Setup at SS, hold at FF
+   * - 5
+     - Gates back to ICGx4 RVT, on tile run 5
+     - 243.19 mW (run 2: 244.91)
+     - +2.0 ps, -0.0 ps
+   * - 6
+     - Tile run 8, gates as the builder left them
+     - not measured
+     - the hold ECO's session read -2.3 ps of setup; not continued
+   * - 7
+     - Tile run 8 and the gates back to the x4
+     - 236.33 mW
+     - +12.5 ps, -0.5 ps
+   * - 8
+     - Run 7 with the hold ECO's mend
+     - 236.33 mW
+     - +9.4 ps, +2.7 ps
+
+.. list-table:: The top by group (mW at TT, the bench's workload; ``make power-groups-engine``, tiles at their own run's power, SRAMs with sign-off's 6.0 mW each)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.4 (741 ps)
+     - Scaled to 690 ps
+     - Run 2 (690 ps)
+     - Run 8 (690 ps)
+   * - Clock tree and gates
+     - 14.68 (1,055 cells)
+     - 15.76
+     - 16.79 (1,269)
+     - 13.40 (1,052)
+   * - Registers
+     - 16.68
+     - 17.92
+     - 18.03
+     - 18.10
+   * - Repair buffers
+     - 26.33
+     - 28.28
+     - 29.03
+     - 29.61
+   * - Hold cells and port buffers
+     - 1.12
+     - 1.20
+     - 1.34
+     - 1.17
+   * - Logic
+     - 6.20
+     - 6.66
+     - 7.17
+     - 5.49
+   * - SRAMs (Liberty and 18 mW added)
+     - 31.05
+     - 32.02
+     - 31.98
+     - 31.98
+   * - Tiles (own runs)
+     - 127.72 (10.643 each)
+     - 137.16
+     - 140.58 (11.715 each)
+     - 136.60 (11.383 each)
+   * - Total
+     - 223.79
+     - 238.99
+     - 244.91
+     - 236.33
+
+Against run 2, run 8's top draws 3.4 mW less in its clock tree and gates, 1.7 mW less in logic, which
+was not traced to a cause, and 0.6 mW more in repair buffers; its tiles draw 4.0 mW less.
+
+With run 8's tile, one wait on each branch put the capture registers 10.8 ps ahead of the mean on the
+placement's estimate, where run 2 needed four, so the top's tree is shorter (mean register arrival 460.4
+ps against 487.1 ps at the same point). Sign-off of run 7 (stopped during its DRC, once run 8 was under
+way) had finished 22 checks, and all but one passed: slack, on one hold end, the ungated capture register
+``g_link[2].u_rx.fields_q[20]`` at -0.47 ps at FF, with 41.3 ps of setup at SS. The hold ECO had left it
+at -0.29 ps (``RSZ-0064``): the repair keeps 15 ps of setup, and its own session reads that end's setup
+far below OpenROAD's extraction (11.2 ps with a BUFx2 added, where OpenROAD reads 41.3 ps without it). The
+grade's ECO (``tools/eco_hold_engine_g145.tcl``) now puts one BUFx2 at each end that the repair leaves
+within 3 ps of missing, and keeps it while the end keeps 5 ps of setup in that session: on run 8 it mended
+``fields_q[20]`` (-0.29 to +10.9 ps) and ``fields_q[17]`` (+0.7 to +12.1 ps).
+
+.. image:: release-1.5-engine-run8.png
+   :width: 100%
+
+Engine run 8, routed: the twelve tiles (grey), the three SRAMs (white) and the top's cells.
+
+.. image:: release-1.5-tile-run8.png
+   :width: 50%
+
+Tile run 8, routed.
+
+Release run at aa51164
+----------------------
+
+``make signoff`` ran from a clean checkout at aa51164 in an empty build folder (8,112 s, 135 minutes for
+both parts). The 1.35 GHz part gave ``SIGNOFF PASS`` for ``tile`` (27 checks) and ``engine`` (30, the
+frozen check among them), its tile equal to the base's and its top's final DEF equal to release 1.4's byte
+for byte (sha256 ``e4518d2e...``), with release 1.4's figures. The grade gave ``SIGNOFF PASS`` for
+``tile_g145`` (27 checks) and ``engine_g145`` (29), and its layouts equal tile run 8 and engine run 8 byte
+for byte (final DEF sha256 ``805687bd...`` and ``209e9c37...``). The grade's top reads setup +9.4 ps at SS
+(``south_rx_data[17]`` to ``fields_q[17]``), hold +2.7 ps at FF, port skew 27.6 ps at SS against 34.5 ps,
+clock-pin slew 36.1 ps at TT, IR drop 1.72%, 236.33 mW (163.1 pJ a cycle) against the goal of 241.6 mW,
+1,113 Gb/s from the bench at 690 ps, 59,294 placed cells (850 spares); its tile +19.1 ps and +7.1 ps, port
+skew 21.7 ps, clock-pin slew 35.3 ps, IR drop 0.23%, 11.38 mW in its own run and 25,224 placed cells.
+Every own check of both parts passed in the same run. The grade's: the bench and reset checks, scan of
+both levels with the four ``link_fault`` bits at the places of ``doc/link_fault_g145.tsv``, the Vt mix
+(top SLVT 11.8% and RVT 80.3%, tile 12.9% and 69.8%), the floorplan checks with the spare clock check, the
+routed checks (top +9.4 ps and +2.7 ps, tile +19.1 ps and +7.1 ps, as sign-off reads them), equivalence of
+both levels, flat timing (setup +9.7 ps at SS, hold +3.3 ps at FF), flat clock (insertion 361.9 to 468.6
+ps and block skew 106.7 ps at SS, 66.8 ps at FF, each tile 32.4 ps) and the IR sum (1.957% against 2.5%).
+The 1.35 GHz part's own checks gave release 1.4's figures (flat setup +13.9 ps, hold +6.4 ps, block skew
+92.0 ps at SS, IR sum 1.830%).
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   base-check-tile: the tile's DEF, GDS and views equal the base's
+   SIGNOFF PASS engine: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS tile_g145: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS engine_g145: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+CI's dry run from a clean clone at 827747b passed 28 of 28 steps in 1,819 s (30.3 minutes), beside the
+release run in the other checkout; 827747b differs from aa51164 in the grade's bad input of the routed
+tile check and in documents. The grade's lane took 145 s for its tile, 396 s for its top and 369 s for the
+top's routed check, and the 1.35 GHz change (``final-engine``) 1,182 s.
+
 Not checked or open
 -------------------
 
-- The grade's power goal, above.
-- The grade's hold margin at the top is small (+1.6 ps in the routed check of run 3).
-- The tile budgets depend on the tile's views through the top's repair, and were derived once (plan).
-- The grade's flat block skew is 109.3 ps at SS against 120 ps, more than release 1.4's 92.0 ps. Whether
-  the grade's spare flops sit within their branch's skew was not read from its arrivals.
-- The grade's hand-off (``make handoff_g145`` at 4eafaad, 124 s) writes every view, but its check fails
-  on the top's Liberty: the setup arc of ``local_tx_ready`` reads -114.12 ps (rise) and -125.48 ps (fall)
-  against sign-off's -119.94 and -130.61 ps at ``u_skid.local_tx_data[280]`` and ``u_skid.spare_data[343]``,
-  5.82 and 5.13 ps apart where the check allows 5. ``rst_n`` is within 0.15 ps. The grade's views are
-  therefore not handed off; the 1.35 GHz part's hand-off passed at 30f3de1.
-- The grade's own-check failures on bad inputs were not run on its layouts; the checks are those of the
-  1.35 GHz part, whose failures on bad inputs passed at 30f3de1, and the grade's scan table check failed on
-  run 3 as it must.
+- The grade's hand-off check fails (``make handoff`` in the release checkout at aa51164, 195 s for both
+  parts; the 1.35 GHz part passed with its arcs within 4.44 ps). The grade's views are all written, and
+  the check stops at its tile. The tile's Liberty, which the top was built and signed off on, is written
+  by the layout tool on its own extraction, and its setup arc of ``rst_n`` (fall) reads 86.18 ps where
+  sign-off's timer reads 79.28 ps at ``u_local_queue.rd_ptr[0]`` (6.90 ps apart, 5 allowed; rise 4.65 ps).
+  The layout tool's timer on its own extraction gives the Liberty's figure exactly, and on sign-off's SPEF
+  84.11 ps; along that path the one stage that differs from OpenROAD on the same SPEF is an AO33x2
+  (``_31910_``), 42.98 ps in the layout tool against 38.11 ps. The hold arcs of ``rst_n`` are within 0.4
+  ps of OpenROAD's and on the safe side. The top's views, checked on their own in the working build of
+  engine run 8 (the same layout), pass: ``local_tx_ready`` is 3.92 ps (rise) and 2.56 ps (fall) from
+  sign-off's timing, ``rst_n`` 0.10 ps. A fix would write the tile's views on sign-off's extraction before
+  the top is laid out on them (about 4.8 ps would then remain, from the AO33x2 stage alone); it changes
+  the order of the grade's flow and was not tried.
+- Thin margins at the grade's top: hold +2.7 ps at FF, and setup +9.4 ps at SS on ``fields_q[17]``, one of
+  the two ends that the mend padded. The flat block skew is 106.7 ps at SS against 120 ps.
+- The grade's spare flops against their branch (``make spare-skew_g145`` in the release checkout): on the
+  ungated branch the other 528 registers arrive at 387.1 to 398.7 ps (early) and 440.3 to 453.7 ps (late)
+  at SS, and 6 of the 100 spare flops stand up to 2.4 ps outside that span (8 up to 1.5 ps at FF). They
+  are not all within it.
+- ``make own-check-failures_g145`` ran in the working build of tile run 8 and engine run 8 with the
+  scripts of 827747b: every bad input failed as it must (floorplan, scan of both levels with the table one
+  place off, reset-x, the short reset, the false FP claim, equivalence, the hand-off copies, the spare
+  clock, the routed tile check with its outputs 30 ps sooner, and 20 of 20 fault mutants), except
+  ``base-digest-broken`` and ``check-layout-change-broken``, which need the 1.35 GHz part's base and
+  change and stop for want of them. The routed tile check's bad input first stopped on the 1.35 GHz output
+  budget that it edits; it now takes the grade's (827747b).
+- The tile budgets depend on the tile's views through the top's repair, and were derived once (plan); they
+  were not derived again for tile run 8.
+- Logic power at the top fell by 1.7 mW between runs 2 and 8 for a cause not traced.
