@@ -538,6 +538,10 @@ The 1.35 GHz part's own checks gave release 1.4's figures (flat setup +13.9 ps, 
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS engine_g145: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+In the same checkout afterwards, ``make handoff`` (195 s) passed for the 1.35 GHz part and failed for the
+grade on its tile's Liberty (below), and ``make handoff-check-broken`` (147 s) and ``make
+own-check-failures`` (329 s) passed.
+
 CI's dry run from a clean clone at 827747b passed 28 of 28 steps in 1,819 s (30.3 minutes), beside the
 release run in the other checkout; 827747b differs from aa51164 in the grade's bad input of the routed
 tile check and in documents. The grade's lane took 145 s for its tile, 396 s for its top and 369 s for the
