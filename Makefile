@@ -154,9 +154,10 @@ handoff-part: handoff-tile handoff-engine
 	$(MAKE) --no-print-directory handoff-check
 
 # The tile's LEF and Liberty are the views that the top was built on, and with which sign-off timed the top.
-# Its Liberty was written on the layout's own extraction and is not written again on sign-off's, so that
-# the top's views and sign-off figures rest on the same tile model. The netlists and SDC come from the
-# final database, one session a corner on sign-off's SPEF, and the SS session also writes the netlists.
+# They are not written again here, so that the top's views and sign-off figures rest on the same tile model:
+# the 1.35 GHz part's Liberty was written on the layout's own extraction, the grade's on sign-off's (the
+# grade's views-tile takes it before the top is laid out). The netlists and SDC come from the final
+# database, one session a corner on sign-off's SPEF, and the SS session also writes the netlists.
 tile_session = HANDOFF_LEFS="$(CELL_LEFS)" HANDOFF_LIBS="$(call handoff_cell_libs,$(1))" \
 	HANDOFF_DB=$(TILE_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF)/tile/cre_tile_$(1).spef \
 	HANDOFF_MODES="$(call handoff_modes,tile,$(1))" $(if $(filter SS,$(1)),HANDOFF_NETLIST=$(HANDOFF)/tile/cre_tile) \
@@ -172,14 +173,15 @@ handoff-tile:
 
 # One session a corner, each with the tile's view at that corner, writes the Liberty and SDC on sign-off's
 # SPEF. The SS session also writes the LEF and netlists. The GDS is the flow's merge of the top with the
-# tile's GDS.
+# tile's GDS. The grade's session (flow/engine_g145/views.tcl) first sets the timer up as its tile views
+# do, so that the inputs of a gate that carry one signal are timed one by one, as sign-off times them.
 engine_view = VIEW_LEFS="$(CELL_LEFS) $(MACRO_LEFS_engine)" VIEW_DB=$(ENGINE_RESULTS)/6_final.odb \
 	VIEW_LIBS="$(call handoff_cell_libs,$(1)) $(call tile_view,$(1)) $(HANDOFF_SRAM_LIB)" \
 	VIEW_SDC=$(HANDOFF_WORK)/engine_views.sdc \
 	VIEW_SPEF=$(HANDOFF)/engine/cre_engine_$(1).spef VIEW_LIB=$(HANDOFF)/engine/cre_engine_$(1).lib \
 	VIEW_MODES="$(call handoff_modes,engine,$(1))" \
 	$(if $(filter SS,$(1)),VIEW_LEF=$(HANDOFF)/engine/cre_engine.lef VIEW_NETLIST=$(HANDOFF)/engine/cre_engine) \
-	$(call handoff_session,flow/engine/views.tcl,$(HANDOFF_WORK)/engine_$(1).log)
+	$(if $(GRADE),VIEW_TIMER_TCL=$(VIEW_TIMER_TCL) )$(call handoff_session,flow/engine$(GRADE)/views.tcl,$(HANDOFF_WORK)/engine_$(1).log)
 
 handoff-engine:
 	@$(call handoff_inputs,engine)
