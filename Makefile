@@ -33,6 +33,10 @@ CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS_tile :=
 MACRO_LEFS_engine := build/tile$(GRADE)/views/cre_tile.lef $(PLATFORM_LEF)/fakeram7_256x256.lef
+# The tile's Liberty views that sign-off of the top, the top's routed check and the hand-off read. The 1.35 GHz
+# part's are those that its top was laid out on; the grade's are written on sign-off's extraction of the tile
+# (tools/flow.mk, views-tile), beside the views that its top was laid out on.
+TILE_TIMING_VIEWS := build/tile$(GRADE)/views$(if $(GRADE),/timing)
 
 .PHONY: help
 help:
@@ -105,7 +109,7 @@ handoff_cell_libs = $(foreach vt,R L SL,$(call asap7_libs,$(vt),$(1)))
 tile_view_SS := slow
 tile_view_TT := typ
 tile_view_FF := fast
-tile_view = build/tile$(GRADE)/views/cre_tile_$(tile_view_$(1)).lib
+tile_view = $(TILE_TIMING_VIEWS)/cre_tile_$(tile_view_$(1)).lib
 
 # The project's SDC files take the reference of their port budgets from the sign-off kit's at_mean_arrival,
 # which chip integration lacks. Each corner's session writes every mode's SDC out whole, with the register
@@ -153,11 +157,11 @@ handoff-part: handoff-tile handoff-engine
 	awk -F '\t' '{ printf "%-32s %12s  %s\n", $$1, $$2, $$3 }' $(HANDOFF)/MANIFEST.tsv
 	$(MAKE) --no-print-directory handoff-check
 
-# The tile's LEF and Liberty are the views that the top was built on, and with which sign-off timed the top.
+# The tile's LEF and Liberty are the views with which sign-off timed the top.
 # They are not written again here, so that the top's views and sign-off figures rest on the same tile model:
-# the 1.35 GHz part's Liberty was written on the layout's own extraction, the grade's on sign-off's (the
-# grade's views-tile takes it before the top is laid out). The netlists and SDC come from the final
-# database, one session a corner on sign-off's SPEF, and the SS session also writes the netlists.
+# the 1.35 GHz part's Liberty was written on the layout's own extraction, the grade's on sign-off's
+# (TILE_TIMING_VIEWS). The netlists and SDC come from the final database, one session a corner on sign-off's
+# SPEF, and the SS session also writes the netlists.
 tile_session = HANDOFF_LEFS="$(CELL_LEFS)" HANDOFF_LIBS="$(call handoff_cell_libs,$(1))" \
 	HANDOFF_DB=$(TILE_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF)/tile/cre_tile_$(1).spef \
 	HANDOFF_MODES="$(call handoff_modes,tile,$(1))" $(if $(filter SS,$(1)),HANDOFF_NETLIST=$(HANDOFF)/tile/cre_tile) \

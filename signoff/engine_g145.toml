@@ -15,7 +15,7 @@ model = ["rtl/model/fakeram7_256x256.sv"]
 name = "cre_tile"
 lef = "build/tile_g145/views/cre_tile.lef"
 gds = "build/tile_g145/final/cre_tile.gds"
-lib = { slow = "build/tile_g145/views/cre_tile_slow.lib", typical = "build/tile_g145/views/cre_tile_typ.lib", fast = "build/tile_g145/views/cre_tile_fast.lib" }
+lib = { slow = "build/tile_g145/views/timing/cre_tile_slow.lib", typical = "build/tile_g145/views/timing/cre_tile_typ.lib", fast = "build/tile_g145/views/timing/cre_tile_fast.lib" }
 report = "build/signoff/tile_g145/report.json"
 
 [[inserted]]

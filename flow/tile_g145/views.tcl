@@ -1,9 +1,10 @@
-# The grade's tile views, one corner a session: with several loaded, the fast view takes the slow
-# clock-to-output. Unlike the 1.35 GHz part's (flow/tile/views.tcl), the Liberty is written on sign-off's own
-# extraction of the tile at this corner (VIEW_SPEF), which the views stage takes before the top is laid out on
-# the views, and the timer times the inputs of a gate that carry one signal one by one, as sign-off's does
-# (VIEW_TIMER_TCL). Written on the layout's extraction with them switching together, the setup arc of rst_n
-# (fall) read 86.18 ps against sign-off's 79.28 ps (tile_g145 run 8); see the run record of release 1.5.
+# The grade's tile timing views, one corner a session: with several loaded, the fast view takes the slow
+# clock-to-output. The top is laid out on the views that flow/tile/views.tcl writes, as for the 1.35 GHz part;
+# sign-off of the top, its routed check and the hand-off read these. They are written on sign-off's own
+# extraction of the tile at this corner (VIEW_SPEF), and the timer times the inputs of a gate that carry one
+# signal one by one, as sign-off's does (VIEW_TIMER_TCL). The layout views, on the layout's extraction with
+# such inputs switching together, read the setup arc of rst_n (fall) at 86.18 ps against sign-off's 79.28 ps
+# (tile_g145 run 8), and these at 79.23 ps.
 foreach lef $::env(VIEW_LEFS) {
   read_lef $lef
 }
