@@ -3,7 +3,7 @@
 
 CHECK_LEFS = $(TILE_LEFS) $(MACRO_LEFS_$(1))
 CHECK_LIBS_tile = $(foreach vt,R L SL,$(call asap7_libs,$(vt),$(1)))
-CHECK_LIBS_engine = $(CHECK_LIBS_tile) build/tile$(GRADE)/views/cre_tile_$(if $(filter SS,$(1)),slow,fast).lib \
+CHECK_LIBS_engine = $(CHECK_LIBS_tile) $(TILE_TIMING_VIEWS)/cre_tile_$(if $(filter SS,$(1)),slow,fast).lib \
 	$(ASAP7_LIBS)/fakeram7_256x256.lib
 CHECK_RC_tile = rc.tcl
 CHECK_RC_engine = wire_rc.tcl

@@ -337,16 +337,19 @@ view_run = VIEW_LEFS="$(TILE_LEFS)" VIEW_LIBS="$(foreach vt,R L SL,$(call asap7_
 	VIEW_LIB=build/tile$(GRADE)/views/cre_tile_$(1).lib EXTRACT_TOOL_ARGS=$(EXTRACT_TOOL_ARGS) $(3) \
 	$(call laypnr_run,flow/tile/views.tcl,build/tile$(GRADE)/views/$(1).log)
 
-# The grade's tile views are written on sign-off's own extraction of the final DEF, taken by a parasitics-only
-# run of the grade's tile configuration into the views folder (about a minute) before the top is laid out on
-# them, with the timer set up by VIEW_TIMER_TCL as for the grade's top views (flow/tile_g145/views.tcl).
+# The grade's tile has two sets of Liberty views. The top is laid out on those above, written as the 1.35 GHz
+# part's are. Sign-off of the top, its routed check and the hand-off read the timing views in TILE_TIMING_VIEWS
+# (Makefile), written on sign-off's own extraction of the final DEF (a parasitics-only run of the grade's tile
+# configuration, about a minute) with the timer set up by VIEW_TIMER_TCL as for the grade's top views
+# (flow/tile_g145/views.tcl), so that they time the tile as sign-off does.
 VIEW_TIMER_TCL := tools/views$(GRADE).tcl
-TILE_VIEW_SIGNOFF := build/tile$(GRADE)/views/signoff
+TILE_VIEW_SIGNOFF := build/tile$(GRADE)/views/extraction
 view_run_grade = VIEW_LEFS="$(TILE_LEFS)" VIEW_LIBS="$(foreach vt,R L SL,$(call asap7_libs,$(vt),$(2)))" \
 	VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SDC=$(TILE_VIEW_SDC) VIEW_SPEF=$(TILE_VIEW_SIGNOFF)/parasitics/$(2).spef \
-	VIEW_TIMER_TCL=$(VIEW_TIMER_TCL) VIEW_LIB=build/tile$(GRADE)/views/cre_tile_$(1).lib $(3) \
-	$(call laypnr_run,flow/tile$(GRADE)/views.tcl,build/tile$(GRADE)/views/$(1).log)
+	VIEW_TIMER_TCL=$(VIEW_TIMER_TCL) VIEW_LIB=$(TILE_TIMING_VIEWS)/cre_tile_$(1).lib \
+	$(call laypnr_run,flow/tile$(GRADE)/views.tcl,$(TILE_TIMING_VIEWS)/$(1).log)
 tile_view_inputs = flow/tile/views.tcl $(if $(GRADE),flow/tile$(GRADE)/views.tcl $(VIEW_TIMER_TCL) signoff/tile$(GRADE).toml)
+TILE_VIEWS_GRADE = $(TILE_VIEWS) $(foreach corner,slow typ fast,$(TILE_TIMING_VIEWS)/cre_tile_$(corner).lib)
 
 .PHONY: views-tile def-tile image-tile
 ifeq ($(GRADE),)
@@ -363,15 +366,18 @@ views-tile: final-tile
 	$(call stage_end,views,tile)
 else
 views-tile: final-tile
-	@$(call stage_begin,views,tile,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(tile_view_inputs) flow/tile/def.tcl constraints/tile$(GRADE)_func.sdc,$(TILE_VIEWS),$(FLOW_THREADS)); \
-	mkdir -p build/tile$(GRADE)/views build/tile$(GRADE)/final && \
+	@$(call stage_begin,views,tile,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(tile_view_inputs) flow/tile/def.tcl constraints/tile$(GRADE)_func.sdc,$(TILE_VIEWS_GRADE),$(FLOW_THREADS)); \
+	mkdir -p build/tile$(GRADE)/views build/tile$(GRADE)/final $(TILE_TIMING_VIEWS) && \
+	grep -v set_driving_cell constraints/tile$(GRADE)_func.sdc > $(TILE_VIEW_SDC) && \
+	$(call view_run,slow,SS,VIEW_LEF=build/tile$(GRADE)/views/cre_tile.lef) && \
+	$(call view_run,typ,TT) && \
+	$(call view_run,fast,FF) && \
 	DEF_DB=$(TILE_RESULTS)/6_final.odb DEF_OUT=build/tile$(GRADE)/final/cre_tile.def \
 	$(call laypnr_run,flow/tile/def.tcl,build/tile$(GRADE)/final/def.log) && \
 	cp $(TILE_RESULTS)/6_final.gds build/tile$(GRADE)/final/cre_tile.gds && \
-	{ signoff run signoff/tile$(GRADE).toml --only parasitics --out $(TILE_VIEW_SIGNOFF) > build/tile$(GRADE)/views/signoff.log 2>&1; \
-	grep -q '^PASS  parasitics' build/tile$(GRADE)/views/signoff.log || { tail -20 build/tile$(GRADE)/views/signoff.log; exit 1; }; } && \
-	grep -v set_driving_cell constraints/tile$(GRADE)_func.sdc > $(TILE_VIEW_SDC) && \
-	$(call view_run_grade,slow,SS,VIEW_LEF=build/tile$(GRADE)/views/cre_tile.lef) && \
+	{ signoff run signoff/tile$(GRADE).toml --only parasitics --out $(TILE_VIEW_SIGNOFF) > $(TILE_TIMING_VIEWS)/extraction.log 2>&1; \
+	grep -q '^PASS  parasitics' $(TILE_TIMING_VIEWS)/extraction.log || { tail -20 $(TILE_TIMING_VIEWS)/extraction.log; exit 1; }; } && \
+	$(call view_run_grade,slow,SS) && \
 	$(call view_run_grade,typ,TT) && \
 	$(call view_run_grade,fast,FF) && \
 	$(call stage_end,views,tile)
