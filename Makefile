@@ -297,10 +297,11 @@ cells-engine: def-engine
 
 # SPARE FLOPS AGAINST THEIR BRANCH
 # A report from the flat clock check's arrivals (make flat-clock): the span of the ungated branch's
-# registers and that of the spare flops on the same branch, at SS and FF.
+# registers and that of the spare flops on the same branch, at SS and FF, at the top and in each tile.
 .PHONY: spare-skew
 spare-skew:
 	$(PYTHON) scripts/spare_skew.py --def build/engine$(GRADE)/final/cre_engine.def \
+		--tile-def build/tile$(GRADE)/final/cre_tile.def \
 		$(foreach corner,SS FF,--arrivals $(corner)=build/flat$(GRADE)/signoff/func/$(corner)/clock_arrivals.tsv)
 
 # CAUSES
