@@ -25,7 +25,7 @@ engine_g145,excepted_endpoints,0
 engine_g145,exceptions,2
 engine_g145,hold_slack_ns,0.002693
 engine_g145,period_ns,0.69
-engine_g145,power_mw,236.332
+engine_g145,power_mw,236.318
 engine_g145,setup_slack_ns,0.00936
 engine_g145,synth_cells,24279
 engine_g145,throughput_gbps,1113.04
