@@ -340,11 +340,12 @@ power-groups-tile:
 	mkdir -p build/tile$(GRADE)/causes
 	$(PYTHON) scripts/power_groups.py build/signoff/tile$(GRADE) --tiles 0 --out build/tile$(GRADE)/causes/power_groups.tsv
 
-# Each own check on a bad input, where it must fail.
+# Each own check on a bad input, where it must fail. The base's digest and the metal-only change's rule check
+# are the 1.35 GHz part's alone: the grade has neither a frozen base nor a change.
 .PHONY: own-check-failures
 own-check-failures: check-floorplan-broken scan-tile-broken scan-engine-broken reset-x-broken bench-reset-short \
-	fp-sum-reach-broken equiv-engine-broken handoff-check-broken base-digest-broken check-spares-broken \
-	check-layout-tile-route-broken check-layout-change-broken bench-fault-mutants
+	fp-sum-reach-broken equiv-engine-broken handoff-check-broken $(if $(GRADE),,base-digest-broken) check-spares-broken \
+	check-layout-tile-route-broken $(if $(GRADE),,check-layout-change-broken) bench-fault-mutants
 
 # The floorplan check must fail on a placed top with one SRAM turned a quarter turn, and on one with a
 # tile moved 1 um east, which leaves a 13 um channel.
