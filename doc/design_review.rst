@@ -265,7 +265,7 @@ The review of the speed grade for release 1.5 raised five cases. Each is handled
      - Serious
      - The grade's capture lead is 10 ps on the placement's estimate, and the inputs' hold delay and setup budget are derived from it in the implementation plan (The 1.45 GHz grade).
      - Sign-off's clocks check of ``engine_g145`` with its port skew against 34.5 ps.
-     - Release run at aa51164 (engine_g145 run 8): 27.6 ps at SS, 22.5 ps at TT, 19.7 ps at FF. Run 2 read 26.8 ps at SS; run 3, with power recovery, read 34.507 ps at SS (one register over) and was taken back.
+     - Release runs at aa51164 and ffe6f81 (engine_g145 run 8): 27.6 ps at SS, 22.5 ps at TT, 19.7 ps at FF. Run 2 read 26.8 ps at SS; run 3, with power recovery, read 34.507 ps at SS (one register over) and was taken back.
    * - G3
      - The grade's ``link_fault`` registers stand at other scan places than release 1.4's, and the host reads the wrong bits.
      - Serious
@@ -277,10 +277,10 @@ The review of the speed grade for release 1.5 raised five cases. Each is handled
      - Serious
      - The energy a cycle is budgeted by group from release 1.4's power table, with each tile at its own sign-off run and the SRAMs' fixed 18 mW apart, and each lever is costed against it (run record of release 1.5, Energy a cycle and its second round). The tile's clock tree aims at 50 ps of slew at the registers, and the top's 332 clock gates go back to ICGx4 RVT after the tree builder.
      - Sign-off's goals check of ``engine_g145``, ``make power-groups-engine_g145`` and ``make power-groups-tile_g145``.
-     - Engine_g145 run 8 on tile_g145 run 8: 236.33 mW against 241.6 (run 2: 244.91). Power recovery at both levels, larger leaf clusters and RVT clock buffers in the tile were tried and taken back.
+     - Engine_g145 run 8 on tile_g145 run 8: 236.33 mW against 241.6 (run 2: 244.91); 236.32 mW at ffe6f81, where the top is signed off on the tile's timing views. Power recovery at both levels, larger leaf clusters and RVT clock buffers in the tile were tried and taken back.
    * - G5
      - CI doubles again with the grade's two levels.
      - Minor
      - CI builds what ships: the 1.35 GHz tile and the change on the restored base, without the 1.35 GHz top's own placement and global route, and the grade in a layout lane of its own beside them.
      - A dry run of CI from a clean clone, timed.
-     - CI dry run from a clean clone at 827747b: 28 of 28 in 30.3 minutes, beside the release run in another checkout (at 4eafaad: 37.1 minutes; release 1.4's took 24.7 minutes for 20 steps).
+     - CI dry run from a clean clone at ffe6f81: 28 of 28 in 38.2 minutes, beside the release run in another checkout; the grade's tile lane now also takes sign-off's extraction of the tile (70 s idle, 292 s there). At 827747b: 30.3 minutes; at 4eafaad: 37.1; release 1.4's took 24.7 minutes for 20 steps.

@@ -36,7 +36,7 @@ The engine comes in two parts from the same RTL, pins, outline and floorplan. Th
      - ``doc/link_fault.tsv`` (Link faults)
      - ``doc/link_fault_g145.tsv`` (Link faults)
 
-``make handoff`` writes and checks the views of both parts. Both parts are signed off in release 1.5, but the grade's check fails on its tile's Liberty arc of ``rst_n`` (6.90 ps from sign-off's timing, 5 ps allowed; the arc is pessimistic for setup, and the hold arcs are within 0.4 ps), so the grade's views are not for integration yet. Everything below holds for both parts unless a figure names one. Figures without a part are of the 1.35 GHz part, and the grade's are in the run record of release 1.5.
+``make handoff`` writes and checks the views of both parts, and passed for both in the release 1.5 run at ffe6f81. Everything below holds for both parts unless a figure names one. Figures without a part are of the 1.35 GHz part, and the grade's are in the run record of release 1.5.
 
 Views
 -----
@@ -105,7 +105,7 @@ The obstructions cover the pins as well, in the form that OpenROAD's ``write_abs
 Liberty
 ~~~~~~~
 
-Each file holds one cell, ``cre_tile`` or ``cre_engine``, with ``VDD`` and ``VSS`` as pg_pins. Each corner is written in a session of its own, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the next level. The engine's session times the final database on sign-off's SPEF of the same corner (the file handed over), under the functional SDC without ``set_driving_cell``, since the timing model would count the driving cell into every arc. The tile's Liberty files stay the views on which the top was built and signed off, written on the layout tool's own extraction; on the release 1.3 layout they read up to 4.5 ps apart from views written on sign-off's SPEF.
+Each file holds one cell, ``cre_tile`` or ``cre_engine``, with ``VDD`` and ``VSS`` as pg_pins. Each corner is written in a session of its own, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the next level. The engine's session times the final database on sign-off's SPEF of the same corner (the file handed over), under the functional SDC without ``set_driving_cell``, since the timing model would count the driving cell into every arc. In the 1.35 GHz part the tile's Liberty files stay the views on which the top was built and signed off, written on the layout tool's own extraction; on the release 1.3 layout they read up to 4.5 ps apart from views written on sign-off's SPEF. In the grade the tile's Liberty files are written on sign-off's SPEF of the tile, one corner a session, and time the inputs of a gate that carry one signal one by one, as sign-off's timer does; the grade's top is signed off on them and its own views are written with the same timer setting. The grade's top was laid out on tile views written as the 1.35 GHz part's, which read the setup arc of ``rst_n`` 6.9 ps longer (the layout tool's extraction, and its timing of the inputs of one AO33x2 that carry one signal as switching together; run record of release 1.5, The grade's tile views).
 
 - Inputs have setup and hold arcs at ``clk``, outputs clock-to-output arcs, and ``clk`` has the insertion delay of the tree inside the block (min and max clock tree path), a minimum pulse width and a minimum period.
 - Constraint tables are indexed by the transitions at ``clk`` and at the data pin, delay tables by the transition at ``clk`` and the load.
@@ -213,7 +213,48 @@ On the release 1.4 run's databases every part passed. The arcs read:
      - -110.97
      - 0.52
 
-The tile's arcs lie further apart than the engine's because its Liberty files are written on the layout tool's extraction, not on sign-off's.
+In the 1.35 GHz part the tile's arcs lie further apart than the engine's because its Liberty files are written on the layout tool's extraction, not on sign-off's.
+
+The grade's arcs in the release 1.5 run at ffe6f81 (``build/handoff_g145``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Input, edge
+     - Liberty (ps)
+     - Sign-off (ps)
+     - Apart (ps)
+   * - Tile
+     - ``rst_n``, rise
+     - 78.62
+     - 78.61
+     - 0.01
+   * - Tile
+     - ``rst_n``, fall
+     - 79.23
+     - 79.28
+     - 0.05
+   * - Engine
+     - ``rst_n``, rise
+     - -215.51
+     - -215.41
+     - 0.10
+   * - Engine
+     - ``rst_n``, fall
+     - -211.87
+     - -211.77
+     - 0.10
+   * - Engine
+     - ``local_tx_ready``, rise
+     - -93.27
+     - -97.04
+     - 3.77
+   * - Engine
+     - ``local_tx_ready``, fall
+     - -93.81
+     - -96.23
+     - 2.42
 
 ``make handoff-check-broken`` runs the check on two copies of the engine's views, one with ``rst_n`` moved from M4 to M5 in the LEF and one with its rising setup arc 20 ps longer in the SS Liberty. Both failed, each with its own line (release 1.0 run):
 

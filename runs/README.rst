@@ -731,6 +731,22 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - -
      - 0
      - 9,716
+   * - engine_g145 run 9
+     - laid out on the tile's timing views (``runs/release-1.5.rst``, The grade's tile views); routed ECO: 50 input ends of link 2 within 3 ps of missing hold, down to -1.37 ps on OpenROAD's extraction, 34 mends refused for setup; not continued
+     - -0.0
+     - -0.0
+     - -1.4
+     - 9 edges after the ECO's global route
+     - 0
+     - -
+   * - release-1.5 (ffe6f81)
+     - grade sign-off, whole, from a clean checkout, the top on the tile's timing views: SIGNOFF PASS ``tile_g145`` (run 8) and ``engine_g145`` (run 8), 236.32 mW; ``make handoff`` passed for both parts
+     - +9.4
+     - 0
+     - +2.7
+     - -
+     - 0
+     - 9,716
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).

@@ -547,35 +547,151 @@ release run in the other checkout; 827747b differs from aa51164 in the grade's b
 tile check and in documents. The grade's lane took 145 s for its tile, 396 s for its top and 369 s for the
 top's routed check, and the 1.35 GHz change (``final-engine``) 1,182 s.
 
+The grade's tile views
+----------------------
+
+The release run at aa51164 failed the grade's hand-off check on one arc of the tile: the setup arc of
+``rst_n`` (fall) read 86.18 ps in the tile's SS Liberty and 79.28 ps in sign-off's timing of the same
+layout at ``u_local_queue.rd_ptr[0]`` (6.90 ps apart, 5 ps allowed; rise 4.65 ps). That Liberty was the
+view that the top was laid out and signed off on, written by the layout tool on its own extraction.
+
+Cause. Two parts, read on tile run 8's layout in the release build. On sign-off's SPEF the layout tool's
+timer still gives 84.11 ps, so 2.1 ps come from its extraction. The rest is one stage: along the path
+``input277``, ``rebuffer994``, ``_21470_``, ``rebuffer1107``, ``_31910_`` (AO33x2 SLVT), ``hold4924``,
+every stage agrees within 1 ps in the two timers but ``_31910_``, 42.98 ps in the layout
+tool against 38.11 ps in OpenROAD, with the same slew (24.0 ps) and effective load (0.652 fF). The layout
+tool's ``report_dcalc`` on that arc ends in "Inputs that switch together: delay 0.0046": it times two
+inputs of one gate that carry one signal (here A1 and B1 of ``_31910_``, both on ``rebuffer1107``'s
+output) as switching together, which sign-off's timer does not. Its ``set_joint_inputs 0`` turns
+that off.
+
+Three views of the SS corner were written on the same layout and held to sign-off's timing by the
+hand-off check (``scripts/check_views.py`` by hand, on the release build):
+
+.. list-table:: Setup arc of ``rst_n`` at ``clk``, SS, tile run 8's layout (sign-off: 78.61 ps rise, 79.28 ps fall)
+   :header-rows: 1
+
+   * - View
+     - Rise (ps)
+     - Fall (ps)
+     - Apart (ps)
+   * - Layout tool's extraction, inputs switching together (the view of aa51164)
+     - 83.26
+     - 86.18
+     - 6.90
+   * - Layout tool's extraction, ``set_joint_inputs 0``
+     - 80.01
+     - 80.82
+     - 1.54
+   * - Sign-off's extraction, ``set_joint_inputs 0``
+     - 78.62
+     - 79.23
+     - 0.05
+
+Fix. The grade's ``views-tile`` now also takes sign-off's own extraction of the final tile (``signoff run
+--only parasitics``, 70 s; its SPEF equals the full run's but for the date line) and writes a second set
+of Liberty views on it, one corner a session, with the inputs timed one by one (``flow/tile_g145/views.tcl``,
+``build/tile_g145/views/timing``). The grade's top views are written with the same timer setting
+(``flow/engine_g145/views.tcl``). The 1.35 GHz part's commands are unchanged.
+
+Engine run 9 laid the top out on those timing views. Every stage ran again from synthesis (5.0 minutes),
+and the top came out different: its hold ECO found 50 input ends of link 2's receive payload
+(``g_link[2].u_rx.payload_q``) within 3 ps of missing hold, down to -1.37 ps at ``payload_q[511]``, and
+refused 34 of the mends because one buffer would have cost them setup (down to -11.9 ps). The run was not
+continued. The grade's top therefore stays laid out on the first set of views, as the 1.35 GHz part's top
+is, and equals engine run 8 byte for byte (the same make run gave final DEF sha256 ``209e9c37...`` again);
+sign-off of the top, the top's routed check and the hand-off read the timing views
+(``TILE_TIMING_VIEWS``). The first set is the more pessimistic one on this arc (6.9 ps on setup); its hold
+arcs of ``rst_n`` were within 0.4 ps of sign-off's and on the safe side. The layout handed off is engine run 8's, drawn above
+(Energy a cycle, second round); run 9's layout was written over by the next make run and not drawn.
+
+Release run at ffe6f81
+----------------------
+
+``make signoff`` ran from a clean checkout at ffe6f81 in an empty build folder (8,855 s, 148 minutes for
+both parts, beside a CI dry run for its first 38 minutes). The 1.35 GHz part gave ``SIGNOFF PASS`` for
+``tile`` (27 checks) and ``engine`` (30, the frozen check among them), its tile equal to the base's and its
+top's final DEF equal to release 1.4's (sha256 ``e4518d2e...``). The grade gave ``SIGNOFF PASS`` for
+``tile_g145`` (27) and ``engine_g145`` (29), its layouts equal tile run 8 and engine run 8 byte for byte
+(``805687bd...``, ``209e9c37...``), and the top's sign-off now reads the tile's timing views. Its figures
+are those of the run at aa51164 but power: setup +9.4 ps at SS, hold +2.7 ps at FF, port skew 27.6 ps,
+clock-pin slew 36.1 ps, IR drop 1.72%, 236.32 mW (236.33 on the layout views), 1,113 Gb/s, 59,294 cells;
+tile +19.1 ps and +7.1 ps, 11.38 mW. Every own check of both parts passed in the same run, with the
+grade's figures of aa51164: flat timing +9.7 ps and +3.3 ps, insertion 361.9 to 468.6 ps, block skew
+106.7 ps at SS, each tile 32.4 ps, IR sum 1.957%, Vt SLVT 11.8% at the top and 12.9% in the tile, the
+routed checks +9.4/+2.7 ps (top, on the timing views) and +19.1/+7.1 ps (tile).
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   base-check-tile: the tile's DEF, GDS and views equal the base's
+   SIGNOFF PASS engine: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS tile_g145: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS engine_g145: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   layout check of engine_g145 at route: pass   (setup_wns_ps = 9.4, hold_wns_ps = 2.7)
+
+``make handoff`` in the same checkout afterwards (269 s) passed for both parts. The grade's arcs against
+sign-off's timing:
+
+.. code-block:: text
+
+   arc: rst_n setup at clk, rise: Liberty 78.62 ps, sign-off 78.61 ps to u_local_queue.rd_ptr[0]$_SDFFE_PP0P_/D (0.01 ps apart)
+   arc: rst_n setup at clk, fall: Liberty 79.23 ps, sign-off 79.28 ps to u_local_queue.rd_ptr[0]$_SDFFE_PP0P_/D (0.05 ps apart)
+   check_views cre_tile: PASS
+   arc: rst_n setup at clk, rise: Liberty -215.51 ps, sign-off -215.41 ps to u_reset.pin_q$_DFF_P_/D (0.10 ps apart)
+   arc: rst_n setup at clk, fall: Liberty -211.87 ps, sign-off -211.77 ps to u_reset.pin_q$_DFF_P_/D (0.10 ps apart)
+   arc: local_tx_ready setup at clk, rise: Liberty -93.27 ps, sign-off -97.04 ps to u_skid.local_tx_data[462]$_DFFE_PP_/D (3.77 ps apart)
+   arc: local_tx_ready setup at clk, fall: Liberty -93.81 ps, sign-off -96.23 ps to u_skid.local_tx_data[462]$_DFFE_PP_/D (2.42 ps apart)
+   check_views cre_engine: PASS
+   check_sdc cre_engine: PASS   (shift FF: 7798 ports, 31186 arcs, largest difference 0.000 ps)
+   check_sdc cre_tile: PASS     (shift FF: 689 ports, 2750 arcs, largest difference 0.000 ps)
+
+The top's ``local_tx_ready`` arcs moved from 3.92 and 2.56 ps (views written with the inputs switching
+together, engine run 8's working build) to 3.77 and 2.42 ps. The 1.35 GHz part's arcs are release 1.4's
+(tile ``rst_n`` 1.15 and 0.81 ps, ``lout_pop`` 0.98 and 2.05 ps; top up to 4.44 ps).
+
+In the same checkout afterwards, ``make handoff-check-broken`` (120 s) and ``make own-check-failures``
+(310 s) passed. ``make own-check-failures_g145`` (289 s) stopped at ``check-layout-change-broken``, the
+bad input of the 1.35 GHz part's metal-only change, which the grade has not; from 63c669c the grade's
+list leaves that check and the base's digest out, and at 63c669c, in the same checkout and build, it
+passed (286 s): every bad input of the grade failed as it must (floorplan, scan of both levels with the
+table one place off, reset-x, the short reset, the false FP claim, equivalence, the hand-off copies, the
+spare clock, the routed tile check with its outputs 30 ps sooner), and the fault mutants were caught, 20
+of 20 (18 at the pins).
+
+.. code-block:: text
+
+   check-floorplan-broken: the bad inputs failed
+   scan-tile-broken: every bad input failed
+   scan-engine-broken: every bad input failed
+   equiv-engine-broken: every bad input failed
+   check-spares-broken: every bad input failed
+   check-layout-tile-route-broken: the bad input failed on setup and on its unconstrained outputs
+   fault mutants: 20 of 20 killed, 18 of them at the pins
+
+CI's dry run from a clean clone at ffe6f81 passed 28 of 28 steps in 2,294 s (38.2 minutes), beside the
+release run and, for its first eight minutes, a sign-off of the grade's top in the working build (which the
+kernel ended for want of memory, as the least important of the three, after its slack check had passed
+at +9.4 ps and +2.7 ps). The grade's tile lane took 610 s against 145 s at 827747b: its sign-off
+extraction took 292 s there (70 s on an idle machine), and synthesis to the final stage 236 s.
+
 Not checked or open
 -------------------
 
-- The grade's hand-off check fails (``make handoff`` in the release checkout at aa51164, 195 s for both
-  parts; the 1.35 GHz part passed with its arcs within 4.44 ps). The grade's views are all written, and
-  the check stops at its tile. The tile's Liberty, which the top was built and signed off on, is written
-  by the layout tool on its own extraction, and its setup arc of ``rst_n`` (fall) reads 86.18 ps where
-  sign-off's timer reads 79.28 ps at ``u_local_queue.rd_ptr[0]`` (6.90 ps apart, 5 allowed; rise 4.65 ps).
-  The layout tool's timer on its own extraction gives the Liberty's figure exactly, and on sign-off's SPEF
-  84.11 ps; along that path the one stage that differs from OpenROAD on the same SPEF is an AO33x2
-  (``_31910_``), 42.98 ps in the layout tool against 38.11 ps. The hold arcs of ``rst_n`` are within 0.4
-  ps of OpenROAD's and on the safe side. The top's views, checked on their own in the working build of
-  engine run 8 (the same layout), pass: ``local_tx_ready`` is 3.92 ps (rise) and 2.56 ps (fall) from
-  sign-off's timing, ``rst_n`` 0.10 ps. A fix would write the tile's views on sign-off's extraction before
-  the top is laid out on them (about 4.8 ps would then remain, from the AO33x2 stage alone); it changes
-  the order of the grade's flow and was not tried.
+- The grade's hand-off check, which failed at aa51164 on the tile's ``rst_n`` arc (6.90 ps), passes at
+  ffe6f81 (The grade's tile views; Release run at ffe6f81). The grade's top is still laid out on tile
+  views that read that arc 6.9 ps longer than sign-off, and is signed off and handed off on the timing
+  views; a top laid out on the timing views (engine run 9) left 34 hold ends that its ECO would not mend
+  and was not continued.
 - Thin margins at the grade's top: hold +2.7 ps at FF, and setup +9.4 ps at SS on ``fields_q[17]``, one of
   the two ends that the mend padded. The flat block skew is 106.7 ps at SS against 120 ps.
-- The grade's spare flops against their branch (``make spare-skew_g145`` in the release checkout): on the
+- The grade's spare flops against their branch (``make spare-skew_g145`` in the release checkouts at aa51164 and ffe6f81, the same figures): on the
   ungated branch the other 528 registers arrive at 387.1 to 398.7 ps (early) and 440.3 to 453.7 ps (late)
   at SS, and 6 of the 100 spare flops stand up to 2.4 ps outside that span (8 up to 1.5 ps at FF). They
-  are not all within it.
-- ``make own-check-failures_g145`` ran in the working build of tile run 8 and engine run 8 with the
-  scripts of 827747b: every bad input failed as it must (floorplan, scan of both levels with the table one
-  place off, reset-x, the short reset, the false FP claim, equivalence, the hand-off copies, the spare
-  clock, the routed tile check with its outputs 30 ps sooner, and 20 of 20 fault mutants), except
-  ``base-digest-broken`` and ``check-layout-change-broken``, which need the 1.35 GHz part's base and
-  change and stop for want of them. The routed tile check's bad input first stopped on the 1.35 GHz output
-  budget that it edits; it now takes the grade's (827747b).
+  are not all within it. In each tile (``make spare-skew_g145`` at 63c669c in the checkout of ffe6f81), 1 of the
+  48 spare flops stands 0.2 ps outside the span of the tile's 1,081 other registers on its ungated branch,
+  at SS and at FF (12 of 576 over the twelve tiles). No change was made for it: the spare flops sit on
+  the tree builder's leaves, and moving them to other leaves would lay the top out again.
 - The tile budgets depend on the tile's views through the top's repair, and were derived once (plan); they
   were not derived again for tile run 8.
 - Logic power at the top fell by 1.7 mW between runs 2 and 8 for a cause not traced.
