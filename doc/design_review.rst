@@ -283,4 +283,4 @@ The review of the speed grade for release 1.5 raised five cases. Each is handled
      - Minor
      - CI builds what ships: the 1.35 GHz tile and the change on the restored base, without the 1.35 GHz top's own placement and global route, and the grade in a layout lane of its own beside them.
      - A dry run of CI from a clean clone, timed.
-     - CI dry run from a clean clone at ffe6f81: 28 of 28 in 38.2 minutes, beside the release run in another checkout; the grade's tile lane now also takes sign-off's extraction of the tile (70 s idle, 292 s there). At 827747b: 30.3 minutes; at 4eafaad: 37.1; release 1.4's took 24.7 minutes for 20 steps.
+     - CI dry run from a clean clone at 1288bf1: 28 of 28 in 24.8 minutes on an idle machine; at ffe6f81, 38.2 minutes beside the release run in another checkout; the grade's tile lane now also takes sign-off's extraction of the tile (70 s idle, 292 s there). At 827747b: 30.3 minutes; at 4eafaad: 37.1; release 1.4's took 24.7 minutes for 20 steps.

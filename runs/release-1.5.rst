@@ -673,7 +673,10 @@ CI's dry run from a clean clone at ffe6f81 passed 28 of 28 steps in 2,294 s (38.
 release run and, for its first eight minutes, a sign-off of the grade's top in the working build (which the
 kernel ended for want of memory, as the least important of the three, after its slack check had passed
 at +9.4 ps and +2.7 ps). The grade's tile lane took 610 s against 145 s at 827747b: its sign-off
-extraction took 292 s there (70 s on an idle machine), and synthesis to the final stage 236 s.
+extraction took 292 s there (70 s on an idle machine), and synthesis to the final stage 236 s. A second dry
+run from a clean clone at 1288bf1 (which adds documents, the spare-flop report and the grade's list of
+bad inputs) passed 28 of 28 in 1,490 s (24.8 minutes) on an idle machine; the grade's tile lane took
+241 s there.
 
 Not checked or open
 -------------------
