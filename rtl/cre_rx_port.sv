@@ -40,9 +40,14 @@ module cre_rx_port
   end
 
   // PAYLOAD
+  // Taken while the port is on, and from every valid config flit whatever the role: a config flit that
+  // reaches an off port is kept across the role change and passed on with all its bits.
+  logic payload_enable;
+  assign payload_enable = port_on || (rx_valid && rx_type == TYPE_CONFIG);
+
   cre_clock_gate u_gate (
     .clk        (clk),
-    .enable     (port_on),
+    .enable     (payload_enable),
     .test_enable(scan_en),
     .gated_clk  (gated_clk)
   );
