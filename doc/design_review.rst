@@ -44,7 +44,7 @@ The last column names the make target and the commit or layout run at which it w
    * - R5
      - Resetting one engine while its partner runs loses credits or overflows the partner's queue.
      - Serious
-     - None in hardware: the link has no reset handshake. Both ends are reset in the same window, one-sided reset is stated as unsupported, and the minimum reset length of 16 cycles lets the two ends of a link start their resets up to 14 cycles apart.
+     - None in hardware: the link has no reset handshake. Both ends are reset in the same window, one-sided reset is stated as unsupported, and the minimum reset length of 16 cycles lets the two ends of a link start their resets up to 15 cycles apart.
      - Testbench: reset at exactly 16 cycles from a random start and in mid-traffic on all five ports, partners sending a flit and a credit in every cycle of their hold, and an access on every port in the first cycle after. The same test with a 15-cycle reset must fail. The credit link model shows the one-sided case failing.
      - ``make bench-reset-5``, ``make bench-reset-min`` (three random starts) and ``make bench-reset-short`` (fails as it must) at 4047a3d. ``make model``: the one-sided reset fails as it must.
    * - R6

@@ -30,7 +30,7 @@ All ports are synchronous to the rising edge of ``clk``. Budgets are the input a
      - in
      - 7
      - 300 ps
-     - Strapped block ID, changed only in reset
+     - Strapped block ID, changed only while ``rst_n`` is low
    * - ``scan_en``
      - in
      - 1
@@ -162,7 +162,7 @@ Credit links
 
 Each link direction is credit based. A sender may have at most 16 flits outstanding toward a partner, the depth of the partner's receive queue. Each ``<link>_rx_credit`` pulse returns one entry, and the engine returns at most one per cycle per port. A transmit credit counter starts at 16 after reset, falls by one for each flit that the engine commits to that port, and rises by one for each ``<link>_tx_credit`` pulse. It never exceeds 16, and a pulse that would take it above 16 is ignored.
 
-Every valid flit that arrives on a link port enters that port's receive queue in arrival order, whatever the port's role. The engine returns the credit for an entry when the entry leaves the queue, whether it was used, forwarded or dropped. The credit pulse is at the pin in the cycle after the entry leaves. When a configuration drops several entries of one port, they leave one per cycle, each with its credit.
+Every valid flit that arrives on a link port enters that port's receive queue in arrival order, whatever the port's role. The engine returns the credit for an entry when the entry leaves the queue, whether it was used, forwarded or dropped. The credit pulse is at the pin in the cycle after the entry leaves. When a configuration drops several entries of one port, they leave one per cycle, each with its credit. A flit at its input pin in cycle ``t`` can leave its queue from cycle ``t + 3``, and a ``<link>_tx_credit`` pulse at the pin in cycle ``c`` can be used by a fire in cycle ``c + 2``.
 
 Link faults
 ~~~~~~~~~~~
@@ -255,7 +255,7 @@ Pass flows never change data, so a subnormal or a signaling NaN goes through a b
 Configuration
 -------------
 
-A config flit whose target ID equals ``block_id`` is consumed on any port, whatever the port's role. When it reaches the head of its queue, no flow fires until it has been applied. The engine waits until every pipe and chunk buffer read is empty, applies it, returns its credit and resumes. A config flit is processed in order with the data flits on its port. While a config flit for this block waits at a head, flits at the other heads are neither forwarded nor dropped, the chunk buffer is neither read nor loaded, and ``local_rx_ready`` is low. A config flit for this block that reaches a head while the engine is stopped by a link fault is applied, but the engine stays stopped (see Link faults).
+A config flit whose target ID equals ``block_id`` is consumed on any port, whatever the port's role. When it reaches the head of its queue, no flow fires until it has been applied. The engine waits until every pipe and chunk buffer read is empty, then applies it and returns its credit. Flows resume from the cycle after the config flit's credit pulse. A config flit is processed in order with the data flits on its port. While a config flit for this block waits at a head, flits at the other heads are neither forwarded nor dropped and the chunk buffer is not read. ``local_rx_ready`` is low from the second cycle of the wait, so a flit can still be loaded in the cycle in which the config reaches its head. A config flit for this block that reaches a head while the engine is stopped by a link fault is applied, but the engine stays stopped (see Link faults).
 
 A configuration is valid when:
 
@@ -267,7 +267,7 @@ An invalid config flit is consumed and changes nothing.
 
 Applying a valid configuration:
 
-* The data flits queued on a port whose role changes are dropped, and so are those on every port if the mode changes. Their credits are returned. A flit that is on its way from the pin to the queue when the configuration is applied counts as queued. Config flits in a queue are kept.
+* The data flits queued on a port whose role changes are dropped, and so are those on every port if the mode changes. Their credits are returned. A flit at its input pin up to the cycle before the config flit's credit pulse counts as queued. Config flits in a queue are kept.
 * The chunk buffer keeps its loaded flits, its load position and its read position, unless the chunk length changes. A change of length empties the chunk buffer and every local entry that was read ahead, so the next chunk starts at flit 0 on both sides.
 
 In tree mode a config flit for another block at the head of the parent port is forwarded to every child port. At a bypass port it passes straight through. Anywhere else it is dropped.
@@ -277,9 +277,9 @@ Config flits at the heads of two or more ports in the same cycle are applied one
 Configuring a wafer
 ~~~~~~~~~~~~~~~~~~~
 
-Because a node forwards config flits only from its parent port, a config for a deeper node reaches it only through nodes whose port toward the host is a parent. The host configures with the fabrics idle, in two passes:
+Because a node forwards config flits only from its parent port, a config for a deeper node reaches it only through nodes whose port toward the host is a parent and whose port toward it is a child. The host configures with the fabrics idle, in two passes:
 
-1. From the host outward, make every node's port toward the host a parent, so that every deeper node can be reached.
+1. From the host outward, make every node's port toward the host a parent and its ports toward deeper nodes children, so that every deeper node can be reached.
 2. Write the final roles deepest node first and the host's neighbor last. A node that becomes the root gives up its parent port last of all.
 
 The first pass is repeated before any later reconfiguration, including a change from tree to ring and back. A ring is opened by configuration (the head has no child port and the tail has no parent port), so that it starts and its total reaches the tail's local port.
@@ -303,7 +303,7 @@ Reset
 
 During reset every queue and pipe is emptied, ``link_fault`` is cleared, every port returns to off, the mode to tree and the chunk length to 256, the transmit credit counters reload to 16 and the chunk buffer is emptied. No output is valid, no credit is returned and ``local_rx_ready`` is low. Flits and credit pulses at the pins in cycles ``r + L + 1`` and earlier are ignored, and those in cycle ``r + L + 2`` and later are taken.
 
-``rst_n`` must be held low for at least 16 cycles. Every control register of the engine has a synchronous reset, and the reset pipeline reaches all of them on the same edge, so the first reset edge clears the engine's own queues, pipes and counters. The length is set by the link. A partner keeps sending until its own reset acts, so its last flit or credit pulse is at its pins two cycles after its ``rst_n`` falls, and at ours one cycle later after the link flight. With both ends held low for ``L`` cycles, that flit lands inside our window only if the partner's reset starts at most ``L - 2`` cycles after ours, and the same holds the other way round. Sixteen cycles therefore lets the two ends of a link start their resets up to 14 cycles apart. A flit that lands after the window is taken as traffic, and a config flit for this block would be applied. A late credit pulse is ignored, because the counter is already at 16.
+``rst_n`` must be held low for at least 16 cycles. Every control register of the engine has a synchronous reset, and the reset pipeline reaches all of them on the same edge, so the first reset edge clears the engine's own queues, pipes and counters. The length is set by the link. A partner keeps sending until its own reset acts, so its last flit or credit pulse is at its pins, and at ours in the same cycle, two cycles after its ``rst_n`` falls. With both ends held low for ``L`` cycles, that flit lands inside our window only if the partner's reset starts at most ``L - 1`` cycles after ours, and the same holds the other way round. Sixteen cycles therefore lets the two ends of a link start their resets up to 15 cycles apart. A flit that lands after the window is taken as traffic, and a config flit for this block would be applied. A late credit pulse is ignored, because the counter is already at 16.
 
 The link has no reset handshake, so the wafer must reset both ends of every link in the same window. The host sends no config flit until every engine on the wafer has left reset. An engine out of reset has every port off and sends nothing on a link until it is configured, so the two ends of a link may leave reset on different edges. A reset of one engine alone, with a partner still running, is not supported: our transmit counters reload to 16 while the partner's queue may still hold our flits, and flits that the partner sends during our reset are dropped without a credit, so its counter toward us never recovers.
 

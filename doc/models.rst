@@ -65,6 +65,7 @@ What the models leave out
 * Bypass is in the fire pipe only. The credit link uses off, parent and child.
 * ``LANES`` = 1, with a reduction at most every second cycle, is not modeled.
 * The fabric offers a local flit whenever ``local_rx_ready`` is high.
+* The fire pipe keeps loading local flits through a config wait, where the engine stops from the wait's second cycle.
 * The credit link has no cycle timing. The fire pipe has no arithmetic and no data values.
 * At full size the liveness proof did not finish in five minutes (safety alone took 95 s), so the drain property runs on a cut-down pipe of 3 reduce stages with one data flit per port. A data flit waiting at a child head for an input that no partner will send is allowed.
 
@@ -138,7 +139,7 @@ Findings
 Decisions
 ---------
 
-* A config stop also holds drops and chunk reads, not only fires. Chunk loads continue.
+* A config stop also holds drops and chunk reads, not only fires. Chunk loads stop from the second cycle of the wait, when ``local_rx_ready`` falls, so a flit can still be loaded in the cycle in which the config reaches its head.
 * The hub reserves local output entries against its registered count, without this cycle's ``lout_pop``.
 * Dropped data flits are removed from the middle of a queue in the model, as the specification states. The tile's queues only advance their heads, so the RTL must drop them at the head over several cycles.
 * The next chunk load starts in the cycle after the last read.
