@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Shift mode holds scan_en high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan flops and clock gates are timed against its budget
+# below, setup at the slow corner and hold at the fast one.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -13,7 +13,8 @@ export ADDITIONAL_LIBS = $(TILE_VIEWS)/cre_tile_slow.lib $(PLATFORM_DIR)/lib/NLD
 export CORNER = WC
 export ASAP7_USE_VT ?= RVT LVT SLVT
 export LAYER_PARASITICS_FILE = $(ENGINE_FLOW)/wire_rc.tcl
-export ENGINE_SDC = $(ENGINE_ROOT)/constraints/engine_func.sdc
+# The stages after placement read the layout constraints too, with scan_en free for hold repair.
+export ENGINE_SDC = $(SDC_FILE)
 
 # Placement repairs setup at the slow corner alone. From the clock tree on,
 # the stages load the fast corner as well, for hold (ENGINE_FAST_CORNER=1).

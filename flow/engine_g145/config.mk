@@ -4,7 +4,6 @@ TILE_VIEWS := $(abspath $(ENGINE_GRADE_FLOW)/../../build/tile_g145/views)
 export SDC_FILE := $(ENGINE_GRADE_FLOW)/flow.sdc
 include $(ENGINE_GRADE_FLOW)/../engine/config.mk
 
-export ENGINE_SDC = $(ENGINE_ROOT)/constraints/engine_g145_func.sdc
 
 # CLOCK TREE
 export ENGINE_CAPTURE_LEAD = 10
