@@ -325,6 +325,8 @@ image-engine: def-engine
 TILE_RESULTS := $(call results,tile)
 TILE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# The views' constraints are the functional ones with scan_en free, so that the views carry its arcs and
+# the top's shift mode times scan_en into the tiles.
 TILE_VIEW_SDC := build/tile$(GRADE)/views/cre_tile_views.sdc
 laypnr_run = $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 # The same session for the project's own report targets outside tools/: script, log.
@@ -354,9 +356,9 @@ TILE_VIEWS_GRADE = $(TILE_VIEWS) $(foreach corner,slow typ fast,$(TILE_TIMING_VI
 .PHONY: views-tile def-tile image-tile
 ifeq ($(GRADE),)
 views-tile: final-tile
-	@$(call stage_begin,views,tile,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds flow/tile/views.tcl flow/tile/def.tcl constraints/tile$(GRADE)_func.sdc,$(TILE_VIEWS),$(FLOW_THREADS)); \
+	@$(call stage_begin,views,tile,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds flow/tile/views.tcl flow/tile/def.tcl constraints/tile$(GRADE)_func.sdc,$(TILE_VIEWS),$(FLOW_THREADS) scan_en-free); \
 	mkdir -p build/tile$(GRADE)/views build/tile$(GRADE)/final && \
-	grep -v set_driving_cell constraints/tile$(GRADE)_func.sdc > $(TILE_VIEW_SDC) && \
+	grep -v -e set_driving_cell -e 'set_case_analysis .*scan_en' constraints/tile$(GRADE)_func.sdc > $(TILE_VIEW_SDC) && \
 	$(call view_run,slow,SS,VIEW_LEF=build/tile$(GRADE)/views/cre_tile.lef) && \
 	$(call view_run,typ,TT) && \
 	$(call view_run,fast,FF) && \
@@ -366,9 +368,9 @@ views-tile: final-tile
 	$(call stage_end,views,tile)
 else
 views-tile: final-tile
-	@$(call stage_begin,views,tile,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(tile_view_inputs) flow/tile/def.tcl constraints/tile$(GRADE)_func.sdc,$(TILE_VIEWS_GRADE),$(FLOW_THREADS)); \
+	@$(call stage_begin,views,tile,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(tile_view_inputs) flow/tile/def.tcl constraints/tile$(GRADE)_func.sdc,$(TILE_VIEWS_GRADE),$(FLOW_THREADS) scan_en-free); \
 	mkdir -p build/tile$(GRADE)/views build/tile$(GRADE)/final $(TILE_TIMING_VIEWS) && \
-	grep -v set_driving_cell constraints/tile$(GRADE)_func.sdc > $(TILE_VIEW_SDC) && \
+	grep -v -e set_driving_cell -e 'set_case_analysis .*scan_en' constraints/tile$(GRADE)_func.sdc > $(TILE_VIEW_SDC) && \
 	$(call view_run,slow,SS,VIEW_LEF=build/tile$(GRADE)/views/cre_tile.lef) && \
 	$(call view_run,typ,TT) && \
 	$(call view_run,fast,FF) && \
