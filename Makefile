@@ -11,12 +11,11 @@ PYTHON ?= python3
 GRADE ?=
 export GRADE
 
-# From release 1.4 the 1.35 GHz top is a change on the frozen base. The grade's top is a base of its own.
-# Either way the scan check shifts the top's final database.
-ENGINE_FROM_BASE := $(if $(GRADE),,$(wildcard base/engine.digest))
-ifneq ($(or $(ENGINE_FROM_BASE),$(GRADE)),)
+# Both parts' tops are laid out from the RTL, and the scan check shifts the top's final database. Release
+# 1.4's metal-only change on its frozen base (base/, base.mk, the change stage) is no longer built: it runs
+# at commit dffa27e, where the RTL is the base's.
+ENGINE_FROM_BASE :=
 SCAN_ENGINE_DB := build/engine$(GRADE)/orfs/results/asap7/cre_engine/base/6_final.odb
-endif
 
 -include tools/flow.mk
 -include tools/checks.mk
@@ -76,11 +75,10 @@ early-engine: build/engine$(GRADE)/3_place.def
 	signoff run signoff/engine$(GRADE).toml --early build/engine$(GRADE)/3_place.def --out build/ci$(GRADE)/early-engine
 
 # FLOORPLAN AND SCAN TARGETS
-# From release 1.4 the top's own checks read its final layout, the change on the frozen base
-# (base/engine.digest) or the grade's own: the floorplan and Vt checks its final DEF, the scan check its
+# The top's own checks read its final layout: the floorplan and Vt checks its final DEF, the scan check its
 # final database.
 LAYOUT_DEF_tile := build/tile$(GRADE)/3_place.def
-LAYOUT_DEF_engine := $(if $(or $(ENGINE_FROM_BASE),$(GRADE)),build/engine$(GRADE)/final/cre_engine.def,build/engine$(GRADE)/3_place.def)
+LAYOUT_DEF_engine := build/engine$(GRADE)/final/cre_engine.def
 define floorplan_level
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $$(LAYOUT_DEF_$(1))
@@ -288,7 +286,7 @@ signoff-engine: signoff-tile layout-engine
 
 own-checks: bench reset-x scan-tile scan-engine vt-mix-tile vt-mix-engine check-floorplan-tile \
 	check-floorplan-engine check-layout-tile-route check-layout-engine-route equiv-tile equiv-engine \
-	flat-timing flat-clock ir-sum $(if $(ENGINE_FROM_BASE),base-check-tile)
+	flat-timing flat-clock ir-sum
 
 # CELL COUNT
 .PHONY: cells-engine
@@ -340,12 +338,11 @@ power-groups-tile:
 	mkdir -p build/tile$(GRADE)/causes
 	$(PYTHON) scripts/power_groups.py build/signoff/tile$(GRADE) --tiles 0 --out build/tile$(GRADE)/causes/power_groups.tsv
 
-# Each own check on a bad input, where it must fail. The base's digest and the metal-only change's rule check
-# are the 1.35 GHz part's alone: the grade has neither a frozen base nor a change.
+# Each own check on a bad input, where it must fail.
 .PHONY: own-check-failures
 own-check-failures: check-floorplan-broken scan-tile-broken scan-engine-broken reset-x-broken bench-reset-short \
-	fp-sum-reach-broken equiv-engine-broken handoff-check-broken $(if $(GRADE),,base-digest-broken) check-spares-broken \
-	check-layout-tile-route-broken $(if $(GRADE),,check-layout-change-broken) bench-fault-mutants
+	fp-sum-reach-broken equiv-engine-broken handoff-check-broken check-spares-broken \
+	check-layout-tile-route-broken bench-fault-mutants
 
 # The floorplan check must fail on a placed top with one SRAM turned a quarter turn, and on one with a
 # tile moved 1 um east, which leaves a 13 um channel.

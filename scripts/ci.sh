@@ -90,11 +90,10 @@ lane() {
 }
 
 # LAYOUT LANES
-# CI builds what ships. The 1.35 GHz part is its tile, rebuilt and held to the frozen base's, and the
-# top's change on the restored base; its top is no longer placed and routed from the RTL here. The
-# 1.45 GHz grade is laid out whole in a lane of its own. Tiles run on 8 threads and tops on 6.
+# CI builds what ships: each part laid out whole from the RTL, the 1.35 GHz part in one lane and the 1.45
+# GHz grade in another. Tiles run on 8 threads and tops on 6.
 layout() {
-  lane layout-tile layout-tile final-engine final-engine
+  lane layout-tile layout-tile layout-engine layout-engine
 }
 
 layout_grade() {
@@ -149,17 +148,18 @@ checks() {
     done
   fi
 
-  # The routed checks end CI, so the equivalence runs beside the layout check.
-  # From release 1.4 the top's floorplan and scan checks read its final layout, the change on the frozen base.
-  if await final-engine; then
+  # The routed checks end CI, so the equivalence runs beside the layout check. The top's floorplan and scan
+  # checks read its final layout, sign-off's early run its placement.
+  if await layout-engine; then
     check equiv-engine equiv-engine &
     check route-check-engine check-layout-engine-route
+    check early-engine early-engine
     check floorplan-engine check-floorplan-engine
     check scan-engine scan-engine
     wait $!
   else
-    for name in route-check-engine equiv-engine floorplan-engine scan-engine; do
-      not_run "$name" "final-engine failed"
+    for name in route-check-engine equiv-engine early-engine floorplan-engine scan-engine; do
+      not_run "$name" "layout-engine failed"
     done
   fi
 }
@@ -174,8 +174,8 @@ wait "$layout_lane" "$grade_lane"
 # COUNT
 # A step of the plan that left no verdict counts as failed.
 plan=(function-tile function-engine function-grade bench reset-x layout-tile early-tile floorplan-tile
-  layout-check-tile scan-tile equiv-tile final-engine route-check-engine equiv-engine floorplan-engine
-  scan-engine layout-tile_g145 early-tile_g145 floorplan-tile_g145 layout-check-tile_g145 scan-tile_g145
+  layout-check-tile scan-tile equiv-tile layout-engine route-check-engine equiv-engine early-engine
+  floorplan-engine scan-engine layout-tile_g145 early-tile_g145 floorplan-tile_g145 layout-check-tile_g145 scan-tile_g145
   equiv-tile_g145 layout-engine_g145 equiv-engine_g145 route-check-engine_g145 early-engine_g145
   floorplan-engine_g145 scan-engine_g145)
 passed=0

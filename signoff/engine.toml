@@ -31,12 +31,3 @@ sdc = ["constraints/engine_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/engine_shift.sdc"]
-
-# The top is the frozen base of release 1.4 with the link-overrun stop made in metal. The change
-# rewires spares and routes its nets on M2 to M4; M1 changes only by the landing pads of the new vias
-# on the spares' pins, so every layer from V4 up is held.
-[frozen]
-start = "build/base/engine/cre_engine.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "metal-only change on the frozen base: spare cells rewired, no cell added, moved or resized"
