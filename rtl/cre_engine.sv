@@ -165,8 +165,6 @@ module cre_engine
     cre_rx_port u_rx (
       .clk      (clk),
       .rst_n    (reset_n[RESET_LINK + p]),
-      .scan_en  (scan_en),
-      .port_on  (port_on[p]),
       .rx_data  (link_rx_data[p]),
       .rx_type  (link_rx_type[p]),
       .rx_valid (link_rx_valid[p]),

@@ -4,8 +4,6 @@ module cre_rx_port
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
-  input  logic                 port_on,
   input  logic [FLIT_BITS-1:0] rx_data,
   input  logic [3:0]           rx_type,
   input  logic                 rx_valid,
@@ -18,12 +16,10 @@ module cre_rx_port
 
   localparam int FIELD_BITS = 24;
 
-  logic                          gated_clk;
   logic [FIELD_BITS-1:0]         fields_q;
   logic [FLIT_BITS-1:FIELD_BITS] payload_q;
 
-  // CONTROL AND CONFIG FIELDS
-  // The low bits carry config fields and are taken whatever the role.
+  // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
@@ -34,25 +30,12 @@ module cre_rx_port
     end
   end
 
+  // FLIT
+  // Every bit is taken whatever the role. A config flit that reaches an off port is kept across the role
+  // change and passed on whole, and an enable from the pins would reach a clock gate too late.
   always_ff @(posedge clk) begin
     flit_type <= rx_type;
     fields_q <= rx_data[FIELD_BITS-1:0];
-  end
-
-  // PAYLOAD
-  // Taken while the port is on, and from every valid config flit whatever the role: a config flit that
-  // reaches an off port is kept across the role change and passed on with all its bits.
-  logic payload_enable;
-  assign payload_enable = port_on || (rx_valid && rx_type == TYPE_CONFIG);
-
-  cre_clock_gate u_gate (
-    .clk        (clk),
-    .enable     (payload_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gated_clk)
-  );
-
-  always_ff @(posedge gated_clk) begin
     payload_q <= rx_data[FLIT_BITS-1:FIELD_BITS];
   end
 
