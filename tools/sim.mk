@@ -83,7 +83,8 @@ scan-engine: $(SCAN_CELLS) scan-netlist-engine
 # LINK FAULT PLACES
 # The host reads the four link_fault registers at the places that the integration notes give for each part,
 # doc/link_fault.tsv (1.35 GHz) and doc/link_fault_g145.tsv. make link-fault-table writes the table from
-# the final netlist. In the 1.35 GHz part the registers are the spare flops that the change wired.
+# the final netlist. With the frozen base (ENGINE_FROM_BASE) the registers are the spare flops that the change
+# wired.
 LINK_FAULT_TABLE := doc/link_fault$(GRADE).tsv
 LINK_FAULT_REGISTERS := build/engine/change/registers.tsv
 
