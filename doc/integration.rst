@@ -21,8 +21,8 @@ The engine comes in two parts from the same RTL, pins, outline and floorplan. Th
      - ``tile``, ``engine`` (``cre_tile``, ``cre_engine``)
      - ``tile_g145``, ``engine_g145`` (``cre_tile``, ``cre_engine``)
    * - Layout
-     - The frozen base of commit ebc374c with the link-overrun stop made in metal (Metal-only changes)
-     - A base of its own, laid out from the RTL with the stop in it. Every spare is free
+     - Laid out from the RTL. Every spare is free
+     - Laid out from the RTL. Every spare is free
    * - Built by
      - ``make layout-tile layout-engine``
      - ``make layout-tile_g145 layout-engine_g145``
@@ -111,7 +111,8 @@ Each file holds one cell, ``cre_tile`` or ``cre_engine``, with ``VDD`` and ``VSS
 - Constraint tables are indexed by the transitions at ``clk`` and at the data pin, delay tables by the transition at ``clk`` and the load.
 - Every clock-to-output arc is given twice. The group with ``sdf_cond : "1'b1"`` holds the early delays, for hold, and the other the late ones.
 - The arcs include the block's own derates from its SDC (5% on cells and nets, 10% on the SRAMs) and leave out clock uncertainty, which the chip adds for its own clock.
-- The views are of the functional mode, in which ``scan_en`` is held at 0 and has no arcs. Shift timing at the chip uses the shift SDC on the netlist and SPEF.
+- The engine's views are of the functional mode, in which ``scan_en`` is held at 0 and has no arcs. Shift timing at the chip uses the shift SDC on the netlist and SPEF.
+- The tile's views are written with ``scan_en`` free, so they carry its setup and hold arcs and the top's shift mode times ``scan_en`` into the tiles. Its setup arc at SS is about 1,006 ps, because the tile's layout leaves the setup of ``scan_en`` to the shift mode.
 
 SPEF and netlists
 ~~~~~~~~~~~~~~~~~
@@ -143,7 +144,7 @@ The port budgets count from the mean clock arrival at the block's registers. The
 
 ``make handoff-check`` reads each file in a fresh session of the layout's timer without the kit, on ``cre_LEVEL.v`` and the SPEF of the corner, and compares every port's worst setup and hold slack, rising and falling, with those under the project's own SDC on the same netlist and SPEF. The limit is 1 ps. On the release 1.3 databases (engine run 39) the 2,750 timed arcs of the tile and the 31,186 of the engine showed no difference (0.000 ps) in either mode at any corner. A copy of ``cre_engine_func_SS.sdc`` without the input delays of ``rst_n`` fails with ``FAIL sdc cre_engine_func_SS.sdc: rst_n setup, rise: untimed``.
 
-Other timers read these files differently, and the figures below are from OpenSTA on the release 1.2 databases (engine run 25). Its own reading of the project's SDC picks other registers near the mean (sign-off chose ``u_skid.local_tx_data[425]`` at SS), so the functional port arcs at SS differ by up to 1.38 ps for the engine and 0.48 ps for the tile. It also passes only the falling clock edge through a clock gate whose ``SE`` is held at 1, so in the shift mode every port arc of the tile at SS and TT, where the reference register sits behind a gate, is untimed.
+Other timers read these files differently, and the figures below are from OpenSTA on the release 1.2 databases (engine run 25). Its own reading of the project's SDC picks other registers near the mean (sign-off chose ``u_skid.local_tx_data[425]`` at SS), so the functional port arcs at SS differ by up to 1.38 ps for the engine and 0.48 ps for the tile. It also passes only the falling clock edge through a clock gate whose ``SE`` is held at 1, as the shift SDC of that release held ``scan_en``, so in the shift mode every port arc of the tile at SS and TT, where the reference register sits behind a gate, was untimed.
 
 SRAMs
 ~~~~~
@@ -160,7 +161,7 @@ Check of the views
 - Every port of the netlist with supply ports is a pin of the LEF with the netlist's direction, and lies on the same layer, at the same edge and in the same rectangle as in the DEF. Supply pins are on M5 in the tile and M9 in the engine, with the DEF's use.
 - Every signal port is a pin of the same direction in the SS, TT and FF Liberty files, which have nothing else.
 - The GDS has one top cell, of the DEF's die. In the engine's GDS the ``cre_tile`` cell has the same shapes on every layer and the same instances as ``cre_tile.gds``.
-- The setup arc of ``rst_n`` and that of the input with the largest setup value in the SS Liberty are timed as sign-off times the same layout: its own timer command is run again on its database, libraries, SPEF and effective SDC, and must give sign-off's own slack at every end that it times, within 0.01 ps. Each arc, the data arrival less the register's clock latency plus its setup time with the clock propagated, the SDC's derates and no uncertainty, must be within 5 ps of the Liberty's entry at zero transitions, for a rising and a falling input. A sign-off report that is missing, cut off or of another DEF fails the check.
+- The setup arc of ``rst_n`` and that of the input with the largest setup value in the SS Liberty are timed as sign-off times the same layout. That input is picked among the ports that sign-off's functional mode times, which leaves out ``scan_en``, held there. Sign-off's own timer command is run again on its database, libraries, SPEF and effective SDC, and must give the slack of sign-off's report at every end that it times, within 0.01 ps. Each arc, the data arrival less the register's clock latency plus its setup time with the clock propagated, the SDC's derates and no uncertainty, must be within 5 ps of the Liberty's entry at zero transitions, for a rising and a falling input. A sign-off report that is missing, cut off or of another DEF fails the check.
 
 On the release 1.4 run's databases every part passed. The arcs read:
 
@@ -256,7 +257,7 @@ The grade's arcs in the release 1.5 run at ffe6f81 (``build/handoff_g145``):
      - -96.23
      - 2.42
 
-``make handoff-check-broken`` runs the check on two copies of the engine's views, one with ``rst_n`` moved from M4 to M5 in the LEF and one with its rising setup arc 20 ps longer in the SS Liberty. Both failed, each with its own line (release 1.0 run):
+``make handoff-check-broken`` runs the check on copies of the engine's views, one with ``rst_n`` moved from M4 to M5 in the LEF and one with its rising setup arc 20 ps longer in the SS Liberty, on a copy of its functional SS SDC without the input delays of ``rst_n`` and of sign-off's timing folder cut off, and on the tile's views asked for the arc of ``scan_en``, which the functional mode holds. Each fails with its own line, the first two in the release 1.0 run:
 
 .. code-block:: text
 
@@ -402,10 +403,12 @@ Scan
      - Functional, timed with ``scan_en`` held at 0
    * - ``shift``
      - 10 ns
-     - 1
-     - Every clock gate open, 40% of the period (4,000 ps) outside on every port
+     - 1 while shifting, timed and not held
+     - Every clock gate passes the clock while ``scan_en`` is 1. Each port has 40% of the period (4,000 ps) outside
 
-There are 28 chains, on ``scan_in[27:0]`` and ``scan_out[27:0]``. Chains 0 to 3 are in the top, and chains ``4 + 2k`` and ``5 + 2k`` in tile ``k``. In release 1.4 the top's chains hold 3,350, 3,344, 1,920 and 1,920 flops (chains 0 and 1 the registers of the gated and ungated branches with the spare flops, chains 2 and 3 the capture registers), and each tile chain 3,720 or 3,721 flops of its tile and two of the top, the register on its scan input and the top flop beside the scan pins on which it ends, so a full load takes about 37 us at 10 ns (``make scan-engine``, which shifts every chain of the final netlists).
+The shift mode leaves ``scan_en`` free, so sign-off times every path from ``scan_en`` to the ``SE`` pins of the scan flops and clock gates against its 4,000 ps budget, setup at SS and hold at FF, at the tile and the top of both parts. The functional mode holds it at 0, so its 300 ps functional budget is never timed.
+
+There are 28 chains, on ``scan_in[27:0]`` and ``scan_out[27:0]``. Chains 0 to 3 are in the top, and chains ``4 + 2k`` and ``5 + 2k`` in tile ``k``. In the release 1.6 layouts of both parts the top's chains hold 3,352, 3,346, 1,920 and 1,920 flops (chains 0 and 1 the registers of the gated and ungated branches with the spare flops, chains 2 and 3 the capture registers). Each tile chain holds 3,720 or 3,721 flops of its tile and two of the top, the register on its scan input and the top flop beside the scan pins on which it ends (3,722 and 3,723 at the pins), so a full load takes about 37 us at 10 ns (``make scan-engine``, which shifts every chain of the final netlists).
 
 Link faults
 -----------
@@ -419,7 +422,9 @@ An overrun on a link port whose role is parent, child or bypass sets that port's
 
 A set bit names the port on which the overrun arrived; the fault may lie in the partner, in the link between them or in this engine. A one-sided reset of a partner that was still running is not always caught, since old flits in our queue can misalign the partner's new stream without an overrun.
 
-.. list-table:: ``link_fault`` in the top's chains, 1.35 GHz part (release 1.4 change; ``doc/link_fault.tsv``)
+In both parts the four bits are registers of the synthesized RTL (``u_hub.link_fault[0]`` to ``[3]``), which the chains take by place. Each part's table is that of its release 1.6 layout, and a new placement moves the bits (``make link-fault-table`` writes the table again from the final netlist).
+
+.. list-table:: ``link_fault`` in the top's chains, 1.35 GHz part (``doc/link_fault.tsv``)
    :header-rows: 1
 
    * - Bit
@@ -429,31 +434,29 @@ A set bit names the port on which the overrun arrived; the fault may lie in the 
      - Shift clocks to ``scan_out``
      - At ``scan_out``
    * - ``[0]`` north
-     - ``spare_hub_7_ff0``
+     - ``u_hub.link_fault[0]``
      - 0
-     - 598 of 3,350
-     - 2,752
-     - inverted
+     - 893 of 3,352
+     - 2,459
+     - as stored
    * - ``[1]`` east
-     - ``spare_hub_3_ff0``
-     - 1
-     - 1,038 of 3,344
-     - 2,306
+     - ``u_hub.link_fault[1]``
+     - 0
+     - 892 of 3,352
+     - 2,460
      - inverted
    * - ``[2]`` south
-     - ``spare_hub_5_ff0``
+     - ``u_hub.link_fault[2]``
      - 0
-     - 651 of 3,350
-     - 2,699
-     - as stored
-   * - ``[3]`` west
-     - ``spare_hub_0_ff0``
-     - 1
-     - 226 of 3,344
-     - 3,118
+     - 890 of 3,352
+     - 2,462
      - inverted
-
-In the 1.45 GHz grade the four bits are registers of the synthesized RTL, which the chains take by place, so they stand elsewhere, and a new placement moves them: the table is that of the grade's release layout (engine_g145 run 8). Three are on chain 0 and one on chain 1.
+   * - ``[3]`` west
+     - ``u_hub.link_fault[3]``
+     - 0
+     - 891 of 3,352
+     - 2,461
+     - as stored
 
 .. list-table:: ``link_fault`` in the top's chains, 1.45 GHz grade (``doc/link_fault_g145.tsv``)
    :header-rows: 1
@@ -467,29 +470,29 @@ In the 1.45 GHz grade the four bits are registers of the synthesized RTL, which 
    * - ``[0]`` north
      - ``u_hub.link_fault[0]``
      - 0
-     - 638 of 3,352
-     - 2,714
+     - 894 of 3,352
+     - 2,458
      - inverted
    * - ``[1]`` east
      - ``u_hub.link_fault[1]``
      - 0
-     - 639 of 3,352
-     - 2,713
+     - 901 of 3,352
+     - 2,451
      - as stored
    * - ``[2]`` south
      - ``u_hub.link_fault[2]``
      - 1
-     - 499 of 3,346
-     - 2,847
+     - 801 of 3,346
+     - 2,545
      - as stored
    * - ``[3]`` west
      - ``u_hub.link_fault[3]``
      - 0
-     - 636 of 3,352
-     - 2,716
-     - inverted
+     - 803 of 3,352
+     - 2,549
+     - as stored
 
-Each part's scan check (``make scan-engine`` and ``make scan-engine_g145``) traces the final netlist and fails unless the four registers stand at the places of its table. ``make link-fault-table`` writes a part's table from its final netlist after a new layout.
+Each part's scan check (``make scan-engine`` and ``make scan-engine_g145``) traces the final netlist and fails unless the four registers stand at the places of its table.
 
 After the clock stops, the value at ``scan_out[c]`` is that of the last flop of chain ``c``; each shift clock moves the chain one place. The column on the right gives whether the bit leaves the pin inverted, counting every QN and inverter between the register and the pin.
 
@@ -510,86 +513,28 @@ Both levels carry spare cells in their base layers, so that a later fix can be m
      - 50
      - 8 in the hub's cross, 7 along each of the north and south strips, 5 along each of the east and west strips, 2 in the chunk controller's band, 6 along the spine, 10 in the middles of the channels
      - 850 (100 flops)
-     - 99.9 um2, 1.02% of the cell area
+     - 99.9 um2, 0.98% of the cell area
    * - Tile
      - 24
      - a grid of 4 columns by 6 rows
      - 408 (48 flops)
      - 47.9 um2, 1.05% of the cell area
 
-``doc/spares/engine.csv`` and ``doc/spares/tile.csv`` list every spare with its cell, place, orientation, ties, clock net and scan nets, and ``doc/spares/engine.png`` and ``doc/spares/tile.png`` show where the groups stand (``make spares-LEVEL``, which wrote them from the base's final DEFs). ``doc/spares/engine_used.tsv`` lists each pin that the release 1.4 change rewired.
-
-.. list-table:: Spare cells of the top used by release 1.4 and left (``doc/spares/engine_used.tsv``)
-   :header-rows: 1
-
-   * - Cell
-     - In the base
-     - Used
-     - Left
-   * - SDFHx1
-     - 100
-     - 4
-     - 96
-   * - NAND2x1
-     - 150
-     - 6
-     - 144
-   * - NOR2x1
-     - 150
-     - 5
-     - 145
-   * - INVx1
-     - 100
-     - 2
-     - 98
-   * - BUFx2
-     - 100
-     - 17
-     - 83
-   * - AOI22x1
-     - 50
-     - 4
-     - 46
-   * - OAI22x1
-     - 50
-     - 0
-     - 50
-   * - AO22x1
-     - 50
-     - 1
-     - 49
-
-The change uses 39 cells of 16 groups: the fault registers and their gates in ``spare_hub_7``, ``spare_hub_3``, ``spare_hub_5`` and ``spare_hub_0``, the stop in ``spare_hub_4``, and relay buffers in eleven groups along the strips, the spine and the middle channel. The tile's 408 spares are all unused.
+``doc/spares/engine.csv`` and ``doc/spares/tile.csv`` list every spare with its cell, place, orientation, ties, clock net and scan nets, and ``doc/spares/engine.png`` and ``doc/spares/tile.png`` show where the groups stand. ``make spares-LEVEL`` wrote them, with ``engine_summary.txt`` and ``tile_summary.txt``, from the release 1.6 final DEFs of the 1.35 GHz part.
 
 Metal-only changes
 ------------------
 
-The base is the layout of commit ebc374c, frozen in ``base/``: the top's final DEF (``base/engine.def.xz``), a digest of each level's base layers (every cell's master, place and orientation, fill, taps and spares included, with the die and rows) and the versions of the tools that built them. From release 1.4 ``make layout-engine`` restores that DEF and stops unless its digest and the tools' versions agree, rebuilds the tile and stops unless its DEF, GDS and views equal the base's, and then makes the change (``change-engine``):
+A later fix in metal alone is made on a frozen release layout. ``make base-freeze``, run at the release's commit once both levels are signed off there, freezes that layout as a new base: the top's final DEF, a digest of each level's base layers (every cell's master, place and orientation, fill, taps and spares included, with the die and rows) and the versions of the tools that built them. The change then needs:
 
-- ``flow/engine/change.tcl`` names the spares it uses and the signals they take. A signal is taken from the net of its buffer tree nearest the spare, within the change's layers, and spare buffers relay signals that reach the hub only on the upper layers. The touched nets lose their wires.
-- ``flow/engine/change_route.tcl`` holds every other net as special wires, the clock trunk among them, and routes the touched nets alone on M2 to M4.
-- ``scripts/splice_def.py`` puts their wiring into the patched DEF.
-- ``flow/engine/change_check.tcl`` reads the spliced DEF with every net regular and runs the router's rule check on it. The router keeps no corner spacing to special wires, so a routed net can end up 18 nm corner to corner from a held one, where M2 and M3 ask 20 nm. ``scripts/change_route.py`` runs the route, splice and check in rounds: a held net met that way is released (regular, with its wires kept) if it has no wire above M4, and the router mends the pair with small patches; beside a held net that reaches above M4 an obstruction moves the change's net. The script stops if a listed net changes a shape above M4, or after five rounds, and the list of rerouted nets (``rerouted.txt``), the obstructions, the check's report and each round's figures (``rounds.tsv``) stay in ``build/engine/change/``. The stock flow's final report and GDS merge take the clean DEF as their last stage.
+- A table of spares of its own, naming each spare that it uses and the signal that the spare takes.
+- A ``[frozen]`` table in the top's sign-off configuration, which holds the base layers, placement, pins, outline, ports and clock tree, and every layer above the change.
 
-Sign-off's ``[frozen]`` check then holds the base layers, placement, pins, outline, ports and clock tree, and every layer from V4 up. A resize or a Vt swap would change the base layers, so timing and antenna fixes in a change use layer jumps and spare buffers only. The next change edits the table of spares in ``change.tcl`` (the used ones are listed above), renames the change's nets, and adds the registers it uses to ``registers.tsv`` for the equivalence check. Each changed metal or via layer is a new mask.
+A resize or a Vt swap would change the base layers, so timing and antenna fixes in a change use layer jumps and spare buffers only. Each changed metal or via layer is a new mask.
 
-A change that uses a spare flop must be timed flat with that flop's own clock arrival, not with that of the register whose function it takes, with setup at SS and hold at FF on the changed layout's sign-off parasitics. The spare flops hang on the ungated branch, while a register that they replace may sit on a gated or a capture branch. In the release 1.4 run at 79ccf8d the top's 100 spare flops arrive at 462.0 to 480.1 ps at SS and 313.5 to 335.7 ps at FF (insertion midway between early and late arrival), 8.4 to 26.5 ps after the mean of the top's registers at SS, while the capture registers come as early as 417.9 ps at SS and 290.2 ps at FF. The four fault registers of release 1.4 therefore come 24.6 to 30.5 ps at SS and 12.5 to 21.5 ps at FF after the valid registers that feed them, which comes off those paths' hold margin, and a path from a spare flop into a capture register loses up to 62.2 ps of setup at SS. The tiles' spare flops, on ``clk``, fall inside their tile's span. That run kept +6.4 ps of flat hold at FF and +13.9 ps of flat setup at SS.
+A change that uses a spare flop must be timed flat with that flop's own clock arrival, not with that of the register whose function it takes, with setup at SS and hold at FF on the changed layout's sign-off parasitics. The spare flops hang on the ungated branch, while a register that they replace may sit on a gated or a capture branch.
 
-.. list-table:: Masks of release 1.4 against the base
-   :header-rows: 1
-
-   * - Layers
-     - Release 1.4
-   * - Base layers (wells, implants, active, poly and the cells' own layers)
-     - unchanged (sign-off's frozen check, base_layers)
-   * - M1
-     - changed, only by the landing pads of the new V1 vias on the rewired spare pins and on the existing pins of the touched nets
-   * - V1, M2, V2, M3, V3, M4
-     - changed (the change's wires and vias)
-   * - V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9
-     - unchanged (sign-off's frozen check, layers)
-
-Release 1.4 thus needs seven new masks, M1 to M4 and V1 to V3. The tile's masks are all the base's.
+Release 1.4's change on the frozen base of commit ebc374c (``base/``, ``base.mk``, ``flow/engine/change.tcl``, ``change_route.tcl``, ``change_check.tcl``, ``scripts/change_route.py`` and ``scripts/splice_def.py``) stays in the tree outside the build and CI, and runs at commit dffa27e, whose RTL is the base's. Its masks and its spare flop timing belong to that commit, and ``doc/spares/engine_used.tsv`` lists the pins that it rewired, on the base.
 
 Supplies
 --------
