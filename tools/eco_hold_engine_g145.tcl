@@ -76,6 +76,77 @@ foreach end [find_timing_paths -path_delay min -slack_max 3 -group_path_count 50
 }
 puts "eco: $mended ends mended, $refused refused"
 
+# SETUP MEND
+# The hold repair can leave setup just short where a capture register sits behind its own delay cells. On
+# the grade's top with the whole flit taken at the port (engine_g145 run 10) sign-off read four payload
+# registers of the north port 0.4 to 1.0 ps short at SS, each behind an HB1xp67 and an HB2xp67 that the
+# repair had put ahead of the port buffer, with 18.8 ps of hold at FF. For each end under the setup floor
+# here, every delay cell of the repair on its path is tried as each quicker delay cell and as BUFx2 RVT, and
+# the swap that gives the most setup while every end behind the cell keeps the hold floor stays; this is
+# repeated until the end reaches the setup floor or no swap gains.
+set hold_floor 3.0
+set swapped 0
+set kept_short 0
+set quicker {
+  HB4xp67_ASAP7_75t_R {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  HB3xp67_ASAP7_75t_R {HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  HB2xp67_ASAP7_75t_R {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  HB1xp67_ASAP7_75t_R {BUFx2_ASAP7_75t_R}
+}
+proc eco_slack {pin side} {
+  set path [lindex [find_timing_paths -to $pin -path_delay $side] 0]
+  return [expr {[$path slack] * 1e12}]
+}
+proc eco_hold_behind {cell} {
+  set worst 1e9
+  foreach end [get_fanout -from [get_pins [get_full_name $cell]/Y] -endpoints_only] {
+    set paths [find_timing_paths -to $end -path_delay min]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [[lindex $paths 0] slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
+foreach end [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 50 -endpoint_path_count 1] {
+  set pin [$end pin]
+  set name [get_full_name $pin]
+  set setup [eco_slack $pin max]
+  while {$setup < $setup_floor} {
+    set best {}
+    foreach path_pin [[[lindex [find_timing_paths -to $pin -path_delay max] 0] path] pins] {
+      set cell [get_cells -of_objects $path_pin]
+      if {![llength $cell] || ![string match hold* [get_full_name $cell]] \
+          || [get_property $path_pin direction] ne "output" || ![dict exists $quicker [get_property $cell ref_name]]} {
+        continue
+      }
+      set cell_name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      foreach other [dict get $quicker $master] {
+        replace_cell $cell_name $other
+        set trial [eco_slack $pin max]
+        set hold [eco_hold_behind $cell]
+        replace_cell $cell_name $master
+        if {$hold >= $hold_floor && $trial > $setup && ($best eq "" || $trial > [lindex $best 3])} {
+          set best [list $cell_name $master $other $trial $hold]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best cell_name master other trial hold
+    replace_cell $cell_name $other
+    incr swapped
+    puts [format "eco: swap %s %s to %s at %s, setup %.2f to %.2f ps, hold behind it %.2f ps" $cell_name $master $other $name $setup $trial $hold]
+    set setup $trial
+  }
+  if {$setup < $setup_floor} {
+    incr kept_short
+    puts [format "eco: %s left at %.2f ps of setup" $name $setup]
+  }
+}
+puts "eco: $swapped delay cells swapped, $kept_short ends left under [format %.2f $setup_floor] ps of setup"
+
 set_dont_use $delay_cells
 unset_dont_touch [get_nets {scan_en scan_en_*}]
 set routed [follow_edits -detailed -route_args [list -droute_end_iter $::env(ENGINE_ROUTE_ITERATIONS)] -extract_args -exact]
