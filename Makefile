@@ -231,7 +231,8 @@ handoff-check:
 
 # The check must fail on a copy of the engine's LEF with rst_n moved from M4 to M5, on a copy of its SS
 # Liberty with the setup arc of rst_n 20 ps longer, on a copy of its functional SS SDC without the input
-# delays of rst_n, and on a copy of sign-off's timing folder whose sta.tsv is cut off.
+# delays of rst_n, on a copy of sign-off's timing folder whose sta.tsv is cut off, and on the tile's views
+# asked for the arc of scan_en, which the functional mode holds.
 HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
 handoff_expect = $(2) > $(HANDOFF_BROKEN)/$(1).txt 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL $(3)' $(HANDOFF_BROKEN)/$(1).txt; then \
@@ -259,6 +260,7 @@ handoff-check-broken:
 	@$(call handoff_expect,arc-delay,$(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF_BROKEN)/cre_engine_SS.lib,$(call signoff_timing,engine),$(HANDOFF_BROKEN)/arc-delay),arc: rst_n)
 	@$(call handoff_expect,port-budget,$(call check_sdc,engine,SS,--mode func constraints/engine$(GRADE)_func.sdc \
 		$(HANDOFF_BROKEN)/cre_engine_func_SS.sdc,$(HANDOFF_BROKEN)/port-budget),sdc cre_engine_func_SS.sdc: rst_n)
+	@$(call handoff_expect,held-port,$(call check_views,tile,$(HANDOFF)/tile/cre_tile.lef,$(HANDOFF)/tile/cre_tile_SS.lib,$(call signoff_timing,tile),$(HANDOFF_BROKEN)/held-port --arc scan_en),arc: scan_en is held by case analysis)
 	@$(call handoff_expect,signoff-timing,$(call check_views,engine,$(HANDOFF)/engine/cre_engine.lef,$(HANDOFF)/engine/cre_engine_SS.lib,$(HANDOFF_BROKEN)/timing,$(HANDOFF_BROKEN)/signoff-timing),signoff: .*sta.tsv is cut off)
 
 # SIGN-OFF

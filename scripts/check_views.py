@@ -596,12 +596,45 @@ def check_pins(args, problems):
     return cells, design["size"]
 
 
+# Ports that the functional mode holds by case analysis, such as scan_en, have arcs in the view but no
+# path in sign-off's functional timing, so the worst input is taken among the others.
+def constant_ports(folder):
+    effective = os.path.join(folder, "effective.sdc")
+    held = set()
+    try:
+        with open(effective) as source:
+            for line in source:
+                found = re.match(r"set_case_analysis\s+\S+\s+\[get_ports \{?([^}\]]+?)\}?\]\s*$", line.strip())
+                if found:
+                    held.update(found.group(1).split())
+                elif line.startswith("set_case_analysis"):
+                    raise SignoffError(f"{effective}: unparsed line {line.strip()}")
+    except OSError as error:
+        raise SignoffError(f"cannot read sign-off's constraints: {error}")
+    return held
+
+
 def check_arcs(args, cell, problems):
     arcs = setup_arcs(cell, args.clock)
     if not arcs:
         fail(problems, "arc", f"no setup arcs at {args.clock} in {args.timing_liberty}")
         return
-    worst = max(arcs, key=lambda name: max(first_entry(cell, v["rise_constraint"]) for v in arcs[name]))
+    try:
+        held = constant_ports(args.signoff_timing)
+    except SignoffError as error:
+        fail(problems, "signoff", str(error))
+        return
+    for port in args.arc:
+        if port in held:
+            fail(problems, "arc", f"{port} is held by case analysis in sign-off's functional mode")
+            return
+    timed_arcs = {name: values for name, values in arcs.items() if name not in held}
+    if held & set(arcs):
+        print(f"arc: left out of the worst input, held by case analysis: {', '.join(sorted(held & set(arcs)))}")
+    if not timed_arcs:
+        fail(problems, "arc", f"every setup arc at {args.clock} is on a port held by case analysis")
+        return
+    worst = max(timed_arcs, key=lambda name: max(first_entry(cell, v["rise_constraint"]) for v in timed_arcs[name]))
     ports = list(dict.fromkeys(args.arc + [worst]))
     for port in ports:
         if port not in arcs:
