@@ -8,5 +8,3 @@ include $(ENGINE_GRADE_FLOW)/../engine/config.mk
 # CLOCK TREE
 export ENGINE_CAPTURE_LEAD = 10
 
-# The clock gates' size after the tree builder, then the 1.35 GHz top's steps after the tree
-export POST_CTS_TCL = $(ENGINE_GRADE_FLOW)/cts.tcl
