@@ -33,7 +33,7 @@ SCAN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 SCAN_MODELS := $(SCAN_CELLS) tests/models/ICGx1_ASAP7_75t_R.sv tests/models/ICGx8DC_ASAP7_75t_SL.sv \
-	tests/models/ICGx5p33DC_ASAP7_75t_SL.sv $(if $(GRADE),tests/models/ICGx4_ASAP7_75t_R.sv) \
+	tests/models/ICGx5p33DC_ASAP7_75t_SL.sv tests/models/ICGx4_ASAP7_75t_R.sv \
 	rtl/model/fakeram7_256x256.sv
 
 $(SCAN_CELLS): $(SCAN_LIBS)
