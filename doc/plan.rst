@@ -67,7 +67,7 @@ The tile of tile run 1 synthesized to 19,927 cells, 7,301 of them registers, in 
      - Contents
      - Registers
    * - Link port registers
-     - Per link a receive register (768 data, 4 type, valid, credit out) and a transmit register (768 data, 4 type, valid, credit in). The transmit data and the receive data above the 24 field bits are clocked through a gate that is open while the port is on
+     - Per link a receive register (768 data, 4 type, valid, credit out) and a transmit register (768 data, 4 type, valid, credit in). The transmit data are clocked through a gate that is open while the port is on. The receive register takes every bit in every cycle, so that a config flit kept from an off port is passed on whole
      - 6,192
    * - Local input register
      - 768 bits, clock gated on ``local_rx_ready``
@@ -610,7 +610,7 @@ The 741 ps figures are the 1.35 GHz top's placement at 0ed10b9, and the 690 ps f
 Clock power at 1.45 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's power goal is 241.6 mW, and sign-off counts each tile with its own run and the three SRAMs with a fixed 18 mW, so release 1.4's energy a cycle would draw 238.99 mW at 690 ps. Two clock settings differ from the 1.35 GHz part for it. The tile's tree builder aims at 50 ps of slew at the registers (``-max_slew 50``, ``flow/tile_g145/config.mk``) instead of its own 37.5 ps: the tree then takes mostly BUFx4 and BUFx8, as release 1.4's tile did, and each tile draws 0.33 mW less. The top's 332 clock gates, which the tree builder sizes to ICGx8DC SLVT although each drives one leaf buffer, go back to ICGx4 RVT after the tree (``flow/engine_g145/cts.tcl``), 1.7 mW less at the top. The grade's hold ECO pads, with one BUFx2, an end that the repair leaves within 3 ps of missing hold while the end keeps 5 ps of setup in its session (``tools/README.rst``). The runs are in the run record of release 1.5 (Energy a cycle, second round).
+The grade's power goal is 241.6 mW, and sign-off counts each tile with its own run and the three SRAMs with a fixed 18 mW, so release 1.4's energy a cycle would draw 238.99 mW at 690 ps. The tile's tree builder aims at 50 ps of slew at the registers (``-max_slew 50``, ``flow/tile_g145/config.mk``) instead of its own 37.5 ps: the tree then takes mostly BUFx4 and BUFx8, as release 1.4's tile did, and each tile draws 0.33 mW less. The top's clock gates, which the tree builder sizes to ICGx8DC SLVT although each drives one leaf buffer, go back to ICGx4 RVT after the tree in both parts (``flow/engine/cts.tcl``), 1.7 mW less at the grade's top and 1.8 mW less at the 1.35 GHz top (run record of release 1.6). The grade's hold ECO pads, with one BUFx2, an end that the repair leaves within 3 ps of missing hold while the end keeps 5 ps of setup in its session, and then swaps the repair's delay cells for quicker ones on ends under 5 ps of setup (``tools/README.rst``). The runs are in the run record of release 1.5 (Energy a cycle, second round).
 
 Runs and risks
 --------------
