@@ -290,6 +290,19 @@ own-checks: bench reset-x scan-tile scan-engine vt-mix-tile vt-mix-engine check-
 	check-floorplan-engine check-layout-tile-route check-layout-engine-route equiv-tile equiv-engine \
 	flat-timing flat-clock ir-sum
 
+# SCAN ENABLE IN THE SHIFT MODE
+# The scan_en paths of a level's sign-off run, read again on its database, SPEF and effective SDC of the
+# shift mode: hold at FF and setup at SS, the worst three ends and the worst path of each.
+SCAN_EN_DIR = build/scan_en$(GRADE)
+.PHONY: scan-en-timing-tile scan-en-timing-engine
+scan-en-timing-tile scan-en-timing-engine: scan-en-timing-%:
+	mkdir -p $(SCAN_EN_DIR)
+	for corner in FF SS; do \
+		SO_DIR=build/signoff/$*$(GRADE) CORNER=$$corner LEVEL=$*$(GRADE) openroad -no_splash -no_init -threads 1 \
+			-exit flow/scan_en_timing.tcl > $(SCAN_EN_DIR)/$*_$$corner.txt 2>&1 || { tail -5 $(SCAN_EN_DIR)/$*_$$corner.txt; exit 1; }; \
+		grep -A 8 '^scan_en ' $(SCAN_EN_DIR)/$*_$$corner.txt | grep -v '^$$'; \
+	done
+
 # CELL COUNT
 .PHONY: cells-engine
 cells-engine: def-engine
