@@ -747,6 +747,54 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - -
      - 0
      - 9,716
+   * - engine run 40
+     - the receive register's payload gate also enabled by a valid config flit at the pins, first top laid out from the RTL since the base; routed ECO; 85 gate enables from the link type and valid inputs miss setup at global route (-73.0 ps); not continued
+     - -43.7
+     - -1,245
+     - +2.2
+     - 2 edges after the ECO's global route
+     - 0
+     - -
+   * - engine run 41
+     - the receive register without its gate, ``scan_en`` free in the layout constraints; top sign-off, whole, in the working build: every check passed but ``levels`` and ``record`` (the tile's working run not recorded); 225.02 mW against 225
+     - +21.3
+     - 0
+     - +10.0
+     - 0 edges after the ECO's global route
+     - 0
+     - 10,211
+   * - engine run 42
+     - run 41 with the clock gates back to ICGx4 RVT after the tree; sign-off's slack, electrical, corners and power checks: +17.7 ps, +10.2 ps, 223.25 mW
+     - +17.7
+     - 0
+     - +10.2
+     - 0 edges after the ECO's global route
+     - 0
+     - -
+   * - engine_g145 run 10
+     - the grade on the same RTL and constraints; top sign-off stopped after its slack check, which failed on 4 payload registers of the north port (-1.0 ps)
+     - -1.0
+     - -2.2
+     - -
+     - 0 edges after the ECO's global route
+     - 0
+     - -
+   * - engine_g145 run 11
+     - run 10 with the ECO's setup mend (21 delay cells swapped); sign-off's slack, electrical and corners checks
+     - +2.4
+     - 0
+     - +1.1
+     - 0 edges after the ECO's global route
+     - 0
+     - -
+   * - release-1.6 (2a27bc6)
+     - both parts from clean checkouts: SIGNOFF PASS ``tile``, ``engine`` (run 42, 223.25 mW) and ``tile_g145``; ``engine_g145`` (run 11) failed port skew only (35.75 ps against 34.5), 236.19 mW
+     - +17.7
+     - 0
+     - +10.2
+     - 5 tracks on M4 by the guides after repair
+     - 0
+     - 9,995
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).
