@@ -221,11 +221,11 @@ Besides sign-off's own runs, we reran sign-off's mutant build of that run on the
      - No test can catch it, for the reason given for engine 6 under Surviving mutants.
      - Release 1.4 run at 79ccf8d: survived. The rerun: passes all 50 runs.
    * - M2
-     - Engine 10 survives: ``rtl/cre_rx_port.sv:28``, the south port's reset (``g_link[2].u_rx.rst_n``) stuck at 1 for ``rx_credit``, which then follows the hub's pop in reset as well.
+     - Engine 10 survived release 1.4's draw: ``rtl/cre_rx_port.sv``, the south port's reset (``g_link[2].u_rx.rst_n``) stuck at 1 for ``rx_credit``, which then follows the hub's pop in reset as well.
      - Minor, a bench gap (the RTL is right)
-     - The hub's queues are reset on the same edge, so the mutant differs in one cycle only: ``south_rx_credit`` pulses in cycle ``r + 3`` if the hub popped the south queue in cycle ``r + 2``, where the interface returns no credit. The bench checks exactly this, but of sign-off's runs only ``reset-5`` resets the engine in traffic (from cycles 565, 761 and 1414), and none of its three resets finds a south pop in cycle ``r + 2``. The ``+faults`` runs reset after a stop, when no data leaves a queue. Power-on pops nothing either: sign-off's runs start every register at 1, so the engine starts stopped (``link_fault`` set) with its pipes busy until reset acts.
-     - Needs a bench case: every port off and every partner sending a data flit in every cycle without stalls, so that each link queue drops and credits a flit in every cycle, then ``rst_n`` low. Every ``<link>_rx_credit`` must be low from cycle ``r + 3``, three cycles after ``rst_n`` falls, and the mutant pulses ``south_rx_credit`` in exactly that cycle. The bench is locked for release 1.5, so the case is listed in ``signoff/pending`` (``bench-mutant-rx-credit``).
-     - Release 1.4 run at 79ccf8d: survived. The rerun: ``reset`` fails on it with 16 of the 25 seeds and ``reset_min`` with 23 of 25, each at cycle ``r + 3`` of a reset in traffic. The case above, tried on a copy of the bench outside the project with the same build, fails at each of its four resets with seeds 1, 2, 3 and 5, and passes on the unmutated design.
+     - The mutant differs in one cycle only: ``south_rx_credit`` pulses in cycle ``r + 3`` if the hub popped the south queue in cycle ``r + 2``. The locked testbench's reset test now ends with every port off and every partner sending in every cycle, so that each queue drops an entry and returns its credit in each cycle up to a reset.
+     - Sign-off's mutant check (``reset`` with seed 5).
+     - Release runs at 2a27bc6: caught by ``test=reset, seed=5`` in both parts.
    * - M3
      - Engine 30 survives: ``rtl/cre_fp_lzc28.sv:19``, the pair flag of sum bits 1 and 0 (``z1[2]``) in the leading-zero count of the root adder of tile 4, lane 0, ignores bit 1.
      - None, no output changes
@@ -255,11 +255,11 @@ The review of the speed grade for release 1.5 raised five cases. Each is handled
      - Covering test or run
      - Last shown
    * - G1
-     - A change for the grade (a tighter tile budget, a restructured adder) changes what the 1.35 GHz tile is built from, so its check against the frozen base stops, and both grades' levels write the same folders.
+     - A change for the grade (a tighter tile budget, a restructured adder) changes what the 1.35 GHz part is built from, and both grades' levels write the same folders.
      - Serious
-     - The grade's levels are ``tile_g145`` and ``engine_g145``, selected by ``GRADE=_g145``, with their own constraints, flow settings, design descriptions, sign-off configurations and build and sign-off folders. Every file of the 1.35 GHz part stays as it was, and with ``GRADE`` empty every make command is as before.
-     - ``make base-check-tile`` inside the 1.35 GHz top's final stage, in CI on every landing and in the release run; sign-off's frozen check of the 1.35 GHz top.
-     - Release run at 30f3de1: the 1.35 GHz tile equals the base's DEF, GDS and views, and the top's final DEF equals release 1.4's byte for byte; SIGNOFF PASS at ``tile`` and ``engine``. CI dry run from a clean clone at eda99a7: 28 of 28.
+     - The grade's levels are ``tile_g145`` and ``engine_g145``, selected by ``GRADE=_g145``, with their own constraints, flow settings, design descriptions, sign-off configurations and build and sign-off folders. A file of the grade's own flow folder stands in for the 1.35 GHz one of the same name, and the 1.35 GHz files change only for both parts.
+     - Sign-off of all four levels in one release run; ``make -n -B`` with ``GRADE`` empty compared before and after a grade-only change.
+     - Release runs at 2a27bc6: SIGNOFF PASS at ``tile``, ``engine`` and ``tile_g145``; ``engine_g145`` failed its port skew (``signoff/pending``). The 1.35 GHz tile's layout equals release 1.4's base (base layers, GDS and LEF).
    * - G2
      - The port registers' window shrinks to 34.5 ps at 690 ps, and the 15 ps capture lead gave 35.6 ps at sign-off in release 1.4.
      - Serious
@@ -281,6 +281,40 @@ The review of the speed grade for release 1.5 raised five cases. Each is handled
    * - G5
      - CI doubles again with the grade's two levels.
      - Minor
-     - CI builds what ships: the 1.35 GHz tile and the change on the restored base, without the 1.35 GHz top's own placement and global route, and the grade in a layout lane of its own beside them.
+     - CI builds what ships, each part's two levels laid out from the RTL in a layout lane of its own, and runs sign-off's early check of every level on its placement.
      - A dry run of CI from a clean clone, timed.
-     - CI dry run from a clean clone at 1288bf1: 28 of 28 in 24.8 minutes on an idle machine; at ffe6f81, 38.2 minutes beside the release run in another checkout; the grade's tile lane now also takes sign-off's extraction of the tile (70 s idle, 292 s there). At 827747b: 30.3 minutes; at 4eafaad: 37.1; release 1.4's took 24.7 minutes for 20 steps.
+     - CI dry run from a clean clone at 2a27bc6: 29 of 29 in 33.4 minutes beside the release runs, ``early-engine`` among them.
+
+Review of release 1.6
+---------------------
+
+Three faults were found in the released parts after release 1.5. Each is handled as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 26 20 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+     - Last shown
+   * - V1
+     - A config flit for another block that reaches an off port and is kept across the role change is passed on with bits 767 to 24 changed, since the receive register took only the fields while its port was off.
+     - Serious
+     - The receive register takes the whole flit in every cycle and has no clock gate. A gate also enabled by a valid config flit at the pins missed setup by 73 ps at the 1.35 GHz top's global route and by 149 ps in the grade (run record of release 1.6, The receive register).
+     - Testbench: the config test ends with three such flits in the bypass and the tree-parent form. ``make bench-config-4-faults`` failed on the old RTL.
+     - Release runs at 2a27bc6: sign-off's bench check and ``make bench`` pass in both parts.
+   * - V2
+     - ``scan_en`` is timed in no mode, so the switch between shift and capture and its 4,000 ps shift budget are unchecked.
+     - Serious
+     - The shift SDCs leave ``scan_en`` free, the top's layout constraints leave it free for hold repair, and the tile's views carry its arcs, so sign-off times it at the tile and the top of both parts.
+     - Sign-off's slack check in the shift mode at SS and FF; ``scan_en`` paths read from sign-off's shift-mode databases (run record of release 1.6, scan_en in the shift mode).
+     - Release runs at 2a27bc6 (``make scan-en-timing-LEVEL``): hold at FF +139.8 ps at the top and +54.4 ps in the tile, setup at SS +3.12 ns and +4.81 ns; the grade +118.5 ps, +57.8 ps, +3.90 ns, +4.68 ns.
+   * - V3
+     - CI runs no early sign-off check of the 1.35 GHz top, which it restored from its base.
+     - Minor
+     - CI lays the 1.35 GHz top out from the RTL and runs ``early-engine`` on its placement.
+     - CI's own step list.
+     - CI dry run from a clean clone at 2a27bc6: 29 of 29 in 33.4 minutes beside the release runs, ``early-engine`` among them.

@@ -163,7 +163,7 @@ Check of the views
 - The GDS has one top cell, of the DEF's die. In the engine's GDS the ``cre_tile`` cell has the same shapes on every layer and the same instances as ``cre_tile.gds``.
 - The setup arc of ``rst_n`` and that of the input with the largest setup value in the SS Liberty are timed as sign-off times the same layout. That input is picked among the ports that sign-off's functional mode times, which leaves out ``scan_en``, held there. Sign-off's own timer command is run again on its database, libraries, SPEF and effective SDC, and must give the slack of sign-off's report at every end that it times, within 0.01 ps. Each arc, the data arrival less the register's clock latency plus its setup time with the clock propagated, the SDC's derates and no uncertainty, must be within 5 ps of the Liberty's entry at zero transitions, for a rising and a falling input. A sign-off report that is missing, cut off or of another DEF fails the check.
 
-On the release 1.4 run's databases every part passed. The arcs read:
+On the release 1.6 run's databases of the 1.35 GHz part every part passed. The arcs read:
 
 .. list-table::
    :header-rows: 1
@@ -195,28 +195,28 @@ On the release 1.4 run's databases every part passed. The arcs read:
      - 2.05
    * - Engine
      - ``rst_n``, rise
-     - -254.95
-     - -254.91
-     - 0.04
+     - -260.87
+     - -260.78
+     - 0.09
    * - Engine
      - ``rst_n``, fall
-     - -252.89
-     - -252.85
-     - 0.04
+     - -255.69
+     - -255.61
+     - 0.08
    * - Engine
-     - ``local_tx_ready``, rise
-     - -111.48
-     - -115.92
-     - 4.44
+     - ``local_rx_valid``, rise
+     - -132.21
+     - -132.28
+     - 0.07
    * - Engine
-     - ``local_tx_ready``, fall
-     - -110.45
-     - -110.97
-     - 0.52
+     - ``local_rx_valid``, fall
+     - -126.66
+     - -126.73
+     - 0.07
 
 In the 1.35 GHz part the tile's arcs lie further apart than the engine's because its Liberty files are written on the layout tool's extraction, not on sign-off's.
 
-The grade's arcs in the release 1.5 run at ffe6f81 (``build/handoff_g145``):
+The grade's arcs in its release 1.6 run at 2a27bc6 (``build/handoff_g145``):
 
 .. list-table::
    :header-rows: 1
@@ -238,24 +238,24 @@ The grade's arcs in the release 1.5 run at ffe6f81 (``build/handoff_g145``):
      - 0.05
    * - Engine
      - ``rst_n``, rise
-     - -215.51
-     - -215.41
-     - 0.10
+     - -235.15
+     - -235.03
+     - 0.12
    * - Engine
      - ``rst_n``, fall
-     - -211.87
-     - -211.77
-     - 0.10
+     - -236.07
+     - -235.95
+     - 0.12
    * - Engine
-     - ``local_tx_ready``, rise
-     - -93.27
-     - -97.04
-     - 3.77
+     - ``local_rx_valid``, rise
+     - -137.41
+     - -137.42
+     - 0.01
    * - Engine
-     - ``local_tx_ready``, fall
-     - -93.81
-     - -96.23
-     - 2.42
+     - ``local_rx_valid``, fall
+     - -143.70
+     - -143.71
+     - 0.01
 
 ``make handoff-check-broken`` runs the check on copies of the engine's views, one with ``rst_n`` moved from M4 to M5 in the LEF and one with its rising setup arc 20 ps longer in the SS Liberty, on a copy of its functional SS SDC without the input delays of ``rst_n`` and of sign-off's timing folder cut off, and on the tile's views asked for the arc of ``scan_en``, which the functional mode holds. Each fails with its own line, the first two in the release 1.0 run:
 
@@ -348,21 +348,21 @@ Each SRAM has a clock buffer of its own, fed from the capture registers' branch 
      - Measured
    * - Tile clock pin to its registers
      - About 230 ps
-     - 176.1 ps at the mean, 37.1 ps of skew at SS and 21.6 ps at FF in tile 4 (release 1.4 run, flat clock)
+     - 37.1 ps of skew at SS and 21.6 ps at FF in each tile (release 1.6 run, flat clock)
    * - Pin to registers (insertion)
      - 590 ps, limit 640 ps
-     - 417.9 to 509.8 ps at SS, 290.2 to 345.0 ps at FF; the top's registers 453.6 ps at the mean (SS)
+     - 458.9 to 523.8 ps at SS, 310.5 to 354.4 ps at FF; the port registers 488.7 ps at the mean (SS)
    * - Skew across the block
      - 120 ps
-     - 92.0 ps at SS and 54.9 ps at FF (release 1.4 run, flat clock; the cause is in runs/release-1.4-skew.rst)
+     - 64.9 ps at SS and 43.9 ps at FF (release 1.6 run, flat clock)
    * - Port registers about the mean
      - 37.1 ps
-     - up to 35.6 ps at SS, 27.6 ps at TT, 24.8 ps at FF
+     - up to 23.2 ps at SS, 19.1 ps at TT, 17.9 ps at FF; the grade's 35.75 ps at SS against its 34.5 ps (not met)
    * - SRAM clock pins
      -
-     - up to 430.5 ps at SS, fed from the capture branch's leaves for the hold of their write data
+     - 479.1 ps at SS (the flat clock check's SRAM figure), fed from the capture branch's leaves for the hold of their write data
 
-The figures come from the release 1.4 run's sign-off and its flat clock check (``make flat-clock``), with insertion taken midway between the early and late arrival. Because the two ends of a link have the same insertion, the chip's clock should reach the two blocks' ``clk`` pins with as little skew between them as the 39 ps above allows.
+The figures come from the 1.35 GHz part's release 1.6 run's sign-off and its flat clock check (``make flat-clock``), with insertion taken midway between the early and late arrival. Because the two ends of a link have the same insertion, the chip's clock should reach the two blocks' ``clk`` pins with as little skew between them as the 39 ps above allows.
 
 Reset
 -----
@@ -559,4 +559,4 @@ Supplies
    * - SRAM power in the top's share
      - 6 mW per SRAM at full read rate (estimate, typical view)
 
-The chip's grid must land on the M9 straps. Any drop above the block's pins is the chip's own and is outside the 2.5%. In the release 1.4 run the block drew 223.8 mW at the workload (the tile 10.6 mW in its own sign-off), and the static drop read 1.61% in the top (VDD) and 0.22% in the tile, 1.83% in all, within the 2.5%.
+The chip's grid must land on the M9 straps. Any drop above the block's pins is the chip's own and is outside the 2.5%. In the release 1.6 run of the 1.35 GHz part the block drew 223.25 mW at the workload (the tile 10.64 mW in its own sign-off), and the static drop read 1.61% in the top (VDD) and 0.22% in the tile, 1.83% in all, within the 2.5%. The grade drew 236.19 mW, with 1.72% and 0.23%.
