@@ -246,7 +246,7 @@ within 0.12 ps, every SDC within 0.000 ps, and the check left ``scan_en`` out of
 input. ``make handoff-check-broken`` and ``make own-check-failures`` failed every bad input as they must in
 both parts (held-port among them; the grade's fault mutants 20 of 20). CI's dry run from a clean clone at
 2a27bc6 passed 29 of 29 steps in 2,001 s beside the release runs, the 1.35 GHz top's ``early-engine``
-among them.
+among them, and a second one at 59d8a96 (the ``scan_en`` report target on top) in 1,616 s.
 
 Not checked or open
 -------------------
