@@ -156,6 +156,124 @@ for {set i 0} {$i < 12} {incr i} {
   set_dont_touch [get_cells [list clk_ungated clk_ungated_delay_$i]]
 }
 
+# EVEN CAPTURE LEAVES
+# The builder balances the capture branch at the clock pins of its gate
+# copies and of the ungated buffers above, but the last buffer of each leaf
+# then delays its registers by its load. On the grade's release run at SS
+# (engine_g145 run 11), the registers of ungated buffers with 8 to 11 loads
+# came up to 32.7 ps before the mean of all registers and those with 38 up
+# to 0.8 ps after it, and the local receive registers behind their copies
+# 35.7 to 15.8 ps before it: the port budget's window is 34.5 ps. Each
+# buffer that clocks only capture registers takes the size, among these,
+# whose registers come nearest the mean of all capture registers, with no
+# clock pin's slew over the largest of the builder's sizes.
+proc engine::pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+# {offset name} of each leaf's registers from the mean, earliest first.
+proc engine::leaf_offsets {names leaves mean} {
+  set offsets {}
+  foreach name $names {
+    lappend offsets [list [expr {[engine::mean_arrival [dict get $leaves $name]] - $mean}] $name]
+  }
+  return [lsort -real -index 0 $offsets]
+}
+# Each named buffer takes the size nearest the mean within the slew limit; returns how many changed.
+proc engine::size_leaves {names leaves mean slew_limit sizes} {
+  set before [dict create]
+  foreach name $names {
+    dict set before $name [[$engine::block findInst $name] getMaster]
+  }
+  set best [dict create]
+  foreach size $sizes {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    foreach name $names {
+      [$engine::block findInst $name] swapMaster $master
+    }
+    estimate_parasitics -placement
+    foreach name $names {
+      set pins [dict get $leaves $name]
+      set slew 0.0
+      foreach pin $pins {
+        set slew [expr {max($slew, [engine::pin_slew $pin])}]
+      }
+      set off [expr {abs([engine::mean_arrival $pins] - $mean)}]
+      if {$slew <= $slew_limit && (![dict exists $best $name] || $off < [lindex [dict get $best $name] 1])} {
+        dict set best $name [list $master $off]
+      }
+    }
+  }
+  set changed 0
+  foreach name $names {
+    set master [expr {[dict exists $best $name] ? [lindex [dict get $best $name] 0] : [dict get $before $name]}]
+    [$engine::block findInst $name] swapMaster $master
+    if {$master ne [dict get $before $name]} {
+      incr changed
+    }
+  }
+  estimate_parasitics -placement
+  return $changed
+}
+set leaves [dict create]
+foreach pin $early_pins {
+  set net [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  dict lappend leaves [get_full_name $driver] $pin
+}
+set even {}
+foreach {name pins} $leaves {
+  set inst [$engine::block findInst $name]
+  set net [[$inst findITerm Y] getNet]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  if {[string match BUF*_ASAP7_75t_SL [[$inst getMaster] getName]] && $sinks == [llength $pins]} {
+    lappend even $name
+  }
+}
+estimate_parasitics -placement
+set capture_mean [engine::mean_arrival $early_pins]
+set slew_limit 0.0
+foreach pin $early_pins {
+  set slew_limit [expr {max($slew_limit, [engine::pin_slew $pin])}]
+}
+set leaf_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set builder_offsets [engine::leaf_offsets $even $leaves $capture_mean]
+unset_dont_touch [get_cells $even]
+set resized [engine::size_leaves $even $leaves $capture_mean $slew_limit $leaf_sizes]
+# A leaf that the smallest size leaves more than 8 ps early (about half a
+# buffer with one load) gets one buffer ahead of its own, and is sized again.
+set ahead {}
+foreach offset [engine::leaf_offsets $even $leaves $capture_mean] {
+  lassign $offset off name
+  if {$off >= -8.0} {
+    break
+  }
+  lassign [[$engine::block findInst $name] getLocation] x y
+  set inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $name/A] \
+    -location [list [expr {$x / double($engine::dbu) - 1.0}] [expr {$y / double($engine::dbu)}]] \
+    -buffer_name clk_capture_ahead -net_name clk_capture_ahead_net]
+  set_dont_touch $inst
+  lappend ahead $name
+}
+if {[llength $ahead]} {
+  estimate_parasitics -placement
+  incr resized [engine::size_leaves $ahead $leaves $capture_mean $slew_limit $leaf_sizes]
+}
+set_dont_touch [get_cells $even]
+set offsets [engine::leaf_offsets $even $leaves $capture_mean]
+puts [format "cts: %d capture leaf buffers, %d resized and %d behind a buffer of their own; their registers from %.1f to %.1f ps, now %.1f to %.1f ps, about the capture mean of %.1f ps; slew at most %.1f ps" \
+  [llength $even] $resized [llength $ahead] [lindex $builder_offsets 0 0] [lindex $builder_offsets end 0] \
+  [lindex $offsets 0 0] [lindex $offsets end 0] $capture_mean $slew_limit]
+foreach offset [lrange $offsets 0 2] {
+  lassign $offset off name
+  puts [format "cts: capture leaf %s, %s with %d registers, %.1f ps" $name \
+    [[[$engine::block findInst $name] getMaster] getName] [llength [dict get $leaves $name]] $off]
+}
+
 # EARLY BRANCH
 # The capture registers come first, inside the window of the port budget
 # (5% of the period about the mean). The other branches and the tiles wait
