@@ -46,32 +46,43 @@ repair_timing -hold -hold_margin $::env(ENGINE_HOLD_ECO_MARGIN) -setup_margin 15
 # MEND
 # repair_timing can leave a few ends under zero hold (RSZ-0064). On the grade's top on tile run 8 it left
 # g_link[2].u_rx.fields_q[20] at -0.29 ps, an ungated capture register with 41 ps of setup at SS, and the
-# route read -0.47 ps there (sign-off -0.47 ps, the one end that missed). Each end still within 3 ps of
-# missing gets one BUFx2 RVT at its pin (11.2 ps of hold there; HB1xp67 cost the same setup). The
-# buffer stays if the end keeps 5 ps of setup in this session, and is taken out again otherwise. The
-# repair's own margin of 15 ps refused that end: this session reads its setup at 11.2 ps with the buffer,
-# where OpenROAD's extraction of the route reads 41.3 ps without it, and the route's worst setup at 5.7 ps
-# where OpenROAD reads 12.5 ps (engine_g145 run 7).
+# route read -0.47 ps there (sign-off -0.47 ps, the one end that missed). The 400 worst ends still within 5
+# ps of missing each get one BUFx2 at the pin: RVT (about 11.5 ps of hold at FF and 29 ps of setup at SS
+# here), or else LVT, or else SLVT, the first with which the end keeps 5 ps of setup in this session. With
+# RVT alone and a window of 3 ps (engine_g145 run 12), payload_q[470] of the south port was refused at 4.80
+# ps of setup with the buffer, and sign-off read its hold at +0.1 ps at FF, with 126 ends of that port
+# under 3 ps, each with 35 ps or more of setup at SS: this session reads their hold up to 3 ps better than
+# sign-off. On the 46 ends mended there, sign-off read setup within 2.6 ps of this session. With the
+# window and sizes here (run 13) the 400 ends took 357 RVT, 42 LVT and 1 SLVT, and sign-off read +4.1 ps
+# of hold at FF and +2.2 ps of setup at SS. The repair's own margin of 15 ps refused those ends.
 set mended 0
 set refused 0
 set setup_floor 5.0
+set mend_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 puts [format "eco: mend keeps %.2f ps of setup" $setup_floor]
-foreach end [find_timing_paths -path_delay min -slack_max 3 -group_path_count 50 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 400 -endpoint_path_count 1] {
   set pin [$end pin]
   set name [get_full_name $pin]
   set before [expr {[$end slack] * 1e12}]
-  set cell [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-    -buffer_name hold_mend_$mended -net_name hold_mend_${mended}_net]
-  set cell_name [get_full_name $cell]
-  set hold [expr {[[lindex [find_timing_paths -to $pin -path_delay min] 0] slack] * 1e12}]
-  set setup [expr {[[lindex [find_timing_paths -to $pin -path_delay max] 0] slack] * 1e12}]
-  if {$setup < $setup_floor || $hold <= $before} {
+  set kept ""
+  foreach master $mend_masters {
+    set cell [insert_buffer -buffer_cell $master -load_pins [list $pin] \
+      -buffer_name hold_mend_$mended -net_name hold_mend_${mended}_net]
+    set cell_name [get_full_name $cell]
+    set hold [expr {[[lindex [find_timing_paths -to $pin -path_delay min] 0] slack] * 1e12}]
+    set setup [expr {[[lindex [find_timing_paths -to $pin -path_delay max] 0] slack] * 1e12}]
+    if {$setup >= $setup_floor && $hold > $before} {
+      set kept $master
+      break
+    }
     remove_buffers [list $cell_name]
+    puts [format "eco: mend with %s refused at %s, hold %.2f ps, setup %.2f ps" $master $name $before $setup]
+  }
+  if {$kept eq ""} {
     incr refused
-    puts [format "eco: mend refused at %s, hold %.2f ps, setup %.2f ps with %s" $name $before $setup $cell_name]
   } else {
     incr mended
-    puts [format "eco: mend %s at %s, hold %.2f to %.2f ps, setup %.2f ps" $cell_name $name $before $hold $setup]
+    puts [format "eco: mend %s (%s) at %s, hold %.2f to %.2f ps, setup %.2f ps" $cell_name $kept $name $before $hold $setup]
   }
 }
 puts "eco: $mended ends mended, $refused refused"
