@@ -303,6 +303,22 @@ scan-en-timing-tile scan-en-timing-engine: scan-en-timing-%:
 		grep -A 8 '^scan_en ' $(SCAN_EN_DIR)/$*_$$corner.txt | grep -v '^$$'; \
 	done
 
+# CLOCK ARRIVALS BY GROUP
+# The top's register clock arrivals of a sign-off run at one corner (CORNER, default SS), read again on its
+# database, SPEF and effective SDC of the functional mode, grouped by RTL instance and kind of leaf against
+# the mean of all registers (scripts/clock_groups.py). A report only; sign-off's clocks check judges.
+CLOCK_GROUPS_DIR = build/clock_groups$(GRADE)
+CORNER ?= SS
+.PHONY: clock-groups-engine
+clock-groups-engine:
+	@test -f build/signoff/engine$(GRADE)/layout/final.odb || { echo "clock-groups-engine: no sign-off run in build/signoff/engine$(GRADE)"; exit 1; }
+	mkdir -p $(CLOCK_GROUPS_DIR)
+	SO_DIR=build/signoff/engine$(GRADE) CORNER=$(CORNER) OUT=$(CLOCK_GROUPS_DIR)/engine_$(CORNER).tsv openroad -no_splash -no_init \
+		-threads 1 -exit flow/clock_groups.tcl > $(CLOCK_GROUPS_DIR)/engine_$(CORNER).log 2>&1 \
+		|| { tail -5 $(CLOCK_GROUPS_DIR)/engine_$(CORNER).log; exit 1; }
+	$(PYTHON) scripts/clock_groups.py $(CLOCK_GROUPS_DIR)/engine_$(CORNER).tsv --label engine$(GRADE)_$(CORNER) \
+		| tee $(CLOCK_GROUPS_DIR)/engine_$(CORNER).txt
+
 # CELL COUNT
 .PHONY: cells-engine
 cells-engine: def-engine
