@@ -523,7 +523,7 @@ At the spine's middle the trunk splits into four branches:
      - Built last. Delay buffers go ahead of it until its registers arrive with the gated registers' mean.
    * - ``clk_early``
      - The capture registers, whose D an input port drives (directly or through repair buffers), and the gate copies that clock only them
-     - The other three branches wait behind added buffers, one each per step, until the capture registers lead the mean of all registers by 15 ps on the placement's estimate. The capture registers without a gate get a buffer of their own on each leaf, so that they arrive with those behind gate copies.
+     - The other three branches wait behind added buffers, one each per step, until the capture registers lead the mean of all registers by 15 ps on the placement's estimate. The capture registers without a gate get a buffer of their own on each leaf, so that they arrive with those behind gate copies. The last buffer of each capture leaf then takes the size that brings its registers nearest the capture registers' mean, and a leaf still 8 ps early gets a buffer ahead of it: without that step the leaves spread over 37 ps, by the load of their last buffer, and the grade's port registers came 35.75 ps before the mean at SS against its 34.5 ps (release 1.6).
 
 The capture registers lead because input hold counts from the mean arrival at the port registers, and 15 ps keep them inside the window of 5% of the period (37 ps) that the port budgets allow about that mean at every corner: at 20 ps the east strip's capture registers came 42.4 ps before it at SS on the routes (engine run 37). On one tree with the other registers, the link receive registers came 45 ps after the mean at the fast corner, and each input needed about 60 ps of hold cells (engine run 14).
 
