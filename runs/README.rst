@@ -795,6 +795,38 @@ taps over the 5,966 um2 core; top area counts the top's own cells, without the m
      - 5 tracks on M4 by the guides after repair
      - 0
      - 9,995
+   * - engine run 43
+     - the tree step sizes each capture leaf's last buffer to the capture registers' mean and puts a buffer ahead of a leaf still 8 ps early (159 of 297 resized, 9 ahead); routed ECO; sign-off's slack check (its clocks check stopped): port registers -22.2 to +16.3 ps about the mean at SS by the run's extraction (release 1.6: 23.2 ps of port skew)
+     - +21.4
+     - 0
+     - +10.0
+     - 2 edges after the ECO's global route
+     - 0
+     - -
+   * - engine_g145 run 12
+     - the grade with the same tree step (104 of 163 resized, 4 ahead); sign-off's slack check (its clocks check stopped): port registers -25.6 to +28.0 ps about the mean at SS by the run's extraction (release 1.6: 35.75 ps before it), hold +0.1 ps at FF at ``g_link[2].u_rx.payload_q[470]``, which the ECO's mend refused at 4.80 ps of setup
+     - +2.1
+     - 0
+     - +0.1
+     - 0 edges after the ECO's global route
+     - 0
+     - -
+   * - engine_g145 run 13
+     - run 12 with the ECO's mend on the 400 worst ends within 5 ps of hold, BUFx2 RVT, else LVT, else SLVT (357, 42, 1); sign-off's slack check
+     - +2.2
+     - 0
+     - +4.1
+     - 1 edge after the ECO's global route
+     - 0
+     - -
+   * - release-1.7 (e9fafd5)
+     - both parts from clean checkouts: SIGNOFF PASS ``tile``, ``engine`` (run 43, 222.79 mW, port skew 22.2 ps), ``tile_g145`` and ``engine_g145`` (run 13, 236.32 mW, +2.2 ps and +4.1 ps, port skew 28.7 ps against 34.5); ``runs/release-1.7.rst``
+     - +21.4
+     - 0
+     - +10.0
+     - 1 track on M4 by the guides after repair
+     - 0
+     - 9,850
 
 In tile_run1 the worst path of every stage ends at ``local_tx_data``; the worst between registers is in the adders
 (-31.6 ps placed, -39.0 ps at global route, -36.0 ps routed with the flow's extraction).

@@ -2,35 +2,35 @@ name,figure,value
 engine,bench_cycles,2072
 engine,bench_flits_per_cycle,1
 engine,bench_latency_cycles,12
-engine,cell_area_um2,9994.62
+engine,cell_area_um2,9849.93
 engine,core_area_um2,146006
 engine,die_area_um2,146870
 engine,excepted_endpoints,0
 engine,exceptions,1
-engine,hold_slack_ns,0.010204
+engine,hold_slack_ns,0.010007
 engine,period_ns,0.741
-engine,power_mw,223.249
-engine,setup_slack_ns,0.017701
+engine,power_mw,222.785
+engine,setup_slack_ns,0.021424
 engine,synth_cells,24314
 engine,throughput_gbps,1036.44
 engine,timed_endpoints,71591
-engine,wire_length_um,1.87099e+06
+engine,wire_length_um,1.8722e+06
 engine_g145,bench_cycles,2072
 engine_g145,bench_flits_per_cycle,1
 engine_g145,bench_latency_cycles,12
-engine_g145,cell_area_um2,9730.9
+engine_g145,cell_area_um2,9777.49
 engine_g145,core_area_um2,146006
 engine_g145,die_area_um2,146870
 engine_g145,excepted_endpoints,0
 engine_g145,exceptions,1
-engine_g145,hold_slack_ns,0.00111
+engine_g145,hold_slack_ns,0.004092
 engine_g145,period_ns,0.69
-engine_g145,power_mw,236.187
-engine_g145,setup_slack_ns,0.002359
+engine_g145,power_mw,236.322
+engine_g145,setup_slack_ns,0.002174
 engine_g145,synth_cells,24397
 engine_g145,throughput_gbps,1113.04
 engine_g145,timed_endpoints,71591
-engine_g145,wire_length_um,1.91054e+06
+engine_g145,wire_length_um,1.91284e+06
 tile,bench_cycles,2072
 tile,bench_flits_per_cycle,1
 tile,bench_latency_cycles,12
