@@ -259,13 +259,13 @@ The review of the speed grade for release 1.5 raised five cases. Each is handled
      - Serious
      - The grade's levels are ``tile_g145`` and ``engine_g145``, selected by ``GRADE=_g145``, with their own constraints, flow settings, design descriptions, sign-off configurations and build and sign-off folders. A file of the grade's own flow folder stands in for the 1.35 GHz one of the same name, and the 1.35 GHz files change only for both parts.
      - Sign-off of all four levels in one release run; ``make -n -B`` with ``GRADE`` empty compared before and after a grade-only change.
-     - Release runs at 2a27bc6: SIGNOFF PASS at ``tile``, ``engine`` and ``tile_g145``; ``engine_g145`` failed its port skew (``signoff/pending``). The 1.35 GHz tile's layout equals release 1.4's base (base layers, GDS and LEF).
+     - Release runs at e9fafd5 (release 1.7): SIGNOFF PASS at all four levels, the 1.35 GHz part and the grade in two clean checkouts side by side. The 1.35 GHz tile's layout equals release 1.4's base (base layers, GDS and LEF).
    * - G2
      - The port registers' window shrinks to 34.5 ps at 690 ps, and the 15 ps capture lead gave 35.6 ps at sign-off in release 1.4.
      - Serious
      - The grade's capture lead is 10 ps on the placement's estimate, and the inputs' hold delay and setup budget are derived from it in the implementation plan (The 1.45 GHz grade).
      - Sign-off's clocks check of ``engine_g145`` with its port skew against 34.5 ps.
-     - Release runs at aa51164 and ffe6f81 (engine_g145 run 8): 27.6 ps at SS, 22.5 ps at TT, 19.7 ps at FF. Run 2 read 26.8 ps at SS; run 3, with power recovery, read 34.507 ps at SS (one register over) and was taken back.
+     - Release run at e9fafd5 (engine_g145 run 13, release 1.7): 28.7 ps at SS, 22.8 ps at TT, 19.6 ps at FF, with the even capture leaves (W1). Release 1.6 read 35.75 ps at SS, over; release 1.5 (engine_g145 run 8) 27.6 ps.
    * - G3
      - The grade's ``link_fault`` registers stand at other scan places than release 1.4's, and the host reads the wrong bits.
      - Serious
@@ -318,3 +318,31 @@ Three faults were found in the released parts after release 1.5. Each is handled
      - CI lays the 1.35 GHz top out from the RTL and runs ``early-engine`` on its placement.
      - CI's own step list.
      - CI dry run from a clean clone at 2a27bc6: 29 of 29 in 33.4 minutes beside the release runs, ``early-engine`` among them.
+
+Review of release 1.7
+---------------------
+
+Two faults were found in the grade's top of release 1.6. Each is handled as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 26 20 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+     - Last shown
+   * - W1
+     - The grade's top fails sign-off's port skew at SS (35.75 ps against 34.5 ps): the local receive registers behind their gate copies and the ungated capture registers come up to 35.7 ps before the mean, since each capture leaf's last buffer delays its registers by its load after the tree builder has balanced the branch.
+     - Serious
+     - The tree step of both tops sizes each capture leaf's last buffer so that its registers come nearest the capture registers' mean, and puts a buffer ahead of a leaf still 8 ps early (run record of release 1.7, Even capture leaves).
+     - Sign-off's clocks check of ``engine_g145`` and ``engine``; ``make clock-groups-engine`` shows the groups.
+     - Release run at e9fafd5: ``engine_g145`` port skew 28.7 ps at SS against 34.5 ps, ``engine`` 22.2 ps against 37.05 ps; ``make clock-groups-engine`` on the same runs: port registers -25.6 to +28.7 ps and -22.2 to +16.3 ps about the mean.
+   * - W2
+     - With the even tree, sign-off reads the grade's hold at FF at +0.1 ps on an input of the south port whose mend the routed ECO refused, and 126 ends of that port under 3 ps, which leaves the flat check no margin.
+     - Serious
+     - The grade's routed ECO mends the 400 worst ends within 5 ps of missing hold, each with the slowest BUFx2 (RVT, LVT, SLVT) that keeps 5 ps of setup in its session (run record of release 1.7, The grade's hold).
+     - Sign-off's slack check of ``engine_g145``; ``make flat-timing`` for the grade.
+     - Release run at e9fafd5 (engine_g145 run 13): 400 ends mended (357 RVT, 42 LVT, 1 SLVT), sign-off hold +4.1 ps at FF and setup +2.2 ps at SS; flat timing +2.1 ps and +4.3 ps.

@@ -36,7 +36,7 @@ The engine comes in two parts from the same RTL, pins, outline and floorplan. Th
      - ``doc/link_fault.tsv`` (Link faults)
      - ``doc/link_fault_g145.tsv`` (Link faults)
 
-``make handoff`` writes and checks the views of both parts, and passed for both in the release 1.5 run at ffe6f81. Everything below holds for both parts unless a figure names one. Figures without a part are of the 1.35 GHz part, and the grade's are in the run record of release 1.5.
+``make handoff`` writes and checks the views of both parts, and passed for both in the release 1.7 runs at e9fafd5. Everything below holds for both parts unless a figure names one. Figures without a part are of the 1.35 GHz part, and the grade's are in the run record of release 1.7.
 
 Views
 -----
@@ -163,7 +163,7 @@ Check of the views
 - The GDS has one top cell, of the DEF's die. In the engine's GDS the ``cre_tile`` cell has the same shapes on every layer and the same instances as ``cre_tile.gds``.
 - The setup arc of ``rst_n`` and that of the input with the largest setup value in the SS Liberty are timed as sign-off times the same layout. That input is picked among the ports that sign-off's functional mode times, which leaves out ``scan_en``, held there. Sign-off's own timer command is run again on its database, libraries, SPEF and effective SDC, and must give the slack of sign-off's report at every end that it times, within 0.01 ps. Each arc, the data arrival less the register's clock latency plus its setup time with the clock propagated, the SDC's derates and no uncertainty, must be within 5 ps of the Liberty's entry at zero transitions, for a rising and a falling input. A sign-off report that is missing, cut off or of another DEF fails the check.
 
-On the release 1.6 run's databases of the 1.35 GHz part every part passed. The arcs read:
+On the release 1.7 run's databases of the 1.35 GHz part (e9fafd5) every part passed. The arcs read:
 
 .. list-table::
    :header-rows: 1
@@ -195,28 +195,28 @@ On the release 1.6 run's databases of the 1.35 GHz part every part passed. The a
      - 2.05
    * - Engine
      - ``rst_n``, rise
-     - -260.87
-     - -260.78
-     - 0.09
+     - -256.42
+     - -256.38
+     - 0.04
    * - Engine
      - ``rst_n``, fall
-     - -255.69
-     - -255.61
-     - 0.08
+     - -251.06
+     - -251.00
+     - 0.06
    * - Engine
      - ``local_rx_valid``, rise
-     - -132.21
-     - -132.28
-     - 0.07
+     - -128.45
+     - -128.41
+     - 0.04
    * - Engine
      - ``local_rx_valid``, fall
-     - -126.66
-     - -126.73
-     - 0.07
+     - -124.51
+     - -124.45
+     - 0.06
 
 In the 1.35 GHz part the tile's arcs lie further apart than the engine's because its Liberty files are written on the layout tool's extraction, not on sign-off's.
 
-The grade's arcs in its release 1.6 run at 2a27bc6 (``build/handoff_g145``):
+The grade's arcs in its release 1.7 run at e9fafd5 (``build/handoff_g145``), where the worst input of the engine's functional mode is now ``local_tx_ready``:
 
 .. list-table::
    :header-rows: 1
@@ -238,24 +238,24 @@ The grade's arcs in its release 1.6 run at 2a27bc6 (``build/handoff_g145``):
      - 0.05
    * - Engine
      - ``rst_n``, rise
-     - -235.15
-     - -235.03
-     - 0.12
+     - -239.71
+     - -239.56
+     - 0.15
    * - Engine
      - ``rst_n``, fall
-     - -236.07
-     - -235.95
-     - 0.12
+     - -236.89
+     - -236.76
+     - 0.13
    * - Engine
-     - ``local_rx_valid``, rise
-     - -137.41
-     - -137.42
-     - 0.01
+     - ``local_tx_ready``, rise
+     - -135.11
+     - -135.01
+     - 0.10
    * - Engine
-     - ``local_rx_valid``, fall
-     - -143.70
-     - -143.71
-     - 0.01
+     - ``local_tx_ready``, fall
+     - -136.73
+     - -136.63
+     - 0.10
 
 ``make handoff-check-broken`` runs the check on copies of the engine's views, one with ``rst_n`` moved from M4 to M5 in the LEF and one with its rising setup arc 20 ps longer in the SS Liberty, on a copy of its functional SS SDC without the input delays of ``rst_n`` and of sign-off's timing folder cut off, and on the tile's views asked for the arc of ``scan_en``, which the functional mode holds. Each fails with its own line, the first two in the release 1.0 run:
 
@@ -348,21 +348,21 @@ Each SRAM has a clock buffer of its own, fed from the capture registers' branch 
      - Measured
    * - Tile clock pin to its registers
      - About 230 ps
-     - 37.1 ps of skew at SS and 21.6 ps at FF in each tile (release 1.6 run, flat clock)
+     - 37.1 ps of skew at SS and 21.6 ps at FF in each tile (release 1.7 run, flat clock)
    * - Pin to registers (insertion)
      - 590 ps, limit 640 ps
-     - 458.9 to 523.8 ps at SS, 310.5 to 354.4 ps at FF; the port registers 488.7 ps at the mean (SS)
+     - 459.4 to 524.7 ps at SS, 311.1 to 355.3 ps at FF; the port registers 487.4 ps at the mean (SS)
    * - Skew across the block
      - 120 ps
-     - 64.9 ps at SS and 43.9 ps at FF (release 1.6 run, flat clock)
+     - 65.2 ps at SS and 44.3 ps at FF (release 1.7 run, flat clock)
    * - Port registers about the mean
      - 37.1 ps
-     - up to 23.2 ps at SS, 19.1 ps at TT, 17.9 ps at FF; the grade's 35.75 ps at SS against its 34.5 ps (not met)
+     - up to 22.2 ps at SS, 15.2 ps at TT, 15.6 ps at FF; the grade's 28.7 ps at SS against its 34.5 ps
    * - SRAM clock pins
      -
-     - 479.1 ps at SS (the flat clock check's SRAM figure), fed from the capture branch's leaves for the hold of their write data
+     - 476.6 ps at SS (the flat clock check's SRAM figure), fed from the capture branch's leaves for the hold of their write data
 
-The figures come from the 1.35 GHz part's release 1.6 run's sign-off and its flat clock check (``make flat-clock``), with insertion taken midway between the early and late arrival. Because the two ends of a link have the same insertion, the chip's clock should reach the two blocks' ``clk`` pins with as little skew between them as the 39 ps above allows.
+The figures come from the 1.35 GHz part's release 1.7 run's sign-off and its flat clock check (``make flat-clock``), with insertion taken midway between the early and late arrival. Because the two ends of a link have the same insertion, the chip's clock should reach the two blocks' ``clk`` pins with as little skew between them as the 39 ps above allows.
 
 Reset
 -----
@@ -408,7 +408,7 @@ Scan
 
 The shift mode leaves ``scan_en`` free, so sign-off times every path from ``scan_en`` to the ``SE`` pins of the scan flops and clock gates against its 4,000 ps budget, setup at SS and hold at FF, at the tile and the top of both parts. The functional mode holds it at 0, so its 300 ps functional budget is never timed.
 
-There are 28 chains, on ``scan_in[27:0]`` and ``scan_out[27:0]``. Chains 0 to 3 are in the top, and chains ``4 + 2k`` and ``5 + 2k`` in tile ``k``. In the release 1.6 layouts of both parts the top's chains hold 3,352, 3,346, 1,920 and 1,920 flops (chains 0 and 1 the registers of the gated and ungated branches with the spare flops, chains 2 and 3 the capture registers). Each tile chain holds 3,720 or 3,721 flops of its tile and two of the top, the register on its scan input and the top flop beside the scan pins on which it ends (3,722 and 3,723 at the pins), so a full load takes about 37 us at 10 ns (``make scan-engine``, which shifts every chain of the final netlists).
+There are 28 chains, on ``scan_in[27:0]`` and ``scan_out[27:0]``. Chains 0 to 3 are in the top, and chains ``4 + 2k`` and ``5 + 2k`` in tile ``k``. In the release 1.7 layouts of both parts the top's chains hold 3,352, 3,346, 1,920 and 1,920 flops (chains 0 and 1 the registers of the gated and ungated branches with the spare flops, chains 2 and 3 the capture registers). Each tile chain holds 3,720 or 3,721 flops of its tile and two of the top, the register on its scan input and the top flop beside the scan pins on which it ends (3,722 and 3,723 at the pins), so a full load takes about 37 us at 10 ns (``make scan-engine``, which shifts every chain of the final netlists).
 
 Link faults
 -----------
@@ -422,7 +422,7 @@ An overrun on a link port whose role is parent, child or bypass sets that port's
 
 A set bit names the port on which the overrun arrived; the fault may lie in the partner, in the link between them or in this engine. A one-sided reset of a partner that was still running is not always caught, since old flits in our queue can misalign the partner's new stream without an overrun.
 
-In both parts the four bits are registers of the synthesized RTL (``u_hub.link_fault[0]`` to ``[3]``), which the chains take by place. Each part's table is that of its release 1.6 layout, and a new placement moves the bits (``make link-fault-table`` writes the table again from the final netlist).
+In both parts the four bits are registers of the synthesized RTL (``u_hub.link_fault[0]`` to ``[3]``), which the chains take by place. Each part's table is that of its release 1.6 layout, written again from the release 1.7 layout with the same places, and a new placement moves the bits (``make link-fault-table`` writes the table again from the final netlist).
 
 .. list-table:: ``link_fault`` in the top's chains, 1.35 GHz part (``doc/link_fault.tsv``)
    :header-rows: 1
@@ -520,7 +520,7 @@ Both levels carry spare cells in their base layers, so that a later fix can be m
      - 408 (48 flops)
      - 47.9 um2, 1.05% of the cell area
 
-``doc/spares/engine.csv`` and ``doc/spares/tile.csv`` list every spare with its cell, place, orientation, ties, clock net and scan nets, and ``doc/spares/engine.png`` and ``doc/spares/tile.png`` show where the groups stand. ``make spares-LEVEL`` wrote them, with ``engine_summary.txt`` and ``tile_summary.txt``, from the release 1.6 final DEFs of the 1.35 GHz part.
+``doc/spares/engine.csv`` and ``doc/spares/tile.csv`` list every spare with its cell, place, orientation, ties, clock net and scan nets, and ``doc/spares/engine.png`` and ``doc/spares/tile.png`` show where the groups stand. ``make spares-LEVEL`` wrote them, with ``engine_summary.txt`` and ``tile_summary.txt``, from the release 1.7 final DEFs of the 1.35 GHz part.
 
 Metal-only changes
 ------------------
@@ -559,4 +559,4 @@ Supplies
    * - SRAM power in the top's share
      - 6 mW per SRAM at full read rate (estimate, typical view)
 
-The chip's grid must land on the M9 straps. Any drop above the block's pins is the chip's own and is outside the 2.5%. In the release 1.6 run of the 1.35 GHz part the block drew 223.25 mW at the workload (the tile 10.64 mW in its own sign-off), and the static drop read 1.61% in the top (VDD) and 0.22% in the tile, 1.83% in all, within the 2.5%. The grade drew 236.19 mW, with 1.72% and 0.23%.
+The chip's grid must land on the M9 straps. Any drop above the block's pins is the chip's own and is outside the 2.5%. In the release 1.7 run of the 1.35 GHz part the block drew 222.79 mW at the workload (the tile 10.64 mW in its own sign-off), and the static drop read 1.61% in the top (VDD) and 0.22% in the tile, 1.83% in all, within the 2.5%. The grade drew 236.32 mW, with 1.72% and 0.23%.
